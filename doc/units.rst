@@ -108,3 +108,40 @@ samples them. It also synchronizes the core's ``rst`` into the ring domain
 (``core_in_reset``) and the ring's ``ring_rst`` into the core domain
 (``ring_in_reset``). ``u_regs`` holds ``rdata`` and ``error`` stable while
 ``ack`` is high.
+
+Job datapath
+------------
+
+``bmt_ltu``, ``bmt_metric_pre`` and ``bmt_metric_lane`` each have a fixed
+latency from their input valid to their output valid, given in ``bmt_pkg``
+(``LTU_LATENCY``, ``PRE_LATENCY``, ``LANE_LATENCY``), and accept a new input
+in every cycle. ``bmt_ltu`` takes ``r_old`` already zeroed for a user whose R
+bit is clear, and ``k_minus_1`` as ``USER_CFG`` holds it.
+
+``terms`` from ``bmt_metric_pre`` is ``TERMS_WIDTH`` bits: the trace
+R_00 + R_11 + R_22 + R_33 as a signed 34-bit value in bits 33 to 0, then one
+132-bit field for each pair in the order 01, 02, 03, 12, 13, 23, pair j
+starting at bit 34 + 132j.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the pair field
+     - Content
+   * - 31:0
+     - a = Re R_pq
+   * - 63:32
+     - b = Im R_pq
+   * - 96:64
+     - F(a - b), signed 33-bit
+   * - 97
+     - 1 when 181 (a - b) is not a multiple of 256
+   * - 130:98
+     - F(a + b), signed 33-bit
+   * - 131
+     - 1 when 181 (a + b) is not a multiple of 256
+
+A lane forms F(b - a) as -F(a - b) - 1 when the remainder bit is set and as
+-F(a - b) otherwise, and F(-a - b) from F(a + b) alike. It takes the grid
+beam g of the codeword on ``grid`` in its ``issue`` cycle, and returns the
+16-bit power and g on ``out_grid``.
