@@ -1,0 +1,270 @@
+garwolin_bmt specification
+==========================
+
+garwolin_bmt tracks the receive beam of up to 64 users of a 5G mmWave radio
+unit from their sounding reference signals. For every user it estimates the
+channel on four subarray ports, accumulates the 4x4 spatial covariance over the
+user's subcarriers, folds it into a long-term covariance, searches a
+hierarchical 8-PSK codebook for the strongest beam and smooths the beam angle
+with a fixed-gain Kalman filter. Every update leaves the block as a 64-bit beam
+record. The block is one flat ASAP7 hard macro with five SRAMs, closed at
+1.125 GHz (888.888 ps) at SS, 0.63 V, 100 C, with hold met at FF. The radio-unit
+chip carries two identical instances, one per antenna panel.
+
+The behaviour at the ports and registers, with every bit-exact rule, is in
+:doc:`interface`. The internal unit boundaries are in :doc:`units`. This
+document gives the plan: data flow, memories, clocks, floorplan, power and
+timing budgets.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+     - Stages
+   * - Stream capture
+     - ``bmt_srs_capture``
+     - registers every ``srs_*`` input at the west edge, frames runs, latches
+       shift and k at the first flag
+     - 1
+   * - Channel estimation
+     - ``bmt_chan_est``
+     - four complex 12 x 8 multiplies by the conjugate reference, shift,
+       rounding, saturation
+     - 3
+   * - Covariance
+     - ``bmt_cov``
+     - registered broadcast to 32 signed 8 x 8 multipliers, carry-save pair,
+       product terms, sixteen 32-bit accumulators, S hold
+     - 3 and the loop
+   * - Long-term update
+     - ``bmt_ltu``
+     - R - (R >>> k) + S with 32-bit saturation
+     - 3
+   * - Metric precompute
+     - ``bmt_metric_pre``
+     - trace, pair terms and the 45-degree terms with their remainder bits
+     - 2
+   * - Metric lanes
+     - ``bmt_metric_lane`` x ``LANES``
+     - one codeword a cycle, signed sum, clamp, 16-bit power
+     - 3
+   * - Search, tracker, records
+     - ``bmt_search``, ``bmt_tracker``, ``bmt_record``
+     - sweep or bisection, Kalman filter, record queue
+     - -
+   * - Scheduler
+     - ``bmt_sched``
+     - job order, per-user state, SRAM arbitration with the ring
+     - -
+   * - Control ring
+     - ``bmt_ring_node``, ``bmt_ring_cdc``, ``bmt_regs``
+     - ring node, handshake crossing, registers and memory windows
+     - -
+   * - Pass-through
+     - ``bmt_dlbus``
+     - 272 bits, exactly three register stages
+     - 3
+
+The accumulator loop is ``acc <= first ? t : acc + t`` on valid cycles, with t
+the registered product term. It is one 32-bit parallel-prefix adder, at most
+one 3:2 compressor level and the select, with no timing exception on it.
+Neither the loop nor the pass-through latency can be pipelined away.
+
+``LANES`` sets the number of metric lanes. It is 2 as planned and may be 1 to
+4. It is chosen from the first synthesis to bring the placed cell count
+nearest 52,000 among the values that hold the sustained rate.
+
+Throughput
+----------
+
+The stream carries one subcarrier per cycle, and a user's run has at least 16
+subcarriers, so a job starts at most every 16 cycles. The pipeline cannot stall,
+so every resource must serve a job in 16 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Cycles per job
+     - Budget
+   * - R SRAMs
+     - 2 (read, write)
+     - 16
+   * - Power SRAM
+     - 1 (a sweep writes, a bisection reads)
+     - 16
+   * - Tracker SRAMs
+     - 2 (read, write)
+     - 16
+   * - Lanes, sweep
+     - 16 / ``LANES``
+     - 16
+   * - Lanes, bisection
+     - 3 dependent levels of 2 codewords
+     - 16
+   * - Record output
+     - 1
+     - 16
+
+The ring uses SRAM cycles that jobs leave free.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Content, one word per user
+   * - ``u_ram_r0``, ``u_ram_r1``
+     - fakeram7_64x256
+     - long-term R, entries 0 to 7 and 8 to 15
+   * - ``u_ram_pwr``
+     - fakeram7_64x256
+     - the sixteen wide-sweep powers
+   * - ``u_ram_trk0``, ``u_ram_trk1``
+     - fakeram7_64x28
+     - tracker state
+
+The macros are single-port with a one-cycle registered read and no write mask.
+Their Liberty is typical only (clock to output 218 ps, setup and hold 50 ps),
+so the timing analysis derates them by 10% and every SRAM timing figure is an
+estimate. Each macro's clock is gated on its chip enable, because the Liberty
+charges 1.345 pJ at every clock edge (about 3 mW each at 1.125 GHz if left
+running). The per-user R and track bits live in flip-flops, so nothing depends
+on SRAM contents after power-up.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Domain
+   * - ``clk``
+     - 888.888 ps
+     - 10 ns
+     - everything but the ring node
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - ring node, asynchronous to ``clk``
+
+In ``func`` ``scan_en`` is 0, and in ``shift`` it is 1 with both clocks at
+100 MHz. Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks in
+both modes. The only crossings are the ring request and acknowledge (two-flop
+synchronizers, with address and data held stable), each domain's reset state
+seen in the other through a synchronizer, and the two reset inputs.
+
+Every flip-flop has a synchronous reset or none, because no ASAP7 scan flip-flop
+has an asynchronous one. The minimum reset length of 80 ns covers 90 ``clk``
+cycles and 8 ``ring_clk`` cycles, which is more than either domain's
+synchronizer and pipeline need to clear. Every clock gate opens while its
+domain's reset is asserted, so that a synchronous reset reaches gated
+registers.
+
+Scan and clock gating
+---------------------
+
+Flip-flops are swapped for scan flip-flops after the floorplan and stitched by
+location after global placement into 16 chains of at most 800. Chains 0 to 14
+hold the core domain and chain 15 the ring domain, so that no chain mixes
+clocks. The pass-through flip-flops are in the chains. No chain ends on a
+synchronizer's first stage. Every register group with an enable is behind a
+``bmt_clock_gate``, whose test enable opens it while ``scan_en`` is 1.
+
+Floorplan
+---------
+
+::
+
+   north: beam_*
+   +------------------------------------------+------------+
+   | record, tracker [trk0][trk1]    search,  | u_ram_pwr  |
+   |                                 lanes,   | pins west  |
+   |                                 precomp. +------------+
+   | chan_est   covariance array      LTU     | u_ram_r1   |
+   | (srs_* pins,                             +------------+
+   |  west)     S hold                LTU     | u_ram_r0   |
+   +------------------------------------------+------------+
+   | dlbus stage 1     ring node, regs    stage 2   stage 3 |
+   +--------------------------------------------------------+
+   west: srs_*, dlbus_in (south band)   east: dlbus_out (south band)
+   south: clk, resets, ring, scan
+
+The outline is a rectangle whose west and east edges are 1.4 times the north
+and south edges, sized for 54% utilization at the floorplan with the scan
+flip-flops' area, since the swap adds about a quarter to each flip-flop. The
+three 64x256 SRAMs (33.25 x 46.8 um each) stand in a column flush with the east
+edge, unrotated, with their pin walls facing west into the logic that reads
+them. The column is 140.4 um tall, plus the pass-through band below it. A strip
+10 um wide in front of each pin wall is kept under a soft blockage for the SRAM
+input registers and their hold buffers. The pass-through bus has a band of its
+own along the south edge, with its first stage at the west pins, its second
+near the middle and its third at the east pins. If the height comes out below
+172 um, ``u_ram_pwr`` moves to the north-west corner, mirrored so that its pins
+face east. The tracker SRAMs (14.63 x 6 um) sit at the north edge beside the
+tracker. The floorplan script finds macros and ports by query and derives every
+position from the outline. Signal routing uses M1 to M7.
+
+Power grid
+----------
+
+Rails are on M1 and M2 and straps on M5 and M6. The block's VDD and VSS pins
+are M8 straps above the signal layers. Static drop is held to 2% of each rail
+at the workload's power, with 2.5 mW for each 64x256 SRAM and 0.5 mW for each
+64x28 SRAM added to the SRAMs' Liberty power. Because the chip's own grid adds
+its drop to the block's, the 2% is the block's share and not the chip's.
+
+Clock tree
+----------
+
+The core tree starts at the south-edge ``clk`` pin. The SRAM clock pins are
+placed at least 45 ps ahead of the mean register arrival at FF (about 75 ps at
+SS, since tree delays shrink at FF), so that the 63 ps of derated hold and
+uncertainty on each of the 864 SRAM inputs is met with few buffers. The
+registers that drive SRAM inputs are LVT and drive the pins directly. Each
+SRAM's clock gate sits ahead of its early tap. The ring domain has a tree of
+its own from the south-edge ``ring_clk`` pin.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate at SS
+     - Period less uncertainty
+   * - Accumulator loop (clock to Q, 3:2 level, 32-bit adder, select, setup)
+     - about 300 ps
+     - 862 ps
+   * - SRAM read to register (218 ps x 1.1, wire, setup)
+     - about 300 ps
+     - 862 ps
+   * - Broadcast and 8 x 8 partial products to a carry-save pair
+     - about 450 ps
+     - 862 ps
+   * - Carry-save pair to product term
+     - about 300 ps
+     - 862 ps
+   * - SRAM input hold at FF (clock to Q and 45 ps offset against 55 + 8 ps)
+     - above 0
+     - -
+   * - Pass-through input (480 ps outside)
+     - about 100 ps
+     - 382 ps
+
+Logic stages are cut at about 650 ps at synthesis, which leaves room for wires,
+the scan multiplexer and the 5% derate. Placed timing at SS, with scan, clock
+gates, derate and uncertainty, must come within 5% of the period (44 ps) before
+routing starts.
