@@ -188,8 +188,8 @@ The capture stage has three states. It leaves reset in ``drop``.
 A run that ends with ``srs_last`` and holds at least 16 subcarriers starts one
 update job. A run that ends with fewer is counted in ``SHORT_COUNT`` and starts
 no job. An abandoned run starts no job. The user's shift and k are taken from
-``USER_CFG`` in the cycle of the run's first subcarrier and hold for the whole
-run and its job.
+``USER_CFG`` one cycle after the run's first subcarrier is at the ports, and
+hold for the whole run and its job.
 
 Channel estimate
 ~~~~~~~~~~~~~~~~
@@ -242,6 +242,7 @@ Update job
 
 Jobs run in the order of their runs, and each one acts on its user as if it
 ran alone, after the job before it has finished. One job does the following.
+The search evaluates the R that the long-term update has just written.
 
 Long-term update
 ~~~~~~~~~~~~~~~~
@@ -358,7 +359,7 @@ Tracker words
      - 1 after a sweep, 0 after a bisection
    * - ``trk0``
      - 27:24
-     - wide beam u that the search started from
+     - wide beam u that the search chose (a sweep) or started from (a bisection)
    * - ``trk1``
      - 15:0
      - rate
@@ -399,9 +400,12 @@ Each job sends one record, in job order.
 The record queue holds D = 8 records. ``beam_valid`` is high while the queue
 holds a record, and the head leaves in a cycle where ``beam_valid`` and
 ``beam_ready`` are both high. A record that finds the queue full is dropped,
-``STATUS.DROP`` is set and ``DROP_COUNT`` is incremented. Records are never
-held back in the pipeline. At runs of 16 subcarriers a job ends every 16
-cycles, so ``beam_ready`` may stay low for 128 cycles without a loss.
+``STATUS.DROP`` is set and ``DROP_COUNT`` is incremented. A record that
+arrives in a cycle in which the head leaves is kept. Records are never held
+back in the pipeline. At runs of 16 subcarriers a job ends every 16 cycles, so
+``beam_ready`` may stay low for 16 D - 1 = 127 cycles without a loss. In the
+worst phase a 128th cycle loses one record, because the record offered in the
+first low cycle and eight later ones must then be held.
 
 Control ring
 ------------
@@ -432,7 +436,8 @@ the hop count decremented, one cycle after it arrives. A request with hop
 count 0 is for this node and is not forwarded. The node performs it and then
 sends a reply with hop count 0, the reply bit set, the write bit and tag of the
 request, the error bit, the request's address and, for a read, the data (0 for
-a write). The data word of a read request is ignored.
+a write, and 0 in every reply with the error bit). The data word of a read
+request is ignored.
 
 Only one request may be outstanding on the whole ring, from the host's sending
 it until its reply returns. Words that arrive while the node sends a reply, and
@@ -548,7 +553,8 @@ that jobs leave free. Each window has a group of words per user: R is both R
 words (all sixteen entries), TRK is both tracker words and PWR is the power
 word. A user's R bit covers R, and its track bit covers TRK and PWR.
 
-A read of the group's first address (entry 0 half 0, ``trk0`` bits 15:0, or
+One snapshot serves all three windows and is tagged with the window and the
+user. A read of the group's first address (entry 0 half 0, ``trk0`` bits 15:0, or
 wide beam 0) copies the whole group into a snapshot and returns its part. A
 read of another address returns its part from the snapshot when the snapshot
 holds that user's group, and otherwise first takes a new snapshot. A group read
@@ -578,7 +584,7 @@ flip-flop has a synchronous reset or none. The pass-through bus has no reset.
 
 A core reset alone clears the update pipeline, the record queue, the counters,
 the registers, the per-user R bits, track bits, swept flags and countdowns,
-and the snapshot. ``beam_valid`` is low from the second ``clk`` edge after
+and the snapshot. ``beam_valid`` is low from the third ``clk`` edge after
 ``rst_n`` falls until the queue holds a record again. The stream is dropped
 until the first subcarrier with ``srs_first`` after the reset ends. The ring
 node answers every request that meets the reset with an error. SRAM contents
