@@ -1,0 +1,41 @@
+export DESIGN_NAME = garwolin_bmt
+export PLATFORM = asap7
+
+BLOCK_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+BLOCK_ROOT := $(patsubst %/,%,$(dir $(BLOCK_FLOW)))
+export BLOCK_FLOW
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+
+# The flow drops SDC_FILE after synthesis, and the scan swap reads it again.
+export SDC_FILE ?= $(BLOCK_ROOT)/constraints/flow.sdc
+export BLOCK_SDC = $(SDC_FILE)
+
+# libraries
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+SRAM_MASTERS = fakeram7_64x256 fakeram7_64x28
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAM_MASTERS),$(ASAP7)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAM_MASTERS),$(ASAP7)/lib/NLDM/$(sram).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Every flop must keep a scan twin, so DFFHQx4 stays out, while SDFH may be resized.
+# The platform assigns this list after the design config, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*
+
+# floorplan
+-include $(WORK_HOME)/floorplan/outline.mk
+export FLOORPLAN_FILE = $(WORK_HOME)/floorplan/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(BLOCK_FLOW)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(BLOCK_FLOW)/supply_pins.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_FLOW)/scan_stitch.tcl
+export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_TIMING_DRIVEN = 1
