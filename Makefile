@@ -1,0 +1,111 @@
+TOP := garwolin_bmt
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/func.sdc
+FLOW_SDC := constraints/flow.sdc
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_RUN := signoff run $(SIGNOFF_CONFIG) -j 4
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: all lint model-test bench mutants synth eqcheck eqcheck-layout early early-synth \
+        floorplan-check ci signoff
+.DELETE_ON_ERROR:
+
+all: synth
+
+# a stamp is rewritten only when the content of its inputs changes, so a stage
+# is redone for new content and never for a new date alone
+stamp = $(strip $(shell mkdir -p build/stamps; f=build/stamps/$(1); \
+  { sha256sum /dev/null $(sort $(2)); echo '$(3)'; } > $$f.new 2>&1; \
+  if cmp -s $$f.new $$f; then rm $$f.new; else mv $$f.new $$f; fi; echo $$f))
+
+SIGNOFF_INPUTS := design.json $(SIGNOFF_CONFIG) signoff/$(TOP).limits.toml $(wildcard signoff/pending)
+BENCH_INPUTS := $(RTL) $(SIGNOFF_INPUTS) $(wildcard macros/*.sv tb/*.sv tb/pending tests/cases/*)
+
+# lint
+lint: build/lint/passed
+
+build/lint/passed: $(call stamp,lint,$(RTL) $(LINT_CELLS),$(TOOL_VERSIONS))
+	@mkdir -p $(@D)
+	$(run_lint)
+	touch $@
+
+# reference model
+model-test: build/model/passed
+
+build/model/passed: $(call stamp,model,$(wildcard model/*.py))
+	@mkdir -p $(@D)
+	python3 -m pytest -q model
+	touch $@
+
+# testbench and mutants on the RTL
+bench: build/signoff/bench.passed
+
+build/signoff/bench.passed: $(call stamp,bench,$(BENCH_INPUTS))
+	$(SIGNOFF_RUN) --only lock,design,bench --out build/signoff/bench
+	touch $@
+
+mutants: build/signoff/mutants.passed
+
+build/signoff/mutants.passed: build/signoff/bench.passed
+	$(SIGNOFF_RUN) --only mutants --out build/signoff/mutants
+	touch $@
+
+# synthesis, whose results are copied only when their content changes, so the
+# layout and the equivalence check see a new date only with a new netlist
+synth: build/synth/$(TOP).v
+
+build/synth/$(TOP).v build/synth/$(TOP).sdc: build/synth/done ;
+
+build/synth/done: $(call stamp,synth,$(RTL) $(FUNC_SDC) $(FLOW_SDC) $(SYNTH_SCRIPT),$(TOOL_VERSIONS))
+	rm -rf build/synth/run && mkdir -p build/synth/run
+	$(call run_synth,build/synth/run)
+	cmp -s build/synth/run/$(TOP).v build/synth/$(TOP).v || cp build/synth/run/$(TOP).v build/synth/$(TOP).v
+	cmp -s $(FLOW_SDC) build/synth/$(TOP).sdc || cp $(FLOW_SDC) build/synth/$(TOP).sdc
+	rm -rf build/synth/hints && cp -r build/synth/run/hints build/synth/hints
+	touch $@
+
+# equivalence with the RTL, of EQ_NETLIST in a run named EQ_NAME, so that CI
+# can prove the placed netlist the same way
+EQ_NETLIST ?= build/synth/$(TOP).v
+EQ_NAME ?= synth
+
+eqcheck: build/eqcheck/$(EQ_NAME).passed
+
+build/eqcheck/$(EQ_NAME).passed: $(EQ_NETLIST) build/synth/$(TOP).v \
+    $(call stamp,eqcheck,$(RTL) $(EQ_JOB) tools/strip_ports.py,$(TOOL_VERSIONS))
+	$(call run_equivalence,$(abspath $(shell readlink -f build))/eqcheck/$(EQ_NAME),$(abspath $(EQ_NETLIST)),$(abspath build/synth/hints))
+	touch $@
+
+eqcheck-layout:
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(FLOW_NETLIST) EQ_NAME=layout
+
+# floorplan and scan targets of the placed design
+floorplan-check: $(PLACED_DEF)
+	$(FLOORPLAN_CHECK)
+
+# constraints and taps before routing
+early: build/signoff/early.passed
+
+build/signoff/early.passed: $(PLACED_DEF) $(call stamp,early,$(SIGNOFF_INPUTS) $(wildcard constraints/*.sdc))
+	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out build/signoff/early
+	touch $@
+
+early-synth: build/synth/$(TOP).v
+	$(SIGNOFF_RUN) --early build/synth/$(TOP).v --out build/signoff/early_synth
+
+# continuous integration
+CI_STEPS := lint model-test bench mutants synth place-ci eqcheck-layout early floorplan-check
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# whole sign-off, outside CI
+signoff: synth place $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) -j 4
