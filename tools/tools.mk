@@ -51,3 +51,6 @@ sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBERTY@|$(LIBERTY_LIST)|' \
   -e 's|@THREADS@|$(TOOL_THREADS)|' $(EQ_JOB) > $(1)/job.yaml
 cd $(1) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -3 $(1)/run.log; exit $$status
 endef
+
+# four-state simulator for the reset check and the scan shift; the scripts fill in {files} and {top}
+FOURSTATE_SIM = $(POPPY) sim -f {files} --top {top} --threads 2 --seed 1 -nospecify
