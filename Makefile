@@ -95,8 +95,53 @@ build/signoff/early.passed: $(PLACED_DEF) $(call stamp,early,$(SIGNOFF_INPUTS) $
 early-synth: build/synth/$(TOP).v
 	$(SIGNOFF_RUN) --early build/synth/$(TOP).v --out build/signoff/early_synth
 
+# project checks beside sign-off
+CHECKS_DIR := build/checks
+FINAL_NETLIST ?= $(PNR_RESULTS)/6_final.v
+SCAN_CHAINS ?= $(PNR_REPORTS)/scan_chains.rpt
+SIGNOFF_PARASITICS ?= build/signoff/$(TOP)/parasitics
+SRAM_CLOCK_LEAD_FF := 45
+TIMER ?= sta
+
+.PHONY: fourstate fourstate-netlist netlist-check scan-shift loop-report clock-report checks
+
+fourstate:
+	$(PYTHON) scripts/fourstate.py --simulator '$(FOURSTATE_SIM)' --out $(CHECKS_DIR)/fourstate_rtl
+
+fourstate-netlist: $(FINAL_NETLIST)
+	$(PYTHON) scripts/fourstate.py --simulator '$(FOURSTATE_SIM)' --netlist $< --out $(CHECKS_DIR)/fourstate_netlist
+
+netlist-check: $(FINAL_NETLIST)
+	$(PYTHON) scripts/check_netlist.py $<
+
+scan-shift: $(FINAL_NETLIST) $(SCAN_CHAINS)
+	$(PYTHON) scripts/scan_shift.py $< --chains $(SCAN_CHAINS) --simulator '$(FOURSTATE_SIM)' --out $(CHECKS_DIR)/scan_shift
+
+loop-report: $(CHECKS_DIR)/acc_loop_SS.rpt $(CHECKS_DIR)/acc_loop_FF.rpt
+
+clock-report: $(CHECKS_DIR)/clocks_SS.rpt $(CHECKS_DIR)/clocks_FF.rpt
+
+$(CHECKS_DIR)/acc_loop_%.rpt: $(FINAL_NETLIST) $(FUNC_SDC) scripts/acc_loop_slack.tcl scripts/timing_setup.tcl
+	@mkdir -p $(@D)
+	NETLIST=$< SDC=$(FUNC_SDC) SPEF=$(SIGNOFF_PARASITICS)/$*.spef CORNER=$* LIBERTY="$(call corner_libs,$*)" \
+	  $(TIMER) -no_init -exit scripts/acc_loop_slack.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
+	mv $@.log $@
+
+$(CHECKS_DIR)/clocks_%.rpt: $(FINAL_NETLIST) $(FUNC_SDC) scripts/clock_report.tcl scripts/timing_setup.tcl
+	@mkdir -p $(@D)
+	NETLIST=$< SDC=$(FUNC_SDC) SPEF=$(SIGNOFF_PARASITICS)/$*.spef CORNER=$* LIBERTY="$(call corner_libs,$*)" \
+	  SRAM_LEAD=$(if $(filter FF,$*),$(SRAM_CLOCK_LEAD_FF)) \
+	  $(TIMER) -no_init -exit scripts/clock_report.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
+	mv $@.log $@
+
+checks: fourstate fourstate-netlist netlist-check scan-shift loop-report clock-report
+
+# checks of the placed netlist in CI
+netlist-check-ci:
+	$(MAKE) --no-print-directory netlist-check scan-shift FINAL_NETLIST=$(FLOW_NETLIST)
+
 # continuous integration
-CI_STEPS := lint model-test bench mutants synth place-ci eqcheck-layout early floorplan-check
+CI_STEPS := lint model-test bench mutants fourstate synth place-ci eqcheck-layout early floorplan-check netlist-check-ci
 
 ci:
 	@passed=0; failed=0; \

@@ -582,6 +582,11 @@ Both clocks run during reset. Each reset input must stay low for at least
 cycles. Each input passes a two-flop synchronizer in its domain, and every
 flip-flop has a synchronous reset or none. The pass-through bus has no reset.
 
+A reset ends at the second edge of its domain's clock after its input rises,
+when the synchronized reset falls. A subcarrier or ring word is accepted from
+the next edge on, the third after the input rises. Anything offered earlier
+is ignored.
+
 A core reset alone clears the update pipeline, the record queue, the counters,
 the registers, the per-user R bits, track bits, swept flags and countdowns,
 and the snapshot. ``beam_valid`` is low from the third ``clk`` edge after
