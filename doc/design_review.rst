@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+worked concrete cases through it. Every fault below was shown with a failing
+case, and each led to a change in the plan. A second reading later added the
+cases L1 to L3. The last column names the test or run that covers each one.
+Bench runs are named by their ``+test=`` argument, and model cases are in
+``model/test_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A gated register group whose enable stays low through reset gets no
+       clock edge, so its synchronous reset never acts, and a valid bit or a
+       queue pointer keeps its power-up value.
+     - high
+     - ``bmt_clock_gate`` opens while its domain's reset is asserted.
+     - four-state reset check (``make fourstate``); gate-level runs from
+       random starts in sign-off
+   * - R2
+     - With no write mask, a ring write of one field is a read-modify-write.
+       A job of the same user between its read and write loses either the
+       ring's field or the job's R entries.
+     - high
+     - The scheduler starts the pair only when no job of that user lies
+       between its read and write. Shift and k are latched at the first flag.
+     - ``conflict``
+   * - R3
+     - A short core reset leaves the ring's request high after the core
+       restarts, and a stale acknowledge completes the next request with
+       wrong data.
+     - medium
+     - Resets last at least 80 ns. The core takes a request only after seeing
+       it low once since reset, and the node starts one only after seeing the
+       acknowledge low.
+     - ``reset_core``, ``reset_ring``, ``reset_both``
+   * - R4
+     - With k = 8 and a full-scale wideband user, R saturates entry by entry,
+       is no longer positive semidefinite, and a negative metric would read
+       as the strongest beam in an unsigned format.
+     - medium
+     - Lane sums are signed in 38 bits and a negative sum is clamped to 0.
+     - ``metric``; ``test_metric_saturated_r_is_clamped``
+   * - R5
+     - Nothing in the update pipeline can wait, so a held ``beam_ready`` or a
+       run shorter than 16 would overwrite work in flight.
+     - medium
+     - The record queue drops a record when full and counts it. Short,
+       unframed and mixed-user runs start no job and are counted.
+       Accumulators hold on cycles without valid.
+     - ``framing`` (``beam_ready`` low for 127 and 2,000 cycles, runs of 1,
+       8 and 15, missing flags, user change, valid gaps)
+   * - O1
+     - One valid bit for R and the track, written 16 cycles apart, lets a
+       user's second job after reset discard the first job's R or start its
+       tracker from an unwritten word.
+     - medium
+     - Separate R and track bits, each set at its own write and read at its
+       own read.
+     - ``conflict`` (first two jobs back to back, after the first reset and
+       after a core reset)
+   * - O2
+     - A 32-bit R entry takes two 16-bit ring reads over 20 ns apart, and an
+       update between them returns a value that R never held.
+     - medium
+     - A ring read copies the whole group into a snapshot, and later parts
+       come from it.
+     - ``conflict`` (snapshot chains of a user updated every 16 cycles);
+       ``test_snapshot_keeps_parts_of_one_instant``
+   * - O3
+     - A ring read of a user before its first job returns power-up contents.
+     - low
+     - Reads of a group whose valid bit is clear return 0.
+     - ``registers``
+   * - O4
+     - The bisection budget was understated, and one lane leaves one spare
+       cycle between a sweep and a bisection of one user.
+     - medium
+     - Budget corrected. ``LANES`` = 1 is not built. At ``LANES`` = 2 a sweep
+       issues in 8 cycles and a bisection in three dependent levels.
+     - ``workload`` (sustained rate, same user back to back)
+   * - O5
+     - Truncating (Re +/- Im) x 181/256 before negation gives -floor(x) where
+       floor(-x) is meant.
+     - low
+     - The term is floor(181 v / 256) of the signed value, with a remainder
+       bit for the negated case.
+     - ``metric``; ``test_metric_floor_of_negative_45_degree_term``
+   * - B1
+     - An SRAM clock set 40 ps early at SS is about 24 ps early at FF, so
+       every SRAM input misses hold and needs buffers that do not fit against
+       the pin wall.
+     - high
+     - SRAM clocks at least 45 ps early at FF, LVT registers on SRAM inputs,
+       a 10 um soft-blocked strip before each pin wall.
+     - hold at FF in sign-off; SRAM clock arrival report
+   * - B2
+     - Ungated SRAM clocks draw about 3.2 mW each from the Liberty's per-edge
+       energy, nearly twice the plan's SRAM power.
+     - medium
+     - Each SRAM clock is gated on chip enable. The required SRAM power is
+       added on top of Liberty power.
+     - IR drop in sign-off
+   * - B3
+     - Broadcast and a whole 8 x 8 multiply in one stage take 650 to 700 ps
+       at SS.
+     - medium
+     - The multiply is split into a registered carry-save pair and the final
+       add.
+     - placed timing at SS (``runs/``)
+   * - B4
+     - The scan swap adds about 620 um2, so a netlist-sized outline starts at
+       57 to 58% utilization.
+     - low
+     - The outline is sized from the area with scan flip-flops.
+     - ``scripts/check_floorplan.py`` in CI
+   * - B5
+     - Sizing ``LANES`` by cell count alone could pick 1, which uses all 16
+       lane cycles on sweeps.
+     - low
+     - Accepted in part. ``LANES`` is the value nearest the size among those
+       that hold the rate.
+     - ``workload`` at the chosen ``LANES``
+   * - L1
+     - A ring write to a user without state sets the valid bit over
+       uninitialized SRAM bits, which the next job folds into R.
+     - medium
+     - When the bit is clear, the write merges into zeros, writes every word
+       that the bit covers and then sets it.
+     - ``registers``; ``test_write_to_clear_*``
+   * - L2
+     - A reply from one node can meet a request being forwarded to the next,
+       and the node has one output and no back-pressure.
+     - medium
+     - At most one request is outstanding on the whole ring until its reply
+       returns, as the interface states.
+     - ``registers``
+   * - L3
+     - A core reset just after the node has taken the read data can return
+       disturbed data as a good reply.
+     - medium
+     - The node waits three ``ring_clk`` cycles after taking the answer and
+       replies with an error if the core's reset appears.
+     - ``reset_core``
