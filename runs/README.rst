@@ -1,0 +1,43 @@
+Runs
+====
+
+One row for each layout or sign-off run that decided something. Timing is at
+SS for setup and FF for hold, with the locked uncertainty and 5% derate. Area
+is the standard-cell area without macros. Each row names its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01 synthesis, ``LANES`` 2, 3, 4
+     - 37d4891
+     - synthesis
+     - 51,389 / 52,742 / 54,347
+     - +1 (estimate)
+     - 0
+     - not timed
+     - -
+     - -
+     - 7,638 (``LANES`` 2)
+     - :doc:`r01_lanes`
+   * - r02 placement
+     - 37d4891
+     - detailed placement
+     - 54,550 and 2,672 taps
+     - +24.2
+     - 0
+     - -10.4 (ideal clocks)
+     - not routed
+     - not routed
+     - 8,917
+     - :doc:`r02_place`
