@@ -2,6 +2,7 @@
 import argparse
 import bisect
 import copy
+import functools
 import math
 import os
 import random
@@ -26,6 +27,7 @@ OP_ARM = 0x6
 OP_READY = 0x7
 OP_DRAIN = 0x8
 OP_MEASURE = 0x9
+OP_REPEAT = 0xA
 OP_HEADER = 0xF
 
 EXPECT_REPLY = 0
@@ -201,6 +203,21 @@ class Case:
             self.subcarrier(this_user, first and i == 0, last and i == length - 1, x_i, x_q, y_i, y_q,
                             run_length=length if (last and i == length - 1) else 0)
 
+    def repeat(self, user, block, count):
+        # the testbench loops over the block, so only its first turn is written out
+        words = [{"ref_i": ref_i & 0xFF, "ref_q": ref_q & 0xFF, "rx_i": [v & 0xFFF for v in rx_i],
+                  "rx_q": [v & 0xFFF for v in rx_q]} for ref_i, ref_q, rx_i, rx_q in block]
+        for turn in range(count):
+            for index, word in enumerate(words):
+                event = {"kind": "sc", "cycle": self.cycle, "valid": True, "first": False, "last": False,
+                         "user": user, "run_length": 0, **word}
+                if turn > 0:
+                    event["repeated"] = True
+                elif index == 0:
+                    event["repeat"] = (count, len(words))
+                self.events.append(event)
+                self.cycle += 1
+
     def idle(self, cycles):
         if cycles > 0:
             self.events.append({"kind": "idle", "cycle": self.cycle, "cycles": cycles})
@@ -330,9 +347,18 @@ class Case:
                     if end < event["cycle"] < end + 4 and event["modelled"] and event["first"]:
                         raise ValueError(f"{self.name}: first subcarrier {event['cycle'] - end} cycles after a reset")
 
-        job_ends = [(e["cycle"], e["user"], e["seq"]) for e in events if e["kind"] == "sc" and e["modelled"] and e["last"]]
-        firsts = [(e["cycle"], e["user"], e["seq"]) for e in events if e["kind"] == "sc" and e["modelled"] and e["first"]]
-        activity = [(e["cycle"], e["seq"]) for e in events if e["kind"] == "sc" and e["modelled"]]
+        modelled = [e for e in events if e["kind"] == "sc" and e["modelled"]]
+        stream = {
+            "last": [(e["cycle"], e["user"], e["seq"]) for e in modelled if e["last"]],
+            "first": [(e["cycle"], e["user"], e["seq"]) for e in modelled if e["first"]],
+            "any": [(e["cycle"], e["user"], e["seq"]) for e in modelled],
+        }
+        stream_cycles = {name: [item[0] for item in items] for name, items in stream.items()}
+
+        def between(name, low, high, after_seq):
+            cycles = stream_cycles[name]
+            span = stream[name][bisect.bisect_left(cycles, low):bisect.bisect_left(cycles, high)]
+            return [item for item in span if item[2] > after_seq]
 
         # a drain waits until every earlier job has finished, and a core reset ends them
         last_drain = -1
@@ -342,9 +368,6 @@ class Case:
             if event["kind"] != "ring":
                 continue
             event["settled_seq"] = last_drain
-            job_ends_now = [j for j in job_ends if j[2] > last_drain]
-            firsts_now = [f for f in firsts if f[2] > last_drain]
-            activity_now = [a for a in activity if a[1] > last_drain]
             start, end = event["cycle"], event["window_end"]
             for reset in resets:
                 if reset["armed"]:
@@ -364,13 +387,13 @@ class Case:
             window, user, part = DECODER.decode(event["addr"])
             # the reply comes before the stream event at the window's end is driven
             if window in ("r", "trk", "pwr"):
-                clash = [j for j in job_ends_now if j[1] == user and start - JOB_LATENCY <= j[0] < end]
+                clash = [j for j in between("last", start - JOB_LATENCY, end, last_drain) if j[1] == user]
             elif window == "cfg":
-                clash = [f for f in firsts_now if f[1] == user and start - 2 <= f[0] < end]
+                clash = [f for f in between("first", start - 2, end, last_drain) if f[1] == user]
             elif window == "reg" and part in (bm.ADDR_CONTROL, bm.ADDR_GAIN_ANGLE, bm.ADDR_GAIN_RATE):
-                clash = [j for j in job_ends_now if start - JOB_LATENCY <= j[0] < end]
+                clash = between("last", start - JOB_LATENCY, end, last_drain)
             elif window == "reg":
-                clash = [a for a in activity_now if start - JOB_LATENCY <= a[0] < end]
+                clash = between("any", start - JOB_LATENCY, end, last_drain)
             else:
                 clash = []
             if clash and not event["conflict"]:
@@ -599,6 +622,11 @@ class Case:
         for event in self.events:
             kind = event["kind"]
             if kind == "sc":
+                if event.get("repeated"):
+                    continue
+                if "repeat" in event:
+                    count, length = event["repeat"]
+                    words.append(OP_REPEAT << 124 | length << 32 | count)
                 words.append(OP_STREAM << 124 | int(event["valid"]) << 120 | int(event["first"]) << 119
                              | int(event["last"]) << 118 | event["user"] << 112 | event["ref_i"] << 104
                              | event["ref_q"] << 96 | pack12(event["rx_i"]) << 48 | pack12(event["rx_q"]))
@@ -705,6 +733,86 @@ def setup_users(case, users, k_choices=(1, 2, 3, 4, 5, 6, 7, 8), **options):
 def small_users(case, users):
     for user in users:
         case.channels[user] = Channel(case.rng, 1.0, 0.0, small=True)
+
+
+LONGEST_RUN = 65535
+REPEAT_BLOCK = 16
+REPEAT_TURNS = 128
+UNIT_REFERENCES = ((1, 0), (0, 1), (-1, 0), (0, -1))
+
+
+def quarter_turns(h, turns):
+    h_i, h_q = h
+    for _ in range(turns % 4):
+        h_i, h_q = -h_q, h_i
+    return h_i, h_q
+
+
+def random_estimate(rng):
+    return [(rng.randrange(-128, 128), rng.randrange(-128, 128)) for _ in range(4)]
+
+
+def direct_sample(rng, h):
+    # with shift 0 and a reference of unit magnitude the estimate is the sample turned back
+    x_i, x_q = rng.choice(UNIT_REFERENCES)
+    rx_i = [h_i * x_i - h_q * x_q for h_i, h_q in h]
+    rx_q = [h_i * x_q + h_q * x_i for h_i, h_q in h]
+    if [bm.chan_est(rx_i[p], rx_q[p], x_i, x_q, 0) for p in range(4)] != list(h):
+        raise ValueError(f"sample for estimate {h} does not come back")
+    return x_i, x_q, rx_i, rx_q
+
+
+def phased_block(rng, phases):
+    # ports share one magnitude per subcarrier, so a pair's term follows from its phase difference alone
+    block = []
+    for _ in range(REPEAT_BLOCK - 1):
+        base = (rng.randrange(124, 128), rng.randrange(124, 128))
+        turn = rng.randrange(4)
+        block.append([quarter_turns(base, phase + turn) for phase in phases])
+    block.insert(rng.randrange(REPEAT_BLOCK), random_estimate(rng))
+    return block
+
+
+def long_run(case, user, plan, during=None):
+    rng = case.rng
+    fixed = sum(cycles for _, cycles in plan[:-1])
+    plan = plan[:-1] + [(plan[-1][0], LONGEST_RUN - 2 - fixed)]
+    sums = [0] * bm.ENTRIES
+    lowest = [0] * bm.ENTRIES
+    highest = [0] * bm.ENTRIES
+    crossed = [False] * bm.ENTRIES
+
+    def account(block, turns):
+        step = [sum(terms) for terms in zip(*(bm.covariance_terms(h) for h in block))]
+        for _ in range(turns):
+            for e in range(bm.ENTRIES):
+                before = sums[e]
+                sums[e] += step[e]
+                if lowest[e] <= -(1 << 28) and before <= 0 < sums[e]:
+                    crossed[e] = True
+                lowest[e] = min(lowest[e], sums[e])
+                highest[e] = max(highest[e], sums[e])
+
+    def subcarrier(h, first=False, last=False):
+        x_i, x_q, rx_i, rx_q = direct_sample(rng, h)
+        case.subcarrier(user, first, last, x_i, x_q, rx_i, rx_q, run_length=LONGEST_RUN if last else 0)
+        account([h], 1)
+
+    subcarrier(random_estimate(rng), first=True)
+    for phases, cycles in plan:
+        while cycles >= REPEAT_BLOCK:
+            turns = min(REPEAT_TURNS, cycles // REPEAT_BLOCK)
+            block = phased_block(rng, phases)
+            case.repeat(user, [direct_sample(rng, h) for h in block], turns)
+            account(block, turns)
+            cycles -= turns * REPEAT_BLOCK
+            if during is not None:
+                during()
+                during = None
+        for h in phased_block(rng, phases)[:cycles]:
+            subcarrier(h)
+    subcarrier(random_estimate(rng), last=True)
+    return highest, crossed
 
 
 def smoke(case):
@@ -885,6 +993,74 @@ def registers(case):
     case.read_group("r", 2, [0, 4, 5, 31])
     case.read_group("trk", 3)
     case.read_group("pwr", 4, [0, 7, 15])
+    case.wait_ring()
+    case.drain()
+    every_user(case)
+
+
+def configure_everyone(case):
+    # each user gets its own pair of shift and k, and a channel that suits the shift
+    rng = case.rng
+    settings = [(shift, k) for shift in range(4, 12) for k in range(1, 9)]
+    rng.shuffle(settings)
+    for user, (shift, k) in enumerate(settings):
+        amplitude = 2 ** shift * 80 / 16200 * rng.uniform(0.8, 1.25)
+        case.channels[user] = Channel(rng, amplitude, amplitude * rng.uniform(0.0, 4.0))
+        case.write(bm.ADDR_USER_CFG + user, rng.randrange(512) << 7 | (k - 1) << 4 | shift)
+
+
+def every_user(case):
+    rng = case.rng
+    users = list(range(bm.USERS))
+
+    # two jobs for every user from clear valid bits
+    case.core_reset()
+    case.idle(CORE_RESET_CYCLES + RESET_TRAIL)
+    configure_everyone(case)
+    case.wait_ring()
+    case.ready(70)
+    for _ in range(2):
+        for user in rng.sample(users, len(users)):
+            case.run(user)
+    case.idle(JOB_LATENCY)
+    case.wait_ring()
+    for user in users:
+        case.read_group("r", user, [0, 1])
+    case.wait_ring()
+    case.drain()
+
+    # ring writes to every user while its bits are clear, then jobs that start from them
+    case.core_reset()
+    case.idle(CORE_RESET_CYCLES + RESET_TRAIL)
+    configure_everyone(case)
+    r_parts = {}
+    for user in users:
+        window = "trk" if user % 2 == 0 else "pwr"
+        part = rng.randrange(GROUP_PARTS[window])
+        data = rng.randrange(256) if (window, part) == ("trk", 3) else rng.randrange(65536)
+        case.write(group_address(window, user, part), data)
+        # R part 7 of an even user and part 9 of an odd one share their low six address bits with USER_CFG 7 and 41
+        r_parts[user] = (7 if user % 2 == 0 else 9) if user % 4 < 2 else rng.randrange(32)
+        case.write(group_address("r", user, r_parts[user]), rng.randrange(65536))
+    for addr in (bm.ADDR_FRAMING_COUNT, 0x0029, 0x0047, 0x0069):
+        case.write(addr, rng.randrange(65536))
+        case.read(addr, data=rng.randrange(65536))
+    for user in (7, 41, 51):
+        case.read_group("trk", user)
+        case.read_group("pwr", user, [0, 15])
+        case.read_group("r", user, [0, r_parts[user]])
+    case.wait_ring()
+    case.idle(JOB_LATENCY + 20)
+    for user in users:
+        case.read(bm.ADDR_USER_CFG + user, data=rng.randrange(65536))
+    case.wait_ring()
+    for _ in range(2):
+        for user in rng.sample(users, len(users)):
+            case.run(user)
+    case.idle(JOB_LATENCY)
+    case.wait_ring()
+    for user in users:
+        case.read(group_address("r", user, r_parts[user]))
     case.wait_ring()
     case.drain()
 
@@ -1221,6 +1397,46 @@ def metric(case):
     case.read_group("trk", 47)
     case.read_group("trk", 48)
     case.read(bm.ADDR_JOB_COUNT)
+    case.wait_ring()
+    case.drain()
+    carry_chains(case)
+
+
+def carry_chains(case):
+    # port phases are in quarter turns, chosen so that each accumulator passes 2^30 in some run
+    # and each off-diagonal one climbs through zero from below -2^28
+    users = (56, 57, 58)
+    plans = (
+        [((0, 2, 0, 2), 13000), ((0, 0, 0, 0), None)],
+        [((2, 2, 0, 0), 9200), ((3, 0, 3, 0), 9200), ((1, 0, 1, 0), None)],
+        [((3, 3, 0, 0), 13000), ((1, 1, 0, 0), None)],
+    )
+    for user, k in zip(users, (2, 5, 8)):
+        case.write(bm.ADDR_USER_CFG + user, (k - 1) << 4)
+    case.wait_ring()
+
+    highest = [0] * bm.ENTRIES
+    crossed = [False] * bm.ENTRIES
+    for index, (user, plan) in enumerate(zip(users, plans)):
+        during = functools.partial(case.read_group, "r", users[index - 1]) if index else None
+        peaks, crossings = long_run(case, user, plan, during)
+        highest = [max(a, b) for a, b in zip(highest, peaks)]
+        crossed = [a or b for a, b in zip(crossed, crossings)]
+    short = [e for e in range(bm.ENTRIES) if highest[e] < 1 << 30]
+    uncrossed = [e for e in range(4, bm.ENTRIES) if not crossed[e]]
+    if short or uncrossed:
+        raise ValueError(f"{case.name}: entries {short} stay below 2^30, entries {uncrossed} never climb through zero")
+    case.idle(JOB_LATENCY)
+    case.wait_ring()
+    case.read_group("r", users[-1])
+
+    # a second job folds a short run into the large R
+    for user in users:
+        case.run(user)
+    case.idle(JOB_LATENCY)
+    case.wait_ring()
+    for user in users:
+        case.read_group("r", user, [0, 1, 10, 11, 30, 31])
     case.wait_ring()
     case.drain()
 
