@@ -39,3 +39,21 @@ export POST_PDN_TCL = $(BLOCK_FLOW)/supply_pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_FLOW)/scan_stitch.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 1
+
+# clock tree
+export PRE_CTS_TCL = $(BLOCK_FLOW)/cts_detach.tcl
+export POST_CTS_TCL = $(BLOCK_FLOW)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SRAM_CLOCK_LEAD = 50
+export HOLD_SLACK_MARGIN = 5
+
+# routing
+export PRE_DETAIL_ROUTE_TCL = $(BLOCK_FLOW)/decap.tcl
+
+# Decap goes in before detailed routing, since its M1 would break spacing to
+# wires drawn before it, so the fill after routing is plain filler. The
+# platform appends its decap cells to this list, hence the override.
+override export FILL_CELLS = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# reports
+export SKIP_REPORT_METRICS = 1

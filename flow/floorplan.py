@@ -27,6 +27,10 @@ TRACKERS = ("u_ram_trk0", "u_ram_trk1")
 MACRO_PARENT = "u_update"
 
 PIN_STRIP = 10.0
+# The top pins of a 64x256 SRAM lie 0.17 um below its edge, and the router
+# cannot keep M4 spacing to the next SRAM's obstruction when the column is
+# stacked flush, so the SRAMs stand ten M4 pitches apart.
+SRAM_GAP = 10 * M4_PITCH
 CORNER_KEEPOUT = 2.0
 PIN_PITCH = 0.480
 MIN_PIN_PITCH = 0.192
@@ -258,8 +262,8 @@ def main():
         y = snap_down(top - row_height, MACRO_Y_STEP)
         placements.append((name, east_x, y, "R0"))
         strips.append((east_x - PIN_STRIP, y, east_x, y + row_height))
-        top = y
-    band_top = top
+        top = y - SRAM_GAP
+    band_top = top + SRAM_GAP
     west_top = height
     if height < PWR_MOVE_HEIGHT:
         y = snap_down(height - row_height, MACRO_Y_STEP)

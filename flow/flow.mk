@@ -6,6 +6,7 @@ PNR_DIR ?= build/pnr
 PNR_THREADS ?= 8
 SYNTH_NETLIST ?= build/synth/garwolin_bmt.v
 PNR_SDC ?= $(if $(FLOW_SDC),$(FLOW_SDC),constraints/flow.sdc)
+FUNC_SDC ?= constraints/func.sdc
 PNR_CELL_AREA ?=
 PICTURE_EXE ?= openroad
 PYTHON ?= python3
@@ -26,6 +27,14 @@ corner_libs = $(foreach vt,LVT SLVT,$(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_n
   $(foreach group,SIMPLE AO OA,$(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz) \
   $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(SRAM_LIBS)
 PNR_RUN = $(OPENROAD_EXE) -exit -no_init -threads $(PNR_THREADS)
+
+# Steps of our own run through the stock flow's run target, which records no
+# time, so their time and peak memory are appended to their logs.
+PNR_LOGS = $(PNR_DIR)/logs/asap7/garwolin_bmt/base
+pnr_script = /usr/bin/time -a -o $(PNR_LOGS)/$(2).log \
+  -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.' \
+  $(ORFS) run RUN_SCRIPT=$(abspath flow/$(1)) RUN_LOG_NAME_STEM=$(2)
+
 $(PNR_REPORTS)/%.rpt: export PNR_SLOW_LIBS = $(call corner_libs,SS)
 $(PNR_REPORTS)/%.rpt: export PNR_FAST_LIBS = $(call corner_libs,FF)
 $(PNR_REPORTS)/%.rpt: export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -35,8 +44,13 @@ $(PNR_REPORTS)/%.rpt: export REPORTS_DIR = $(abspath $(PNR_REPORTS))
 PLACED_DEF = $(PNR_RESULTS)/3_3_place_gp.def
 FLOW_NETLIST = $(PNR_RESULTS)/3_3_place_gp.v
 FLOORPLAN_CHECK = $(MAKE) --no-print-directory check-floorplan
+FINAL_DEF = $(PNR_RESULTS)/6_final.def
+FINAL_GDS = $(PNR_RESULTS)/6_final.gds
+FINAL_NETLIST = $(PNR_RESULTS)/6_final.v
+VIEWS_DIR ?= build/views
 
-.PHONY: floorplan place place-ci place-picture check-floorplan pnr-tool
+.PHONY: floorplan place place-ci place-picture check-floorplan pnr-tool cts grt route eco final gds \
+  views route-picture pnr-times
 
 pnr-tool:
 	@test -n "$(OPENROAD_EXE)" || { echo "OPENROAD_EXE names no place-and-route tool"; exit 1; }
@@ -45,6 +59,13 @@ floorplan: $(PNR_RESULTS)/2_floorplan.def
 place-ci: $(PLACED_DEF) $(FLOW_NETLIST) $(PNR_REPORTS)/place_gp_checks.rpt
 place: place-ci $(PNR_RESULTS)/3_place.def $(PNR_REPORTS)/place_checks.rpt $(PNR_REPORTS)/place_timing.rpt
 place-picture: runs/place.png
+cts: $(PNR_RESULTS)/4_cts.def $(PNR_REPORTS)/cts_timing.rpt
+grt: $(PNR_RESULTS)/5_1_grt.def $(PNR_REPORTS)/grt_timing.rpt
+route: $(PNR_RESULTS)/5_route.def $(PNR_REPORTS)/route_timing.rpt
+eco: $(PNR_RESULTS)/5_4_eco.def $(PNR_REPORTS)/eco_timing.rpt
+final: $(FINAL_DEF) $(FINAL_NETLIST) $(PNR_REPORTS)/final_timing.rpt
+gds: $(FINAL_GDS)
+route-picture: runs/route.png
 
 # netlist and constraints
 $(PNR_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(PNR_SDC) flow/config.mk | pnr-tool
@@ -81,6 +102,71 @@ $(PNR_RESULTS)/3_3_place_gp.odb: $(PNR_RESULTS)/3_1_place_gp_skip_io.odb
 $(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# clock tree
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb flow/cts_detach.tcl flow/cts_repair.tcl
+	$(ORFS) do-4_1_cts do-4_cts
+
+$(PNR_RESULTS)/4_cts.sdc: $(PNR_RESULTS)/4_cts.odb ;
+
+# global route, detailed route and fill
+$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+$(PNR_RESULTS)/5_1_grt.sdc: $(PNR_RESULTS)/5_1_grt.odb ;
+
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb flow/decap.tcl
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(PNR_RESULTS)/5_route.sdc: $(PNR_RESULTS)/5_route.odb ;
+
+# timing repair on the routed design
+$(PNR_RESULTS)/5_4_eco.odb: $(PNR_RESULTS)/5_route.odb flow/eco.tcl
+	$(call pnr_script,eco.tcl,5_4_eco)
+
+$(PNR_RESULTS)/5_4_eco.sdc: $(PNR_RESULTS)/5_4_eco.odb ;
+
+# Sign-off layout, netlist and parasitics. The DEF is written before the
+# extraction, which drops the router's patches.
+$(FINAL_DEF) $(FINAL_NETLIST): $(PNR_RESULTS)/6_final.odb ;
+
+$(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/5_4_eco.odb flow/final.tcl
+	$(call pnr_script,final.tcl,6_final)
+
+$(PNR_RESULTS)/6_final.sdc $(PNR_RESULTS)/6_final_slow.spef $(PNR_RESULTS)/6_final_fast.spef: \
+  $(PNR_RESULTS)/6_final.odb ;
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(ORFS) do-gds
+
+# hand-off views, each corner's timing model in a session of its own
+$(PNR_RESULTS)/views.sdc: $(FUNC_SDC)
+	sed '/set_driving_cell/d' $< > $@
+
+$(PNR_RESULTS)/garwolin_bmt_%.lib: $(PNR_RESULTS)/6_final.odb $(PNR_RESULTS)/views.sdc flow/views.tcl
+	$(call pnr_script,views.tcl,6_views_$*) CORNERS=$* VIEW_SDC=$(abspath $(PNR_RESULTS)/views.sdc)
+
+$(PNR_RESULTS)/garwolin_bmt.lef: $(PNR_RESULTS)/garwolin_bmt_slow.lib ;
+
+VIEW_FILES = $(FINAL_GDS) $(PNR_RESULTS)/garwolin_bmt.lef $(PNR_RESULTS)/garwolin_bmt_slow.lib \
+  $(PNR_RESULTS)/garwolin_bmt_fast.lib $(FINAL_NETLIST) $(PNR_RESULTS)/6_final_slow.spef \
+  $(PNR_RESULTS)/6_final_fast.spef
+
+views: $(VIEW_FILES) $(FUNC_SDC) constraints/shift.sdc
+	mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_GDS) $(VIEWS_DIR)/garwolin_bmt.gds
+	cp $(PNR_RESULTS)/garwolin_bmt.lef $(VIEWS_DIR)/garwolin_bmt.lef
+	cp $(PNR_RESULTS)/garwolin_bmt_slow.lib $(VIEWS_DIR)/garwolin_bmt_ss.lib
+	cp $(PNR_RESULTS)/garwolin_bmt_fast.lib $(VIEWS_DIR)/garwolin_bmt_ff.lib
+	cp $(FINAL_NETLIST) $(VIEWS_DIR)/garwolin_bmt.v
+	cp $(PNR_RESULTS)/6_final_slow.spef $(VIEWS_DIR)/garwolin_bmt_ss.spef
+	cp $(PNR_RESULTS)/6_final_fast.spef $(VIEWS_DIR)/garwolin_bmt_ff.spef
+	cp $(FUNC_SDC) $(VIEWS_DIR)/garwolin_bmt_func.sdc
+	cp constraints/shift.sdc $(VIEWS_DIR)/garwolin_bmt_shift.sdc
+
+# run time and peak memory of every stage
+pnr-times:
+	$(ORFS) elapsed
+
 # databases as DEF, for sign-off and pictures
 $(PNR_RESULTS)/%.def: $(PNR_RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_init flow/export.tcl
@@ -101,10 +187,39 @@ $(PNR_REPORTS)/place_timing.rpt: $(PNR_RESULTS)/3_place.odb flow/report_timing.t
 	ODB_FILE=$< SDC_FILE=$(PNR_RESULTS)/3_place.sdc $(PNR_RUN) flow/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	mv $@.log $@
 
+$(PNR_REPORTS)/cts_timing.rpt: $(PNR_RESULTS)/4_cts.odb flow/report_timing.tcl
+	ODB_FILE=$< SDC_FILE=$(PNR_RESULTS)/4_cts.sdc $(PNR_RUN) flow/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.log $@
+
+$(PNR_REPORTS)/grt_timing.rpt: $(PNR_RESULTS)/5_1_grt.odb flow/report_timing.tcl
+	ODB_FILE=$< SDC_FILE=$(PNR_RESULTS)/5_1_grt.sdc PARASITICS=global_routing GUIDE_FILE=$(PNR_RESULTS)/route.guide \
+	  $(PNR_RUN) flow/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.log $@
+
+$(PNR_REPORTS)/route_timing.rpt: $(PNR_RESULTS)/5_route.odb flow/report_timing.tcl
+	ODB_FILE=$< SDC_FILE=$(PNR_RESULTS)/5_route.sdc PARASITICS=extraction \
+	  $(PNR_RUN) flow/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.log $@
+
+$(PNR_REPORTS)/eco_timing.rpt: $(PNR_RESULTS)/5_4_eco.odb flow/report_timing.tcl
+	ODB_FILE=$< SDC_FILE=$(PNR_RESULTS)/5_4_eco.sdc PARASITICS=extraction \
+	  $(PNR_RUN) flow/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.log $@
+
+$(PNR_REPORTS)/final_timing.rpt: $(PNR_RESULTS)/6_final.odb flow/report_timing.tcl
+	ODB_FILE=$< SDC_FILE=$(PNR_RESULTS)/6_final.sdc \
+	  PARASITICS="slow $(PNR_RESULTS)/6_final_slow.spef fast $(PNR_RESULTS)/6_final_fast.spef" \
+	  $(PNR_RUN) flow/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.log $@
+
 check-floorplan: $(PNR_RESULTS)/2_floorplan.def $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_RESULTS)/2_floorplan.def \
 	  --placed $(PLACED_DEF) --lef $(PNR_LEFS) --config flow/config.mk
 
 runs/place.png: $(PNR_RESULTS)/3_place.def flow/picture.tcl
-	env QT_QPA_PLATFORM=offscreen LEFS="$(PNR_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ \
+	env QT_QPA_PLATFORM=offscreen LEFS="$(PNR_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=480 \
+	  $(PICTURE_EXE) -no_init -exit flow/picture.tcl
+
+runs/route.png: $(FINAL_DEF) flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen LEFS="$(PNR_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=360 ROUTING=1 \
 	  $(PICTURE_EXE) -no_init -exit flow/picture.tcl

@@ -41,3 +41,48 @@ is the standard-cell area without macros. Each row names its record.
      - not routed
      - 8,917
      - :doc:`r02_place`
+   * - r03 clock tree
+     - this commit
+     - clock tree, repair
+     - 58,913
+     - +33.4
+     - 0
+     - +5.8
+     - -
+     - -
+     - -
+     - :doc:`r03_clock_tree`
+   * - r04 hold repair
+     - this commit
+     - clock tree to global route
+     - 59,932
+     - +12.5 (global route)
+     - 0
+     - +6.5
+     - 1 edge
+     - -
+     - -
+     - :doc:`r04_hold`
+   * - r05 route
+     - this commit
+     - detailed route, fill, ECO, GDS
+     - 59,932
+     - +34.2
+     - 0
+     - +6.0
+     - 1 edge at global route
+     - 0
+     - 9,212
+     - :doc:`r05_route`
+   * - r06 sign-off groups
+     - this commit
+     - sign-off slack, electrical, clocks, layout
+     - 59,932
+     - +41.7
+     - 0
+     - +6.1
+     - -
+     - 0 router violations
+     - 9,212
+     - :doc:`r06_signoff`
+

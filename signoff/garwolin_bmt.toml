@@ -6,7 +6,7 @@ layout = "build/pnr/results/asap7/garwolin_bmt/base"
 
 [files]
 synth = "build/synth/garwolin_bmt.v"
-def = "$layout/3_place.def"
+def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
 # memories
