@@ -42,7 +42,7 @@ is the standard-cell area without macros. Each row names its record.
      - 8,917
      - :doc:`r02_place`
    * - r03 clock tree
-     - this commit
+     - b19179e
      - clock tree, repair
      - 58,913
      - +33.4
@@ -53,7 +53,7 @@ is the standard-cell area without macros. Each row names its record.
      - -
      - :doc:`r03_clock_tree`
    * - r04 hold repair
-     - this commit
+     - b19179e
      - clock tree to global route
      - 59,932
      - +12.5 (global route)
@@ -64,7 +64,7 @@ is the standard-cell area without macros. Each row names its record.
      - -
      - :doc:`r04_hold`
    * - r05 route
-     - this commit
+     - b19179e
      - detailed route, fill, ECO, GDS
      - 59,932
      - +34.2
@@ -75,7 +75,7 @@ is the standard-cell area without macros. Each row names its record.
      - 9,212
      - :doc:`r05_route`
    * - r06 sign-off groups
-     - this commit
+     - b19179e
      - sign-off slack, electrical, clocks, layout
      - 59,932
      - +41.7
