@@ -85,4 +85,14 @@ is the standard-cell area without macros. Each row names its record.
      - 0 router violations
      - 9,212
      - :doc:`r06_signoff`
-
+   * - r07 whole sign-off
+     - b19179e
+     - GDS, sign-off, own checks
+     - 59,927
+     - +41.7
+     - 0
+     - +6.1
+     - -
+     - 0
+     - 9,212
+     - :doc:`r07_signoff_full`
