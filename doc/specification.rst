@@ -11,6 +11,11 @@ record. The block is one flat ASAP7 hard macro with five SRAMs, closed at
 1.125 GHz (888.888 ps) at SS, 0.63 V, 100 C, with hold met at FF. The radio-unit
 chip carries two identical instances, one per antenna panel.
 
+The RTL is frozen at commit 74c6750. The outline fixed at freeze is
+132.678 x 185.760 um, 24,646 um2, which gives 53.9% utilization at the
+floorplan with the scan flip-flops' area. After freeze an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
+
 The behaviour at the ports and registers, with every bit-exact rule, is in
 :doc:`interface`. The internal unit boundaries are in :doc:`units`. This
 document gives the plan: data flow, memories, clocks, floorplan, power and
@@ -206,7 +211,8 @@ and south edges, sized for 54% utilization at the floorplan with the scan
 flip-flops' area, since the swap adds about a quarter to each flip-flop. The
 three 64x256 SRAMs (33.25 x 46.8 um each) stand in a column flush with the east
 edge, unrotated, with their pin walls facing west into the logic that reads
-them. The column is 140.4 um tall, plus the pass-through band below it. A strip
+them. The column is 141.4 um tall, with a 0.48 um gap between macros that
+keeps their M4 pins apart, plus the pass-through band below it. A strip
 10 um wide in front of each pin wall is kept under a soft blockage for the SRAM
 input registers and their hold buffers. The pass-through bus has a band of its
 own along the south edge, with its first stage at the west pins, its second
@@ -232,9 +238,11 @@ The core tree starts at the south-edge ``clk`` pin. The SRAM clock pins are
 placed at least 45 ps ahead of the mean register arrival at FF (about 75 ps at
 SS, since tree delays shrink at FF), so that the 63 ps of derated hold and
 uncertainty on each of the 864 SRAM inputs is met with few buffers. The
-registers that drive SRAM inputs are LVT and drive the pins directly. Each
-SRAM's clock gate sits ahead of its early tap. The ring domain has a tree of
-its own from the south-edge ``ring_clk`` pin.
+registers that drive SRAM inputs are LVT and drive the pins directly. The
+five SRAM clock gates are taken off the register tree and fed by a branch of
+their own from a buffer at the ``clk`` pin, and delay buffers at the root of
+the register tree give the lead. The ring domain has a tree of its own from
+the south-edge ``ring_clk`` pin.
 
 Timing budget
 -------------
