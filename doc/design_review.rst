@@ -6,9 +6,9 @@ worked concrete cases through it. Every fault below was shown with a failing
 case, and each led to a change in the plan. A second reading later added the
 cases L1 to L3. The last column names the test or run that covers each one.
 Bench runs are named by their ``+test=`` argument, and model cases are in
-``model/test_model.py``. Every bench run, the model cases, the four-state
-check and the sign-off checks named here passed in the whole sign-off run r07
-(``runs/``), where the SRAM clock led the registers by 54.6 ps or more at FF
+``model/test_model.py``. The model cases pass in CI. Every bench run, the
+four-state check and the sign-off checks named here passed in the whole
+sign-off run r07 (``runs/``), where the SRAM clock led the registers by 54.6 ps or more at FF
 and hold was met at FF by 6.1 ps.
 
 .. list-table::
