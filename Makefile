@@ -8,7 +8,7 @@ SIGNOFF_RUN := signoff run $(SIGNOFF_CONFIG) -j 4
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: all lint model-test bench mutants synth eqcheck eqcheck-layout early early-synth \
+.PHONY: all lint model-test bench mutants coverage synth eqcheck eqcheck-layout early early-synth \
         floorplan-check ci signoff
 .DELETE_ON_ERROR:
 
@@ -50,6 +50,13 @@ mutants: build/signoff/mutants.passed
 
 build/signoff/mutants.passed: build/signoff/bench.passed
 	$(SIGNOFF_RUN) --only mutants --out build/signoff/mutants
+	touch $@
+
+# coverage of the whole bench, from RTL freeze on
+coverage: build/signoff/coverage.passed
+
+build/signoff/coverage.passed: build/signoff/bench.passed
+	$(SIGNOFF_RUN) --only coverage --out build/signoff/coverage
 	touch $@
 
 # synthesis, whose results are copied only when their content changes, so the
@@ -141,7 +148,7 @@ netlist-check-ci:
 	$(MAKE) --no-print-directory netlist-check scan-shift FINAL_NETLIST=$(FLOW_NETLIST)
 
 # continuous integration
-CI_STEPS := lint model-test bench mutants fourstate synth place-ci eqcheck-layout early floorplan-check netlist-check-ci
+CI_STEPS := lint model-test bench mutants coverage fourstate synth place-ci eqcheck-layout early floorplan-check netlist-check-ci
 
 ci:
 	@passed=0; failed=0; \
