@@ -96,3 +96,14 @@ is the standard-cell area without macros. Each row names its record.
      - 0
      - 9,212
      - :doc:`r07_signoff_full`
+   * - r08 whole sign-off
+     - e238e23
+     - GDS, sign-off, own checks; SIGNOFF PASS
+     - 59,927
+     - +41.7
+     - 0
+     - +6.1
+     - -
+     - 0
+     - 9,212
+     - :doc:`r08_signoff_final`

@@ -56,7 +56,9 @@ is committed for the ``rebuilt`` check.
      - 93.3%, 100%
 
 The project's own checks all passed on the same layout: the four-state reset
-check on the RTL and the final netlist, the netlist check (SLVT 3.6%, three
+check on the RTL and the final netlist, the netlist check (SLVT 1.4%, 846 of 59,927
+cells; this record first said 3.6%, the placed figure of r02;
+see :doc:`r08_signoff_final`; three
 stages on all 272 pass-through bits, 16 chains), the scan shift through every
 chain, and the reports below.
 
