@@ -78,3 +78,8 @@ figure.
      - 93.3% (28 of 30), 100% (20 of 20)
    * - Subcarriers per cycle
      - 1.0
+
+A repeat of ``make signoff`` in a fresh clone of b0bab48, whose changes since
+e238e23 are records and the README only, again gave SIGNOFF PASS with the
+same figures, and every own check passed. ``.ci/run`` in a fresh clone of the
+same commit, with an empty HOME, ended with "12 passed, 0 failed".
