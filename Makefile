@@ -8,7 +8,7 @@ SIGNOFF_RUN := signoff run $(SIGNOFF_CONFIG) -j 4
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: all lint model-test bench mutants coverage synth eqcheck eqcheck-layout early early-synth \
+.PHONY: all lint model-test bench mutants coverage synth equivalence equivalence-layout early early-synth \
         floorplan-check ci signoff
 .DELETE_ON_ERROR:
 
@@ -73,20 +73,20 @@ build/synth/done: $(call stamp,synth,$(RTL) $(FUNC_SDC) $(FLOW_SDC) $(SYNTH_SCRI
 	rm -rf build/synth/hints && cp -r build/synth/run/hints build/synth/hints
 	touch $@
 
-# equivalence with the RTL, of EQ_NETLIST in a run named EQ_NAME, so that CI
-# can prove the placed netlist the same way
-EQ_NETLIST ?= build/synth/$(TOP).v
-EQ_NAME ?= synth
+# equivalence with the RTL, of EQUIVALENCE_NETLIST in a run named
+# EQUIVALENCE_NAME, so that CI can prove the placed netlist the same way
+EQUIVALENCE_NETLIST ?= build/synth/$(TOP).v
+EQUIVALENCE_NAME ?= synth
 
-eqcheck: build/eqcheck/$(EQ_NAME).passed
+equivalence: build/equivalence/$(EQUIVALENCE_NAME).passed
 
-build/eqcheck/$(EQ_NAME).passed: $(EQ_NETLIST) build/synth/$(TOP).v \
-    $(call stamp,eqcheck,$(RTL) $(EQ_JOB) tools/strip_ports.py,$(TOOL_VERSIONS))
-	$(call run_equivalence,$(abspath $(shell readlink -f build))/eqcheck/$(EQ_NAME),$(abspath $(EQ_NETLIST)),$(abspath build/synth/hints))
+build/equivalence/$(EQUIVALENCE_NAME).passed: $(EQUIVALENCE_NETLIST) build/synth/$(TOP).v \
+    $(call stamp,equivalence,$(RTL) $(EQUIVALENCE_JOB) tools/strip_ports.py,$(TOOL_VERSIONS))
+	$(call run_equivalence,$(abspath $(shell readlink -f build))/equivalence/$(EQUIVALENCE_NAME),$(abspath $(EQUIVALENCE_NETLIST)),$(abspath build/synth/hints))
 	touch $@
 
-eqcheck-layout:
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(FLOW_NETLIST) EQ_NAME=layout
+equivalence-layout:
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(FLOW_NETLIST) EQUIVALENCE_NAME=layout
 
 # floorplan and scan targets of the placed design
 floorplan-check: $(PLACED_DEF)
@@ -148,7 +148,7 @@ netlist-check-ci:
 	$(MAKE) --no-print-directory netlist-check scan-shift FINAL_NETLIST=$(FLOW_NETLIST)
 
 # continuous integration
-CI_STEPS := lint model-test bench mutants coverage fourstate synth place-ci eqcheck-layout early floorplan-check netlist-check-ci
+CI_STEPS := lint model-test bench mutants coverage fourstate synth place-ci equivalence-layout early floorplan-check netlist-check-ci
 
 ci:
 	@passed=0; failed=0; \
