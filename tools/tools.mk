@@ -39,7 +39,7 @@ endef
 # equivalence, in a real folder $(1) with its inputs one level below. scan_out
 # is taken off both sides, since the RTL ties it low and the layout drives it
 # from the chains
-EQ_JOB := tools/eqcheck_job.yaml
+EQUIVALENCE_JOB := tools/eqcheck_job.yaml
 LIBERTY_LIST := $(shell echo $(SLOW_LIBS) | sed 's/ /, /g')
 define run_equivalence
 rm -rf $(1) && mkdir -p $(1)/ref $(1)/net
@@ -48,9 +48,14 @@ $(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_
 python3 tools/strip_ports.py $(2) $(1)/net/$(TOP).v scan_out
 cp -r $(3) $(1)/hints
 sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBERTY@|$(LIBERTY_LIST)|' \
-  -e 's|@THREADS@|$(TOOL_THREADS)|' $(EQ_JOB) > $(1)/job.yaml
+  -e 's|@THREADS@|$(TOOL_THREADS)|' $(EQUIVALENCE_JOB) > $(1)/job.yaml
 cd $(1) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -3 $(1)/run.log; exit $$status
 endef
 
 # four-state simulator for the reset check and the scan shift; the scripts fill in {files} and {top}
 FOURSTATE_SIM = $(POPPY) sim -f {files} --top {top} --threads 2 --seed 1 -nospecify
+
+# the tool's own names for the equivalence targets
+.PHONY: eqcheck eqcheck-layout
+eqcheck: equivalence
+eqcheck-layout: equivalence-layout
