@@ -4,6 +4,7 @@ FUNC_SDC := constraints/func.sdc
 FLOW_SDC := constraints/flow.sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_RUN := signoff run $(SIGNOFF_CONFIG) -j 4
+.DEFAULT_GOAL := all
 
 include tools/tools.mk
 include flow/flow.mk
