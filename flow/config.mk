@@ -24,8 +24,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The platform assigns this list after the design config, hence the override.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*
 
-# floorplan
--include $(WORK_HOME)/floorplan/outline.mk
+# floorplan, on the outline frozen at RTL freeze
+export DIE_AREA = 0 0 132.678 185.760
+export CORE_AREA = 0 0 132.678 185.760
 export FLOORPLAN_FILE = $(WORK_HOME)/floorplan/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(BLOCK_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1

@@ -26,6 +26,9 @@ COLUMN = ("u_ram_pwr", "u_ram_r1", "u_ram_r0")
 TRACKERS = ("u_ram_trk0", "u_ram_trk1")
 MACRO_PARENT = "u_update"
 
+# starting utilization of 54% at RTL freeze, with the floorplan check's half point
+MAX_UTILIZATION = 0.545
+
 PIN_STRIP = 10.0
 # The top pins of a 64x256 SRAM lie 0.17 um below its edge, and the router
 # cannot keep M4 spacing to the next SRAM's obstruction when the column is
@@ -59,6 +62,22 @@ def read_lef(paths):
             elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
                 name = None
     return masters
+
+
+def read_outline(path):
+    areas = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*(?:export\s+)?(DIE_AREA|CORE_AREA)\s*[:?]?=\s*(.*)$", line)
+        if match:
+            areas[match.group(1)] = [float(word) for word in match.group(2).split()]
+    if set(areas) != {"DIE_AREA", "CORE_AREA"}:
+        sys.exit(f"floorplan: {path} does not set both DIE_AREA and CORE_AREA")
+    x0, y0, x1, y1 = areas["DIE_AREA"]
+    if areas["CORE_AREA"] != areas["DIE_AREA"] or (x0, y0) != (0.0, 0.0):
+        sys.exit("floorplan: the core must fill the die from the origin")
+    if abs(snap(x1, SITE_WIDTH) - x1) > 1e-6 or abs(snap(y1, OUTLINE_Y_STEP) - y1) > 1e-6:
+        sys.exit(f"floorplan: outline {x1} x {y1} um is off the site and macro grid")
+    return x1, y1
 
 
 def read_netlist(path, top):
@@ -201,12 +220,13 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", default="garwolin_bmt")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--utilization", type=float, default=0.54)
-    parser.add_argument("--aspect", type=float, default=1.4, help="west edge over south edge")
+    parser.add_argument("--config", required=True, help="flow settings holding DIE_AREA and CORE_AREA")
     parser.add_argument("--cell-area", type=float,
                         help="standard cell area in um2 with the scan flops, in place of the netlist's")
-    parser.add_argument("--out", required=True, help="folder for outline.mk and floorplan.tcl")
+    parser.add_argument("--out", required=True, help="folder for floorplan.tcl and regions.tcl")
     args = parser.parse_args()
+
+    width, height = read_outline(args.config)
 
     masters = read_lef(args.lef)
     ports, instances, connections = read_netlist(args.netlist, args.top)
@@ -245,10 +265,15 @@ def main():
     if len(macros) != len(column) + len(trackers):
         sys.exit(f"floorplan: unexpected macros {sorted(set(macros) - set(column) - set(trackers))}")
 
-    # outline
-    core_area = (cell_area + macro_area) / args.utilization
-    height = snap(math.sqrt(core_area * args.aspect), OUTLINE_Y_STEP)
-    width = snap(height / args.aspect, SITE_WIDTH)
+    # The outline is frozen, so a netlist that has grown past the starting
+    # utilization stops here rather than moving the pins the chip has placed against.
+    utilization = (cell_area + macro_area) / (width * height)
+    print(f"outline {width:.3f} x {height:.3f} um, cells {cell_area:.1f} um2 "
+          f"(scan {scan_area:.1f} for {flops} flops), macros {macro_area:.1f} um2, "
+          f"starting utilization {100 * utilization:.2f}%")
+    if utilization > MAX_UTILIZATION:
+        sys.exit(f"floorplan: the netlist does not fit the frozen outline, {100 * utilization:.2f}% "
+                 f"against at most {100 * MAX_UTILIZATION:.1f}%")
     row_width, row_height = masters[ROW_SRAM]["size"]
     tracker_width, tracker_height = masters[TRACKER_SRAM]["size"]
 
@@ -358,14 +383,10 @@ def main():
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    (out / "outline.mk").write_text(
-        f"export DIE_AREA = 0 0 {width:.3f} {height:.3f}\n"
-        f"export CORE_AREA = 0 0 {width:.3f} {height:.3f}\n")
-
     lines = [
-        f"# outline {width:.3f} x {height:.3f} um for {cell_area:.1f} um2 of cells "
+        f"# outline {width:.3f} x {height:.3f} um with {cell_area:.1f} um2 of cells "
         f"({netlist_area:.1f} in the netlist, {scan_area:.1f} for {flops} scan flops) "
-        f"and {macro_area:.1f} um2 of macros at {100 * args.utilization:.0f}%",
+        f"and {macro_area:.1f} um2 of macros at {100 * utilization:.2f}%",
         "",
         "# macros",
     ]
@@ -398,9 +419,7 @@ def main():
         lines += ["} {", "  $group addInst [$block findInst $name]", "}"]
     (out / "regions.tcl").write_text("\n".join(lines) + "\n")
 
-    print(f"outline {width:.3f} x {height:.3f} um, cells {cell_area:.1f} um2 "
-          f"(scan {scan_area:.1f} for {flops} flops), macros {macro_area:.1f} um2, "
-          f"band {band_top:.3f} um, utilization {100 * (cell_area + macro_area) / (width * height):.2f}%")
+    print(f"pass-through band {band_top:.3f} um, {len(placements)} macros, {len(pins)} pins")
 
 
 if __name__ == "__main__":

@@ -75,8 +75,9 @@ $(PNR_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(PNR_SDC) flow/config.mk | pnr-too
 	$(ORFS) do-1_synth
 
 # floorplan
-$(PNR_DIR)/floorplan/floorplan.tcl $(PNR_DIR)/floorplan/regions.tcl: $(PNR_RESULTS)/1_synth.odb flow/floorplan.py
-	$(PYTHON) flow/floorplan.py --netlist $(PNR_RESULTS)/1_2_yosys.v --lef $(PNR_LEFS) \
+$(PNR_DIR)/floorplan/floorplan.tcl $(PNR_DIR)/floorplan/regions.tcl: $(PNR_RESULTS)/1_synth.odb flow/floorplan.py \
+    flow/config.mk
+	$(PYTHON) flow/floorplan.py --netlist $(PNR_RESULTS)/1_2_yosys.v --lef $(PNR_LEFS) --config flow/config.mk \
 	  $(if $(PNR_CELL_AREA),--cell-area $(PNR_CELL_AREA)) --out $(PNR_DIR)/floorplan
 
 $(PNR_RESULTS)/2_1_floorplan.odb: $(PNR_RESULTS)/1_synth.odb $(PNR_DIR)/floorplan/floorplan.tcl \

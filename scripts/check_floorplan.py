@@ -7,6 +7,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+OUTLINE = (132.678, 185.760)
 ASPECT = 1.4
 UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 0.5
@@ -183,12 +184,18 @@ def check_settings(check, settings):
     bottom = settings.get("MIN_ROUTING_LAYER", "")
     check.expect(top == SIGNAL_LAYERS[-1], f"signal routing ends at {top or 'an unset layer'}, not M7")
     check.expect(bottom in SIGNAL_LAYERS, f"signal routing starts at {bottom or 'an unset layer'}")
+    frozen = f"0.000 0.000 {OUTLINE[0]:.3f} {OUTLINE[1]:.3f}"
+    for name in ("DIE_AREA", "CORE_AREA"):
+        value = " ".join(f"{float(word):.3f}" for word in settings.get(name, "").split())
+        check.expect(value == frozen, f"{name} is '{value}', not the frozen outline '{frozen}'")
     print(f"routing layers {bottom} to {top}")
 
 
 def check_outline(check, layout, masters, scale):
     x0, y0, x1, y1 = layout.die
     width, height = (x1 - x0) / scale, (y1 - y0) / scale
+    check.expect((x0, y0) == (0, 0) and (round(width, 3), round(height, 3)) == OUTLINE,
+                 f"outline {width:.3f} x {height:.3f} um is not the frozen {OUTLINE[0]:.3f} x {OUTLINE[1]:.3f} um")
     check.expect(abs(height / width - ASPECT) <= 0.005 * ASPECT,
                  f"west edge over south edge is {height / width:.4f}, not {ASPECT}")
 
