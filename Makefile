@@ -159,11 +159,14 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# whole sign-off, outside CI
+# whole sign-off, outside CI, with SIGNOFF_FLAGS = --record after a change
+# that moves the figures and --release for a release
 # The project's checks read sign-off's parasitics, so they follow its run, and
 # both run even when the first fails.
+SIGNOFF_FLAGS ?=
+
 signoff: synth place $(FINAL_DEF) $(FINAL_GDS) views
-	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	cp $(CHECKS_DIR)/acc_loop_SS.rpt $(CHECKS_DIR)/acc_loop_FF.rpt build/views/ 2>/dev/null || status=1; \
 	exit $$status
