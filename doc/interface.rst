@@ -444,11 +444,51 @@ it until its reply returns. Words that arrive while the node sends a reply, and
 a request for the node while its own request is open, are discarded.
 
 The error bit is set for an address that is not in the register map, a write
-to a read-only register, and any request that meets a core reset: one received
-while the core is in reset as the node sees it, and one whose core access is
-followed within three ``ring_clk`` cycles by the core's reset becoming visible
-in the ring domain. The node waits those three cycles after it has taken the
-core's answer, so a reply never carries data that a core reset has disturbed.
+to a read-only register, and any request that meets a core reset as the reply
+timing below states.
+
+Reply timing
+~~~~~~~~~~~~
+
+Cycles in this section are ``ring_clk`` cycles, numbered from the one in which
+the request's data word is on ``ring_in_data`` (cycle 0). A word that leaves in
+cycle n is on ``ring_out_data`` during cycle n. The counts take every
+synchronizer to pass a change at the second edge of its own clock, as an RTL
+simulation does. In silicon a change that meets a synchronizer's sampling
+window can pass one edge later.
+
+The node raises its request to the core at the end of cycle 0 and takes the
+core's answer at the end of cycle a, the third ``ring_clk`` edge after the
+core raises the acknowledge. It then waits three more edges and sends the
+reply's header in cycle a + 5. The core answers a register or ``USER_CFG``
+access, or an unmapped address, at once, so in functional mode a is 3 and the
+header is in cycle 8. A memory window access waits for an SRAM cycle, so a is
+later and varies.
+
+A core reset begins at the second ``clk`` edge after ``rst_n`` falls, and the
+node sees it at the end of the second ``ring_clk`` cycle after the one in which
+it began. If the node sees the core in reset at the end of any cycle from 0 to
+a + 3, the reply carries the error bit and no data, and its header leaves two
+cycles after the first such cycle. The three cycles after the answer cover a
+core reset that began while the answer was being sampled, so a reply never
+carries data that a core reset has disturbed. For a register access this
+gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core reset begins in cycle
+     - Reply
+     - Header in cycle
+   * - -2 or earlier, and still in effect at the end of cycle -2
+     - error
+     - 2
+   * - k, from -1 to 4
+     - error
+     - k + 4
+   * - 5 or later, or no core reset
+     - the access's data
+     - 8
 
 Crossing to the core
 ~~~~~~~~~~~~~~~~~~~~
@@ -459,7 +499,8 @@ takes the read data and error, and drops the request. The core drops the
 acknowledge when it sees the request low. Request and acknowledge each pass a
 two-flop synchronizer. The node raises a new request only after it has seen the
 acknowledge low, and the core takes a request only after it has seen the
-request low once since its own reset.
+request low once since its own reset. The core ignores a request while it sees
+the ring in reset.
 
 Register map
 ~~~~~~~~~~~~
@@ -582,10 +623,11 @@ Both clocks run during reset. Each reset input must stay low for at least
 cycles. Each input passes a two-flop synchronizer in its domain, and every
 flip-flop has a synchronous reset or none. The pass-through bus has no reset.
 
-A reset ends at the second edge of its domain's clock after its input rises,
-when the synchronized reset falls. A subcarrier or ring word is accepted from
-the next edge on, the third after the input rises. Anything offered earlier
-is ignored.
+A reset begins at the second edge of its domain's clock after its input falls,
+when the synchronized reset rises, and ends at the second edge after its input
+rises, when the synchronized reset falls. A subcarrier or ring word is accepted
+from the next edge on, the third after the input rises. Anything offered
+earlier is ignored.
 
 A core reset alone clears the update pipeline, the record queue, the counters,
 the registers, the per-user R bits, track bits, swept flags and countdowns,
@@ -596,7 +638,13 @@ node answers every request that meets the reset with an error. SRAM contents
 are kept, but read as zero until written, because the valid bits are clear.
 
 A ring reset alone clears the ring node and abandons its open request with no
-reply. A write that the core had already taken completes. Tracking goes on.
+reply. Tracking goes on. With cycles counted from the request's data word as
+in the reply timing, the core performs the request when ``ring_rst_n`` falls
+in cycle 0 or later, and a write then takes effect even when its reply is
+lost. When ``ring_rst_n`` falls in cycle -1 or earlier, the request is not
+performed. In cycle -1 the node still takes the data word at the edge at which
+the ring reset begins and raises its request, but the core sees the ring reset
+no later than the request and ignores it.
 
 Scan
 ----
