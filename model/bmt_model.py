@@ -31,6 +31,10 @@ INT32_MIN = -(1 << 31)
 
 Track = namedtuple("Track", "angle rate count")
 
+# ring timing in ring_clk cycles, cycle 0 carrying a request's data word
+REGISTER_ANSWER_CYCLE = 3
+SETTLE_CYCLES = 3
+
 
 def to_signed(value, bits):
     value &= (1 << bits) - 1
@@ -443,3 +447,23 @@ class BmtModel:
         elif addr == ADDR_JOB_COUNT:
             self.job_count = 0
         return False
+
+
+# reply timing
+
+
+def reply_timing(answer_cycle, core_reset_cycle=None):
+    # the node sees a core reset two ring_clk edges after the cycle in which it begins
+    if core_reset_cycle is not None:
+        seen = max(0, core_reset_cycle + 2)
+        if seen <= answer_cycle + SETTLE_CYCLES:
+            return True, seen + 2
+    return False, answer_cycle + SETTLE_CYCLES + 2
+
+
+def register_reply(core_reset_cycle=None):
+    return reply_timing(REGISTER_ANSWER_CYCLE, core_reset_cycle)
+
+
+def performed_before_ring_reset(ring_reset_fall_cycle):
+    return ring_reset_fall_cycle >= 0

@@ -2,7 +2,8 @@ import pytest
 
 from bmt_model import (
     BmtModel, Track, bisect, chan_est, codeword, ltu, metric, pack_record,
-    power16, sweep, tracker, unpack_record,
+    performed_before_ring_reset, power16, register_reply, reply_timing, sweep,
+    tracker, unpack_record,
 )
 
 INT32_MAX = 2147483647
@@ -606,3 +607,26 @@ def test_core_reset():
     record = unpack_record(feed(model, 5, 16)[0])
     assert (record["init"], record["sweep"]) == (1, 1)
     assert len(model.records) == 2
+
+
+# reply timing
+
+
+@pytest.mark.parametrize("cycle, expected", [
+    (None, (False, 8)), (-6, (True, 2)), (-2, (True, 2)), (-1, (True, 3)), (0, (True, 4)),
+    (1, (True, 5)), (3, (True, 7)), (4, (True, 8)), (5, (False, 8)), (6, (False, 8)),
+])
+def test_register_reply_around_core_reset(cycle, expected):
+    assert register_reply(cycle) == expected
+
+
+def test_late_answer_moves_the_window():
+    assert reply_timing(10) == (False, 15)
+    assert reply_timing(10, 11) == (True, 15)
+    assert reply_timing(10, 12) == (False, 15)
+    assert reply_timing(10, 5) == (True, 9)
+
+
+@pytest.mark.parametrize("cycle, expected", [(-3, False), (-2, False), (-1, False), (0, True), (1, True)])
+def test_request_against_ring_reset(cycle, expected):
+    assert performed_before_ring_reset(cycle) == expected
