@@ -227,7 +227,7 @@ class Case:
 
     def ring(self, addr, data=0, write=False, hop=0, reply=False, error_bit=False, expect=EXPECT_REPLY,
              deadline=0, conflict=False, words=3, overlap=False, on_reply=False, error_allowed=False,
-             no_reply_allowed=False, post=False, arm=None, apply=True, error_expected=None):
+             no_reply_allowed=False, post=False, arm=None, apply=True, error_expected=None, reply_cycle=0):
         self.tag = (self.tag + 1) & 0x1FF
         header = (hop << 12) | (int(reply) << 11) | (int(write) << 10) | (int(error_bit) << 9) | self.tag
         if addr == bm.ADDR_DROP_COUNT and not write and expect == EXPECT_REPLY:
@@ -240,7 +240,7 @@ class Case:
             "conflict": conflict, "words": words, "overlap": overlap, "on_reply": on_reply,
             "error_allowed": error_allowed, "no_reply_allowed": no_reply_allowed, "post": post,
             "arm": arm, "apply": apply and expect in (EXPECT_REPLY, EXPECT_DROP_COUNT, EXPECT_STATUS),
-            "error_expected": error_expected,
+            "error_expected": error_expected, "reply_cycle": reply_cycle,
         }
         self.events.append(event)
         return event
@@ -274,7 +274,7 @@ class Case:
         self.events.append({"kind": "reset", "cycle": self.cycle, "cycles": cycles, "armed": False})
 
     def armed(self, kinds, offset, request, post, reset_first=False, core_cycles=CORE_RESET_CYCLES,
-              ring_cycles=RING_RESET_CYCLES):
+              ring_cycles=RING_RESET_CYCLES, cycle=None):
         core = "core" in kinds
         ring = "ring" in kinds
         self.wait_ring()
@@ -282,7 +282,7 @@ class Case:
         request.setdefault("error_allowed", core)
         request.setdefault("no_reply_allowed", ring)
         arm = {"offset": offset, "reset_first": reset_first, "core": core, "ring": ring,
-               "core_cycles": core_cycles, "ring_cycles": ring_cycles}
+               "core_cycles": core_cycles, "ring_cycles": ring_cycles, "cycle": cycle}
         event = self.ring(arm=arm, **request)
         if core:
             self.events.append({"kind": "reset", "cycle": self.cycle, "cycles": 0, "armed": True,
@@ -531,11 +531,17 @@ class Case:
         if event["write"]:
             errors = set()
             self.snapshot = None
+            arm = event["arm"]
+            performed = True
+            if arm and arm["ring"] and arm["cycle"] is not None:
+                performed = bm.performed_before_ring_reset(arm["cycle"])
             for world in list(self.worlds):
-                arm = event["arm"]
                 if arm and arm["core"]:
                     continue
-                if arm and arm["ring"]:
+                if not performed:
+                    errors.add(copy.deepcopy(world.model).ring_write(addr, event["data"]))
+                    continue
+                if arm and arm["ring"] and arm["cycle"] is None:
                     twin = world.clone(seq)
                     self.add_world(twin)
                 if "defer_after" in event:
@@ -653,9 +659,11 @@ class Case:
                 ring_ops += 1
                 arm = event["arm"]
                 if arm:
+                    placed = arm["cycle"] is not None
                     words.append(OP_ARM << 124 | arm["offset"] | int(arm["reset_first"]) << 12
-                                 | int(arm["core"]) << 13 | int(arm["ring"]) << 14
-                                 | arm["core_cycles"] << 16 | arm["ring_cycles"] << 32)
+                                 | int(arm["core"]) << 13 | int(arm["ring"]) << 14 | int(placed) << 15
+                                 | arm["core_cycles"] << 16 | arm["ring_cycles"] << 32
+                                 | ((arm["cycle"] if placed else 0) & 0xFF) << 40)
                 words.append(self.ring_word(event))
         total = self.cycle + stall + 500 * ring_ops
         watchdog_us = int(total * 0.889 * 4 / 1000) + 100
@@ -673,10 +681,21 @@ class Case:
                 | event.get("candidate_base", 0) << 74 | event["deadline"] << 90
                 | int(event["write"] and event["addr"] == bm.ADDR_DROP_COUNT and not error) << 106
                 | int(event["write"] and event["addr"] == bm.ADDR_STATUS and bool(event["data"] & 1)) << 107
-                | int(event["post"]) << 108)
+                | int(event["post"]) << 108 | self.reply_cycle(event) << 109)
         if event["expect"] in (EXPECT_FORWARD, EXPECT_NOTHING):
             word &= ~(0x7 << 52)
         return word
+
+    def reply_cycle(self, event):
+        # a register answers in a fixed number of ring_clk cycles, unless a reset or another request meets it
+        if event["reply_cycle"] or event["arm"] or event["expect"] in (EXPECT_FORWARD, EXPECT_NOTHING):
+            return event["reply_cycle"]
+        if (event["error_allowed"] or event["no_reply_allowed"] or event["post"] or event["overlap"]
+                or event["on_reply"] or event["words"] != 3 or event["header"] >> 11 != 0):
+            return 0
+        if event["window"][0] in GROUP_PARTS:
+            return 0
+        return bm.register_reply()[1]
 
     def record_words(self):
         words = []
@@ -1528,6 +1547,19 @@ def reset_core(case):
     case.wait_ring()
     case.drain()
 
+    # a core reset that begins in each ring_clk cycle from the address word to two past the error window
+    for cycle in range(-1, 7):
+        for addr, data in ((bm.ADDR_USER_CFG + 60, 0x31 + cycle), (bm.ADDR_GAIN_RATE, 0x1234 + cycle)):
+            case.write(addr, data)
+            case.wait_ring()
+            case.idle(JOB_LATENCY + 1)
+            error, header = bm.register_reply(cycle)
+            request = {"addr": addr, "error_expected": error, "error_allowed": False, "reply_cycle": header}
+            case.armed("core", 0, request, {"addr": bm.ADDR_ID}, cycle=cycle)
+            case.idle(20)
+            case.read(addr)
+            case.wait_ring()
+
 
 def reset_ring(case):
     rng = case.rng
@@ -1557,6 +1589,18 @@ def reset_ring(case):
             if part == index % 32:
                 case.write(group_address("r", 61, part), 0x0000)
         case.wait_ring()
+
+    # ring_rst_n falling in each ring_clk cycle around the request's data word
+    for cycle in range(-2, 2):
+        for addr, reset_value in ((bm.ADDR_USER_CFG + 60, 0x0005), (group_address("r", 61, 7), 0x0000)):
+            case.write(addr, reset_value)
+            case.wait_ring()
+            case.armed("ring", 0, {"addr": addr, "data": 0x0042 + cycle, "write": True}, {"addr": bm.ADDR_ID},
+                       cycle=cycle)
+            case.wait_ring()
+            case.idle(JOB_LATENCY + 1)
+            case.read(addr)
+            case.wait_ring()
     case.idle(20)
     case.drain()
     case.read(bm.ADDR_JOB_COUNT)
