@@ -138,30 +138,67 @@ $(PNR_RESULTS)/6_final.sdc $(PNR_RESULTS)/6_final_slow.spef $(PNR_RESULTS)/6_fin
 $(FINAL_GDS): $(FINAL_DEF)
 	$(ORFS) do-gds
 
-# hand-off views, each corner's timing model in a session of its own
-$(PNR_RESULTS)/views.sdc: $(FUNC_SDC)
+# hand-off views, each mode and corner in a session of its own
+HANDOFF_DIR = $(PNR_RESULTS)/handoff
+VIEW_MODES = func shift
+VIEW_NAMES = $(foreach mode,$(VIEW_MODES),$(mode)_ss $(mode)_ff)
+view_mode = $(firstword $(subst _, ,$(1)))
+view_corner = $(lastword $(subst _, ,$(1)))
+view_flow_corner = $(if $(filter ss,$(call view_corner,$(1))),slow,fast)
+view_libs = $(call corner_libs,$(if $(filter ss,$(call view_corner,$(1))),SS,FF))
+
+# The committed SDC places its port budgets at the register nearest the mean
+# clock arrival through at_mean_arrival, which only the sign-off install has.
+# Each corner's choice is resolved here from the routed netlist and its
+# parasitics and written into a copy that stands alone.
+HANDOFF_SDC = $(VIEW_NAMES:%=$(HANDOFF_DIR)/%.sdc)
+
+$(HANDOFF_SDC): $(HANDOFF_DIR)/%.sdc: $(FINAL_NETLIST) $(PNR_RESULTS)/6_final_slow.spef \
+    $(PNR_RESULTS)/6_final_fast.spef constraints/func.sdc constraints/shift.sdc \
+    scripts/resolve_sdc.tcl scripts/timing_setup.tcl
+	@mkdir -p $(@D)
+	NETLIST=$(FINAL_NETLIST) SDC=constraints/$(call view_mode,$*).sdc \
+	  SPEF=$(PNR_RESULTS)/6_final_$(call view_flow_corner,$*).spef \
+	  CORNER=$(if $(filter ss,$(call view_corner,$*)),SS,FF) LIBERTY="$(call view_libs,$*)" OUTPUT=$@.new \
+	  $(TIMER) -no_init -exit scripts/resolve_sdc.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	sed -n '/reference pin/p' $@.log
+	mv $@.new $@
+
+# timing models, from the hand-off SDC without its driving cells
+$(VIEW_NAMES:%=$(HANDOFF_DIR)/%.model.sdc): $(HANDOFF_DIR)/%.model.sdc: $(HANDOFF_DIR)/%.sdc
 	sed '/set_driving_cell/d' $< > $@
 
-$(PNR_RESULTS)/garwolin_bmt_%.lib: $(PNR_RESULTS)/6_final.odb $(PNR_RESULTS)/views.sdc flow/views.tcl
-	$(call pnr_script,views.tcl,6_views_$*) CORNERS=$* VIEW_SDC=$(abspath $(PNR_RESULTS)/views.sdc)
+VIEW_LIBS = $(VIEW_NAMES:%=$(PNR_RESULTS)/garwolin_bmt_%.lib)
 
-$(PNR_RESULTS)/garwolin_bmt.lef: $(PNR_RESULTS)/garwolin_bmt_slow.lib ;
+$(VIEW_LIBS): $(PNR_RESULTS)/garwolin_bmt_%.lib: $(PNR_RESULTS)/6_final.odb $(HANDOFF_DIR)/%.model.sdc \
+    flow/views.tcl
+	$(call pnr_script,views.tcl,6_views_$*) CORNERS=$(call view_flow_corner,$*) VIEW_NAME=$* \
+	  VIEW_SDC=$(abspath $(HANDOFF_DIR)/$*.model.sdc)
 
-VIEW_FILES = $(FINAL_GDS) $(PNR_RESULTS)/garwolin_bmt.lef $(PNR_RESULTS)/garwolin_bmt_slow.lib \
-  $(PNR_RESULTS)/garwolin_bmt_fast.lib $(FINAL_NETLIST) $(PNR_RESULTS)/6_final_slow.spef \
-  $(PNR_RESULTS)/6_final_fast.spef
+$(PNR_RESULTS)/garwolin_bmt.lef: $(PNR_RESULTS)/garwolin_bmt_func_ss.lib ;
 
-views: $(VIEW_FILES) $(FUNC_SDC) constraints/shift.sdc
+VIEW_FILES = $(FINAL_GDS) $(PNR_RESULTS)/garwolin_bmt.lef $(VIEW_LIBS) $(FINAL_NETLIST) \
+  $(PNR_RESULTS)/6_final_slow.spef $(PNR_RESULTS)/6_final_fast.spef $(HANDOFF_SDC)
+# A mode gets one hand-off SDC where both corners chose the same reference
+# pins, and one for each corner where they did not.
+views: $(VIEW_FILES)
 	mkdir -p $(VIEWS_DIR)
+	rm -f $(VIEWS_DIR)/garwolin_bmt*
 	cp $(FINAL_GDS) $(VIEWS_DIR)/garwolin_bmt.gds
 	cp $(PNR_RESULTS)/garwolin_bmt.lef $(VIEWS_DIR)/garwolin_bmt.lef
-	cp $(PNR_RESULTS)/garwolin_bmt_slow.lib $(VIEWS_DIR)/garwolin_bmt_ss.lib
-	cp $(PNR_RESULTS)/garwolin_bmt_fast.lib $(VIEWS_DIR)/garwolin_bmt_ff.lib
+	cp $(VIEW_LIBS) $(VIEWS_DIR)/
 	cp $(FINAL_NETLIST) $(VIEWS_DIR)/garwolin_bmt.v
 	cp $(PNR_RESULTS)/6_final_slow.spef $(VIEWS_DIR)/garwolin_bmt_ss.spef
 	cp $(PNR_RESULTS)/6_final_fast.spef $(VIEWS_DIR)/garwolin_bmt_ff.spef
-	cp $(FUNC_SDC) $(VIEWS_DIR)/garwolin_bmt_func.sdc
-	cp constraints/shift.sdc $(VIEWS_DIR)/garwolin_bmt_shift.sdc
+	for mode in $(VIEW_MODES); do \
+	  slow=$(HANDOFF_DIR)/$${mode}_ss.sdc; fast=$(HANDOFF_DIR)/$${mode}_ff.sdc; \
+	  if [ "$$(tail -n +2 $$slow)" = "$$(tail -n +2 $$fast)" ]; then \
+	    sed '1s/ at SS / at SS and FF /' $$slow > $(VIEWS_DIR)/garwolin_bmt_$$mode.sdc; \
+	  else \
+	    cp $$slow $(VIEWS_DIR)/garwolin_bmt_$${mode}_ss.sdc && cp $$fast $(VIEWS_DIR)/garwolin_bmt_$${mode}_ff.sdc; \
+	  fi || exit 1; \
+	done
+	ls $(VIEWS_DIR)/garwolin_bmt*.sdc
 
 # run time and peak memory of every stage
 pnr-times:
