@@ -179,11 +179,15 @@ $(PNR_RESULTS)/garwolin_bmt.lef: $(PNR_RESULTS)/garwolin_bmt_func_ss.lib ;
 
 VIEW_FILES = $(FINAL_GDS) $(PNR_RESULTS)/garwolin_bmt.lef $(VIEW_LIBS) $(FINAL_NETLIST) \
   $(PNR_RESULTS)/6_final_slow.spef $(PNR_RESULTS)/6_final_fast.spef $(HANDOFF_SDC)
+VIEWS_MANIFEST = $(VIEWS_DIR)/garwolin_bmt.manifest
+
+views: $(VIEWS_MANIFEST) runs/views.manifest
+
 # A mode gets one hand-off SDC where both corners chose the same reference
 # pins, and one for each corner where they did not.
-views: $(VIEW_FILES)
+$(VIEWS_MANIFEST): $(VIEW_FILES) scripts/views_manifest.py
 	mkdir -p $(VIEWS_DIR)
-	rm -f $(VIEWS_DIR)/garwolin_bmt*
+	rm -f $(VIEWS_DIR)/garwolin_bmt* $(VIEWS_DIR)/acc_loop_*
 	cp $(FINAL_GDS) $(VIEWS_DIR)/garwolin_bmt.gds
 	cp $(PNR_RESULTS)/garwolin_bmt.lef $(VIEWS_DIR)/garwolin_bmt.lef
 	cp $(VIEW_LIBS) $(VIEWS_DIR)/
@@ -199,6 +203,10 @@ views: $(VIEW_FILES)
 	  fi || exit 1; \
 	done
 	ls $(VIEWS_DIR)/garwolin_bmt*.sdc
+	$(PYTHON) scripts/views_manifest.py --out $@ $(VIEWS_DIR)
+
+runs/views.manifest: $(VIEWS_MANIFEST)
+	cp $< $@
 
 # run time and peak memory of every stage
 pnr-times:
