@@ -141,7 +141,8 @@ $(CHECKS_DIR)/clocks_%.rpt: $(FINAL_NETLIST) $(FUNC_SDC) scripts/clock_report.tc
 	  $(TIMER) -no_init -exit scripts/clock_report.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
 	mv $@.log $@
 
-checks: fourstate fourstate-netlist netlist-check scan-shift loop-report clock-report
+checks: fourstate fourstate-netlist netlist-check scan-shift loop-report clock-report \
+  handoff-sdc-check
 
 # checks of the placed netlist in CI
 netlist-check-ci:
