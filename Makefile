@@ -142,7 +142,7 @@ $(CHECKS_DIR)/clocks_%.rpt: $(FINAL_NETLIST) $(FUNC_SDC) scripts/clock_report.tc
 	mv $@.log $@
 
 checks: fourstate fourstate-netlist netlist-check scan-shift loop-report clock-report \
-  handoff-sdc-check
+  handoff-sdc-check views-readback
 
 # checks of the placed netlist in CI
 netlist-check-ci:

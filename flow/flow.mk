@@ -220,7 +220,7 @@ HANDOFF_RESULTS = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_CHECK_DIR)/$(view).h
 view_session = NETLIST=$(VIEWS_DIR)/garwolin_bmt.v SPEF=$(VIEWS_DIR)/garwolin_bmt_$(call view_corner,$(1)).spef \
   LIBERTY="$(call view_libs,$(1))" OUTPUT=$@.new
 
-.PHONY: handoff-sdc-check
+.PHONY: handoff-sdc-check views-readback
 
 handoff-sdc-check: $(HANDOFF_RESULTS) scripts/compare_handoff_sdc.py
 	$(PYTHON) scripts/compare_handoff_sdc.py $(HANDOFF_VIEWS:%=$(HANDOFF_CHECK_DIR)/%) > $(HANDOFF_CHECK_DIR)/report.txt; \
@@ -242,6 +242,27 @@ $(HANDOFF_CHECK_DIR)/%.committed.txt: $(VIEWS_MANIFEST) scripts/check_handoff_sd
 	$(call view_session,$*) SDC=constraints/$(call view_mode,$*).sdc ROLE=committed \
 	  $(TIMER) -no_init -exit scripts/check_handoff_sdc.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	mv $@.new $@
+
+# The views are read back as a chip top reads them, one corner a session.
+# READBACK_LIB_EDIT names a sed script that spoils the shift views first, to
+# show that the check fails.
+READBACK_EXE ?= openroad
+READBACK_LIB_EDIT ?=
+READBACK_DIR = build/checks/views_readback$(if $(READBACK_LIB_EDIT),_$(basename $(notdir $(READBACK_LIB_EDIT))))
+
+views-readback: $(READBACK_DIR)/ss.rpt $(READBACK_DIR)/ff.rpt
+	@grep -h -E '^(lef|liberty|netlist|spef|kit|VIEWS)' $^
+
+$(READBACK_DIR)/%.rpt: $(VIEWS_MANIFEST) scripts/views_readback.tcl $(READBACK_LIB_EDIT)
+	@mkdir -p $(@D)
+	shift=$(VIEWS_DIR)/garwolin_bmt_shift_$*.lib; \
+	  $(if $(READBACK_LIB_EDIT),sed -f $(READBACK_LIB_EDIT) $$shift > $(@D)/garwolin_bmt_shift_$*.lib && shift=$(@D)/garwolin_bmt_shift_$*.lib;) \
+	  LEFS="$(PNR_LEFS)" BLOCK_LEF=$(VIEWS_DIR)/garwolin_bmt.lef LIBERTY="$(call view_libs,readback_$*)" \
+	  VIEW_LIBS="$(VIEWS_DIR)/garwolin_bmt_func_$*.lib $$shift" NETLIST=$(VIEWS_DIR)/garwolin_bmt.v \
+	  SPEF=$(VIEWS_DIR)/garwolin_bmt_$*.spef CORNER=$(if $(filter ss,$*),SS,FF) \
+	  $(READBACK_EXE) -no_init -exit scripts/views_readback.tcl > $@.log 2>&1 \
+	  || { grep -v STA-1212 $@.log | tail -20; exit 1; }
+	mv $@.log $@
 
 # run time and peak memory of every stage
 pnr-times:
