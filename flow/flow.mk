@@ -139,30 +139,131 @@ $(PNR_RESULTS)/6_final.sdc $(PNR_RESULTS)/6_final_slow.spef $(PNR_RESULTS)/6_fin
 $(FINAL_GDS): $(FINAL_DEF)
 	$(ORFS) do-gds
 
-# hand-off views, each corner's timing model in a session of its own
-$(PNR_RESULTS)/views.sdc: $(FUNC_SDC)
+# hand-off views, each mode and corner in a session of its own
+HANDOFF_DIR = $(PNR_RESULTS)/handoff
+VIEW_MODES = func shift
+VIEW_NAMES = $(foreach mode,$(VIEW_MODES),$(mode)_ss $(mode)_ff)
+view_mode = $(firstword $(subst _, ,$(1)))
+view_corner = $(lastword $(subst _, ,$(1)))
+view_flow_corner = $(if $(filter ss,$(call view_corner,$(1))),slow,fast)
+view_libs = $(call corner_libs,$(if $(filter ss,$(call view_corner,$(1))),SS,FF))
+
+# The committed SDC places its port budgets at the register nearest the mean
+# clock arrival through at_mean_arrival, which only the sign-off install has.
+# Each corner's choice is resolved here from the routed netlist and its
+# parasitics and written into a copy that stands alone.
+HANDOFF_SDC = $(VIEW_NAMES:%=$(HANDOFF_DIR)/%.sdc)
+
+$(HANDOFF_SDC): $(HANDOFF_DIR)/%.sdc: $(FINAL_NETLIST) $(PNR_RESULTS)/6_final_slow.spef \
+    $(PNR_RESULTS)/6_final_fast.spef constraints/func.sdc constraints/shift.sdc \
+    scripts/resolve_sdc.tcl scripts/timing_setup.tcl
+	@mkdir -p $(@D)
+	NETLIST=$(FINAL_NETLIST) SDC=constraints/$(call view_mode,$*).sdc \
+	  SPEF=$(PNR_RESULTS)/6_final_$(call view_flow_corner,$*).spef \
+	  CORNER=$(if $(filter ss,$(call view_corner,$*)),SS,FF) LIBERTY="$(call view_libs,$*)" OUTPUT=$@.new \
+	  $(TIMER) -no_init -exit scripts/resolve_sdc.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	sed -n '/reference pin/p' $@.log
+	mv $@.new $@
+
+# timing models, from the hand-off SDC without its driving cells
+$(VIEW_NAMES:%=$(HANDOFF_DIR)/%.model.sdc): $(HANDOFF_DIR)/%.model.sdc: $(HANDOFF_DIR)/%.sdc
 	sed '/set_driving_cell/d' $< > $@
 
-$(PNR_RESULTS)/garwolin_bmt_%.lib: $(PNR_RESULTS)/6_final.odb $(PNR_RESULTS)/views.sdc flow/views.tcl
-	$(call pnr_script,views.tcl,6_views_$*) CORNERS=$* VIEW_SDC=$(abspath $(PNR_RESULTS)/views.sdc)
+VIEW_LIBS = $(VIEW_NAMES:%=$(PNR_RESULTS)/garwolin_bmt_%.lib)
 
-$(PNR_RESULTS)/garwolin_bmt.lef: $(PNR_RESULTS)/garwolin_bmt_slow.lib ;
+$(VIEW_LIBS): $(PNR_RESULTS)/garwolin_bmt_%.lib: $(PNR_RESULTS)/6_final.odb $(HANDOFF_DIR)/%.model.sdc \
+    flow/views.tcl
+	$(call pnr_script,views.tcl,6_views_$*) CORNERS=$(call view_flow_corner,$*) VIEW_NAME=$* \
+	  VIEW_SDC=$(abspath $(HANDOFF_DIR)/$*.model.sdc)
 
-VIEW_FILES = $(FINAL_GDS) $(PNR_RESULTS)/garwolin_bmt.lef $(PNR_RESULTS)/garwolin_bmt_slow.lib \
-  $(PNR_RESULTS)/garwolin_bmt_fast.lib $(FINAL_NETLIST) $(PNR_RESULTS)/6_final_slow.spef \
-  $(PNR_RESULTS)/6_final_fast.spef
+$(PNR_RESULTS)/garwolin_bmt.lef: $(PNR_RESULTS)/garwolin_bmt_func_ss.lib ;
 
-views: $(VIEW_FILES) $(FUNC_SDC) constraints/shift.sdc
+VIEW_FILES = $(FINAL_GDS) $(PNR_RESULTS)/garwolin_bmt.lef $(VIEW_LIBS) $(FINAL_NETLIST) \
+  $(PNR_RESULTS)/6_final_slow.spef $(PNR_RESULTS)/6_final_fast.spef $(HANDOFF_SDC)
+VIEWS_MANIFEST = $(VIEWS_DIR)/garwolin_bmt.manifest
+
+views: $(VIEWS_MANIFEST) runs/views.manifest
+
+# A mode gets one hand-off SDC where both corners chose the same reference
+# pins, and one for each corner where they did not.
+$(VIEWS_MANIFEST): $(VIEW_FILES) scripts/views_manifest.py
 	mkdir -p $(VIEWS_DIR)
+	rm -f $(VIEWS_DIR)/garwolin_bmt* $(VIEWS_DIR)/acc_loop_*
 	cp $(FINAL_GDS) $(VIEWS_DIR)/garwolin_bmt.gds
 	cp $(PNR_RESULTS)/garwolin_bmt.lef $(VIEWS_DIR)/garwolin_bmt.lef
-	cp $(PNR_RESULTS)/garwolin_bmt_slow.lib $(VIEWS_DIR)/garwolin_bmt_ss.lib
-	cp $(PNR_RESULTS)/garwolin_bmt_fast.lib $(VIEWS_DIR)/garwolin_bmt_ff.lib
+	cp $(VIEW_LIBS) $(VIEWS_DIR)/
 	cp $(FINAL_NETLIST) $(VIEWS_DIR)/garwolin_bmt.v
 	cp $(PNR_RESULTS)/6_final_slow.spef $(VIEWS_DIR)/garwolin_bmt_ss.spef
 	cp $(PNR_RESULTS)/6_final_fast.spef $(VIEWS_DIR)/garwolin_bmt_ff.spef
-	cp $(FUNC_SDC) $(VIEWS_DIR)/garwolin_bmt_func.sdc
-	cp constraints/shift.sdc $(VIEWS_DIR)/garwolin_bmt_shift.sdc
+	for mode in $(VIEW_MODES); do \
+	  slow=$(HANDOFF_DIR)/$${mode}_ss.sdc; fast=$(HANDOFF_DIR)/$${mode}_ff.sdc; \
+	  if [ "$$(tail -n +2 $$slow)" = "$$(tail -n +2 $$fast)" ]; then \
+	    sed '1s/ at SS / at SS and FF /' $$slow > $(VIEWS_DIR)/garwolin_bmt_$$mode.sdc; \
+	  else \
+	    cp $$slow $(VIEWS_DIR)/garwolin_bmt_$${mode}_ss.sdc && cp $$fast $(VIEWS_DIR)/garwolin_bmt_$${mode}_ff.sdc; \
+	  fi || exit 1; \
+	done
+	ls $(VIEWS_DIR)/garwolin_bmt*.sdc
+	$(PYTHON) scripts/views_manifest.py --out $@ $(VIEWS_DIR)
+
+runs/views.manifest: $(VIEWS_MANIFEST)
+	cp $< $@
+
+# Each mode and corner is timed in two clean sessions on the views alone, one
+# with the hand-off SDC and one with the committed SDC, and their slacks and
+# constraints must agree. HANDOFF_SDC_EDIT names a sed script that spoils the
+# hand-off SDC first, to show that the check fails.
+HANDOFF_VIEWS ?= $(VIEW_NAMES)
+HANDOFF_SDC_EDIT ?=
+HANDOFF_CHECK_DIR = build/checks/handoff_sdc$(if $(HANDOFF_SDC_EDIT),_$(basename $(notdir $(HANDOFF_SDC_EDIT))))
+HANDOFF_RESULTS = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_CHECK_DIR)/$(view).handoff.txt \
+  $(HANDOFF_CHECK_DIR)/$(view).committed.txt)
+view_session = NETLIST=$(VIEWS_DIR)/garwolin_bmt.v SPEF=$(VIEWS_DIR)/garwolin_bmt_$(call view_corner,$(1)).spef \
+  LIBERTY="$(call view_libs,$(1))" OUTPUT=$@.new
+
+.PHONY: handoff-sdc-check views-readback
+
+handoff-sdc-check: $(HANDOFF_RESULTS) scripts/compare_handoff_sdc.py
+	$(PYTHON) scripts/compare_handoff_sdc.py $(HANDOFF_VIEWS:%=$(HANDOFF_CHECK_DIR)/%) > $(HANDOFF_CHECK_DIR)/report.txt; \
+	  status=$$?; cat $(HANDOFF_CHECK_DIR)/report.txt; exit $$status
+
+$(HANDOFF_CHECK_DIR)/%.handoff.txt: $(VIEWS_MANIFEST) scripts/check_handoff_sdc.tcl $(HANDOFF_SDC_EDIT)
+	@mkdir -p $(@D)
+	mode=$(VIEWS_DIR)/garwolin_bmt_$(call view_mode,$*).sdc; corner=$(VIEWS_DIR)/garwolin_bmt_$*.sdc; \
+	  if [ -f $$mode ] && [ -f $$corner ]; then echo "both $$mode and $$corner stand in the views"; exit 1; fi; \
+	  sdc=$$mode; [ -f $$sdc ] || sdc=$$corner; \
+	  $(if $(HANDOFF_SDC_EDIT),sed -f $(HANDOFF_SDC_EDIT) $$sdc > $(@D)/$*.sdc && sdc=$(@D)/$*.sdc;) \
+	  $(call view_session,$*) SDC=$$sdc ROLE=handoff \
+	  $(TIMER) -no_init -exit scripts/check_handoff_sdc.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.new $@
+
+$(HANDOFF_CHECK_DIR)/%.committed.txt: $(VIEWS_MANIFEST) scripts/check_handoff_sdc.tcl constraints/func.sdc \
+    constraints/shift.sdc
+	@mkdir -p $(@D)
+	$(call view_session,$*) SDC=constraints/$(call view_mode,$*).sdc ROLE=committed \
+	  $(TIMER) -no_init -exit scripts/check_handoff_sdc.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.new $@
+
+# The views are read back as a chip top reads them, one corner a session.
+# READBACK_LIB_EDIT names a sed script that spoils the shift views first, to
+# show that the check fails.
+READBACK_EXE ?= openroad
+READBACK_LIB_EDIT ?=
+READBACK_DIR = build/checks/views_readback$(if $(READBACK_LIB_EDIT),_$(basename $(notdir $(READBACK_LIB_EDIT))))
+
+views-readback: $(READBACK_DIR)/ss.rpt $(READBACK_DIR)/ff.rpt
+	@grep -h -E '^(lef|liberty|netlist|spef|kit|VIEWS)' $^
+
+$(READBACK_DIR)/%.rpt: $(VIEWS_MANIFEST) scripts/views_readback.tcl $(READBACK_LIB_EDIT)
+	@mkdir -p $(@D)
+	shift=$(VIEWS_DIR)/garwolin_bmt_shift_$*.lib; \
+	  $(if $(READBACK_LIB_EDIT),sed -f $(READBACK_LIB_EDIT) $$shift > $(@D)/garwolin_bmt_shift_$*.lib && shift=$(@D)/garwolin_bmt_shift_$*.lib;) \
+	  LEFS="$(PNR_LEFS)" BLOCK_LEF=$(VIEWS_DIR)/garwolin_bmt.lef LIBERTY="$(call view_libs,readback_$*)" \
+	  VIEW_LIBS="$(VIEWS_DIR)/garwolin_bmt_func_$*.lib $$shift" NETLIST=$(VIEWS_DIR)/garwolin_bmt.v \
+	  SPEF=$(VIEWS_DIR)/garwolin_bmt_$*.spef CORNER=$(if $(filter ss,$*),SS,FF) \
+	  $(READBACK_EXE) -no_init -exit scripts/views_readback.tcl > $@.log 2>&1 \
+	  || { grep -v STA-1212 $@.log | tail -20; exit 1; }
+	mv $@.log $@
 
 # run time and peak memory of every stage
 pnr-times:
