@@ -169,5 +169,4 @@ SIGNOFF_FLAGS ?=
 signoff: synth place $(FINAL_DEF) $(FINAL_GDS) views
 	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	cp $(CHECKS_DIR)/acc_loop_SS.rpt $(CHECKS_DIR)/acc_loop_FF.rpt build/views/ 2>/dev/null || status=1; \
 	exit $$status

@@ -178,8 +178,18 @@ $(VIEW_LIBS): $(PNR_RESULTS)/garwolin_bmt_%.lib: $(PNR_RESULTS)/6_final.odb $(HA
 
 $(PNR_RESULTS)/garwolin_bmt.lef: $(PNR_RESULTS)/garwolin_bmt_func_ss.lib ;
 
+# accumulator loop report, on the delivered parasitics and hand-off SDC
+LOOP_REPORTS = $(HANDOFF_DIR)/acc_loop_ss.rpt $(HANDOFF_DIR)/acc_loop_ff.rpt
+
+$(LOOP_REPORTS): $(HANDOFF_DIR)/acc_loop_%.rpt: $(FINAL_NETLIST) $(HANDOFF_DIR)/func_%.sdc \
+    scripts/acc_loop_slack.tcl scripts/timing_setup.tcl
+	NETLIST=$(FINAL_NETLIST) SDC=$(HANDOFF_DIR)/func_$*.sdc SPEF=$(PNR_RESULTS)/6_final_$(call view_flow_corner,$*).spef \
+	  CORNER=$(if $(filter ss,$*),SS,FF) LIBERTY="$(call view_libs,$*)" \
+	  $(TIMER) -no_init -exit scripts/acc_loop_slack.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
+	mv $@.log $@
+
 VIEW_FILES = $(FINAL_GDS) $(PNR_RESULTS)/garwolin_bmt.lef $(VIEW_LIBS) $(FINAL_NETLIST) \
-  $(PNR_RESULTS)/6_final_slow.spef $(PNR_RESULTS)/6_final_fast.spef $(HANDOFF_SDC)
+  $(PNR_RESULTS)/6_final_slow.spef $(PNR_RESULTS)/6_final_fast.spef $(HANDOFF_SDC) $(LOOP_REPORTS)
 VIEWS_MANIFEST = $(VIEWS_DIR)/garwolin_bmt.manifest
 
 views: $(VIEWS_MANIFEST) runs/views.manifest
@@ -195,6 +205,8 @@ $(VIEWS_MANIFEST): $(VIEW_FILES) scripts/views_manifest.py
 	cp $(FINAL_NETLIST) $(VIEWS_DIR)/garwolin_bmt.v
 	cp $(PNR_RESULTS)/6_final_slow.spef $(VIEWS_DIR)/garwolin_bmt_ss.spef
 	cp $(PNR_RESULTS)/6_final_fast.spef $(VIEWS_DIR)/garwolin_bmt_ff.spef
+	cp $(HANDOFF_DIR)/acc_loop_ss.rpt $(VIEWS_DIR)/garwolin_bmt_acc_loop_ss.rpt
+	cp $(HANDOFF_DIR)/acc_loop_ff.rpt $(VIEWS_DIR)/garwolin_bmt_acc_loop_ff.rpt
 	for mode in $(VIEW_MODES); do \
 	  slow=$(HANDOFF_DIR)/$${mode}_ss.sdc; fast=$(HANDOFF_DIR)/$${mode}_ff.sdc; \
 	  if [ "$$(tail -n +2 $$slow)" = "$$(tail -n +2 $$fast)" ]; then \
