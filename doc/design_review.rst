@@ -2,14 +2,15 @@ Design review
 =============
 
 The plan was reviewed before design work by readers who had no part in it and
-worked concrete cases through it. Every fault below was shown with a failing
-case, and each led to a change in the plan. A second reading later added the
-cases L1 to L3. The last column names the test or run that covers each one.
+worked concrete cases through it. Every fault of that reading was shown with
+a failing case, and each led to a change in the plan. A second reading later added the
+cases L1 to L3, and a review of the signed-off layout (run r08) the points C1
+to C6. The last column names the test or run that covers each one.
 Bench runs are named by their ``+test=`` argument, and model cases are in
 ``model/test_model.py``. The model cases pass in CI. Every bench run, the
 four-state check and the sign-off checks named here passed in the whole
-sign-off run r07 (``runs/``), where the SRAM clock led the registers by 54.6 ps or more at FF
-and hold was met at FF by 6.1 ps.
+sign-off run r09 (``runs/``), where the SRAM clock led the registers by
+54.5 ps or more at FF and hold was met at FF by 5.8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +154,55 @@ and hold was met at FF by 6.1 ps.
      - The node waits three ``ring_clk`` cycles after taking the answer and
        replies with an error if the core's reset appears.
      - ``reset_core``
+   * - C1
+     - The outline was frozen, but the floorplan generator still sized it
+       from each netlist's cell area, so any later netlist change would move
+       the footprint and every pin that the chip top places against.
+     - high
+     - The outline is a committed setting of the flow. The generator places
+       the macros and pins on it, prints the starting utilization and stops
+       when the netlist no longer fits.
+     - ``scripts/check_floorplan.py`` in CI; bad inputs
+       ``floorplan_wider_outline.sed`` and ``floorplan_upsized_flops.sed``;
+       the die area goal in sign-off (r09)
+   * - C2
+     - Two mutants survived (the ring node's settle count and the ring-reset
+       mask on the core's request), and the interface left the reply latency
+       and the ring reset window open, so no test could tell them apart.
+     - medium
+     - The interface states the reply latency and both reset windows in
+       ``ring_clk`` cycles. The model holds the rule, and the bench places a
+       reset in every cycle of each window.
+     - ``reset_core``, ``reset_ring``, ``registers``; mutants 30 of 30 (r09)
+   * - C3
+     - 24 flip-flops of the estimate and covariance reduction trees always
+       held 0, and two bits of the tracker's gain products only repeated
+       their sign.
+     - low
+     - The top column of each registered sum and carry pair takes one
+       register bit, and the tracker's low products are 24 bits wide. These
+       are changes after RTL freeze.
+     - bench, equivalence and the register pairing in sign-off (r09)
+   * - C4
+     - The hand-off SDC sourced the sign-off install's helper for its port
+       reference, so no timer outside this project could read it.
+     - high
+     - ``make views`` writes each mode's SDC with the reference pin resolved,
+       one file a corner because the pins differ between SS and FF.
+     - ``make handoff-sdc-check`` (equal slack with the committed SDC at
+       every endpoint); ``make views-readback`` (r09)
+   * - C5
+     - The timing model had no view of the shift mode, in which the chip top
+       times its scan paths into the block at 100 MHz.
+     - medium
+     - Liberty views of both modes at SS and FF, each written in a session of
+       its own.
+     - ``make views-readback``, which reads every model and counts the scan
+       arcs (r09)
+   * - C6
+     - The top-level Makefile named the equivalence tool in a target and in
+       variables.
+     - low
+     - The targets are ``equivalence`` and ``equivalence-layout``; the tool's
+       names stay as aliases in ``tools/``.
+     - CI (``equivalence-layout``)

@@ -4,78 +4,213 @@ Integration notes
 garwolin_bmt is delivered as a hard macro for the radio-unit top, which places
 two identical instances, one per antenna panel. No strap or parameter tells
 the instances apart: the control ring addresses a node by its hop count, which
-each node decrements.
+each node decrements. Figures below come from the release run r09 on commit
+dd58155 (``runs/``), unless a row names another source.
 
 Views
 -----
 
+``make views`` writes every view into ``build/views`` from the signed-off
+database. The views are not committed. ``runs/views.manifest``, written by the
+same target, gives each file's size and SHA-256 for the release build, so a
+chip team can check its own build of the same commit against it.
+
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Made by
-     - Use
-   * - GDS
-     - ``make views``
+   * - File
+     - Content
+   * - ``garwolin_bmt.gds``
      - layout for the chip's merge
-   * - LEF
-     - ``make views``
-     - abstract with pins, obstructions and the M8 supply straps
-   * - Liberty, SS and FF
-     - ``make views``
-     - timing of the macro's ports, each corner written in a session of its own
-   * - Verilog netlist
-     - ``make views``
+   * - ``garwolin_bmt.lef``
+     - abstract with pins, obstructions on M1 to M8 and the M8 supply pins
+   * - ``garwolin_bmt_func_ss.lib``, ``garwolin_bmt_func_ff.lib``
+     - timing model of the functional mode
+   * - ``garwolin_bmt_shift_ss.lib``, ``garwolin_bmt_shift_ff.lib``
+     - timing model of scan shift at 100 MHz
+   * - ``garwolin_bmt.v``
      - the routed netlist with scan, for gate-level simulation and equivalence
-   * - SPEF
-     - ``make views``
+   * - ``garwolin_bmt_ss.spef``, ``garwolin_bmt_ff.spef``
      - extracted parasitics of the routed block
-   * - SDC
-     - ``constraints/``
-     - the block's modes, as the block was closed
-   * - Accumulator loop report
-     - ``make views``
-     - slack of the sixteen accumulators' endpoints at SS and FF
+   * - ``garwolin_bmt_func_ss.sdc`` and the three others of each mode and
+       corner
+     - the block's constraints as it was closed, standing alone
+   * - ``garwolin_bmt_acc_loop_ss.rpt``, ``garwolin_bmt_acc_loop_ff.rpt``
+     - slack of the sixteen accumulators' endpoints on the delivered
+       parasitics
 
-The Liberty views are written from constraints without the driving cells at
-the ports, so that the top does not count the block's assumed driver twice.
+Each timing model is written in a session of its own, one corner at a time,
+from the hand-off SDC without its driving cells, so that the top does not count
+the block's assumed driver twice. Both models of a corner carry the same port
+arcs: the functional model times the scan ports too, because ``scan_en`` held
+at 0 does not remove the scan flip-flops' input checks. The shift model
+differs in the clock gates' timing. ``scan_en`` is a constant in both modes and
+has no arc. The models leave out the crossing bounds between ``clk`` and
+``ring_clk``, because the timer writes no exception that ends inside the block.
 
-Pins and placement
-------------------
+The hand-off SDC is the committed SDC of its mode with the port reference
+resolved. The port budgets count from one register clock pin, the one nearest
+the mean register clock arrival, and that pin differs between SS and FF, so
+each mode has one file a corner. The files are Tcl, as timers that read SDC
+through Tcl accept. ``make handoff-sdc-check`` times each of them on the views
+alone against the committed SDC, and the slack agreed at every endpoint in the
+release run. ``make views-readback`` reads the LEF, the four models, the
+netlist and both parasitics files back with the kit's libraries, as the chip
+top does.
 
-The SRS stream and the pass-through input enter on the west edge, the
-pass-through output leaves on the east edge in the same south band, the beam
-records are on the north edge, and the ring, clocks, resets and scan ports are
-on the south edge. Signals are routed on M1 to M7 inside the block. M8 carries
-the block's VDD and VSS straps, where the top's grid must connect them. Above
-the block the top may route on M8 and M9 between those straps.
+The SS and FF parasitics are one extraction, because the kit has one set of RC
+rules. SRAM timing rests on the kit's typical-only SRAM views, so every figure
+that involves an SRAM is an estimate.
+
+Placement and orientation
+-------------------------
+
+The outline is 132.678 x 185.760 um. The SRS stream and the pass-through input
+enter on the west edge, the pass-through output leaves on the east edge in the
+same south band, the beam records are on the north edge, and the ring, clocks,
+resets and scan ports are on the south edge. Signal pins are on M4 (west and
+east) and M5 (north and south).
+
+The 272-bit pass-through bus runs from the fronthaul to the precoder, west to
+east, so an instance may be placed only as R0 or mirrored about its horizontal
+axis (MX). MX keeps the bus's direction and turns the ring and record edges
+over. R180 and MY would reverse the bus and are not allowed. The height is 688
+rows of 0.27 um, an even count, so the rails at the top and bottom edges carry
+the same supply in both allowed orientations. Two instances can stand side by
+side in R0, or one above the other with the second in MX, so that both south
+edges face each other and the ring between them stays short. The views carry
+no orientation of their own and serve both.
+
+The LEF obstructs M1 to M8 over the whole block. The top may route over the
+block on M9 only, across the M8 straps. Keep a placement halo of 2 um round
+the block, which matches the pin-free corners, so that the top's cells leave
+room for the wires that reach the edge pins on M4 and M5.
 
 Clocks and timing
 -----------------
 
 ``clk`` is 888.888 ps in functional mode and 10 ns in scan shift. ``ring_clk``
-is 10 ns and asynchronous to ``clk``. The block's port budgets count from the
-mean clock arrival at its registers and are given in :doc:`interface` and the
-specification's limits. The pass-through bus has exactly three register stages
-from ``dlbus_in`` to ``dlbus_out`` on ``clk``, and the precoder's alignment
-depends on that count.
+is 10 ns and asynchronous to ``clk``. The port budgets (:doc:`interface`) count
+from the mean clock arrival at the block's registers. The pass-through bus has
+exactly three register stages from ``dlbus_in`` to ``dlbus_out`` on ``clk``,
+and the precoder's alignment depends on that count.
+
+The top balances its clock tree against the block's insertion delay from the
+clock port to the registers. The figures below are the mean register clock
+arrival and the spread from the earliest to the latest register, from the
+clock report of the release run on sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean insertion delay
+     - Earliest to latest register
+   * - ``clk``
+     - SS
+     - 265.0 ps
+     - 230.1 to 297.6 ps
+   * - ``clk``
+     - FF
+     - 158.5 ps
+     - 140.1 to 179.2 ps
+   * - ``ring_clk``
+     - SS
+     - 113.3 ps
+     - 96.2 to 128.5 ps
+   * - ``ring_clk``
+     - FF
+     - 65.1 ps
+     - 55.4 to 73.6 ps
+
+The skew between the registers at the ports is 13.1 ps at SS. The
+SRAM clocks lead the registers that drive their inputs by 54.5 to 57.2 ps at FF.
+
+Hold inside the block is met by 5.8 ps at FF.
 
 Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous inputs, synchronized inside the
 block. Each must stay low for at least 80 ns with both clocks running. Either
-may be applied alone: see :doc:`interface` for the effect of each.
+may be applied alone, and :doc:`interface` gives the effect of each.
 
 Control ring
 ------------
 
-The ring's host must keep at most one request outstanding on the whole ring
-until its reply returns, because a node has one output and no back-pressure
-towards its upstream neighbour.
+The host's ring output feeds the first instance's ``ring_in``, whose
+``ring_out`` feeds the second instance, whose ``ring_out`` returns to the host.
+A request for the first instance carries hop count 0 and one for the second
+hop count 1. Each node forwards every word one ``ring_clk`` cycle after it
+arrives, decrementing the hop count of a request that is not its own.
+
+The host must keep at most one request outstanding on the whole ring until
+its reply returns, because a node has one output and no back-pressure towards
+its upstream neighbour. For a register access the reply's header leaves the
+addressed node eight ``ring_clk`` cycles after the request's data word arrived
+there. A memory window access waits for an SRAM cycle and takes longer.
+:doc:`interface` gives the exact rule.
+
+A ring reset clears the node's output register, so a word passing through an
+instance in ring reset is lost. Assert ``ring_rst_n`` of both instances
+together, release them together, and send the first request no earlier than
+the third ``ring_clk`` edge after the release. The core resets may come and go
+at any time: a request that meets a core reset is answered with the error
+bit.
 
 Power
 -----
 
-The block's static IR drop is held to 2% of each rail from its M8 pins to its
-cells at the workload's power. The top's own drop to those pins adds to it.
+Both supplies come in on M8: 34 VDD and 34 VSS straps, 1.6 um wide, run east
+to west across the whole block at a pitch of 5.4 um per net (VSS at
+y = 1.9 um + 5.4 um x n, VDD at y = 4.6 um + 5.4 um x n). Each strap is a pin
+at both edges. The top's M9 grid must drop vias onto every strap that it
+crosses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power at the workload, TT
+     - 23.6 mW
+   * - of it SRAMs, with the allowance below
+     - 10.0 mW
+   * - of it the clock network
+     - 2.5 mW
+   * - of it leakage
+     - 0.7 mW
+   * - SRAM allowance on top of their Liberty power
+     - 2.5 mW for each 64x256 and 0.5 mW for each 64x28, 8.5 mW in all
+   * - Static IR drop, worst rail
+     - 0.29% (2.04 mV), against a limit of 2%
+
+The block's static IR drop limit is 2% of each rail, counted from its M8 pins
+to its cells, and that is the block's share of the chip's drop budget. The
+top's own drop to those pins adds to it, so the top must hold its grid to the
+chip budget less the block's 2%.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops
+     - Ports
+   * - 0 to 14
+     - ``clk``
+     - 727 or 728 each
+     - ``scan_in[0]`` to ``scan_in[14]``, ``scan_out[0]`` to ``scan_out[14]``
+   * - 15
+     - ``ring_clk``
+     - 76
+     - ``scan_in[15]``, ``scan_out[15]``
+
+Shift runs at 100 MHz on both clocks with ``scan_en`` at 1. A chain may invert
+its data. Chain 15 shifts on ``ring_clk``, so the tester drives both clocks in
+shift. The scan ports have the same 40% budgets of the shift period as the ring
+ports (:doc:`interface`).

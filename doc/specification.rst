@@ -14,7 +14,10 @@ chip carries two identical instances, one per antenna panel.
 The RTL is frozen at commit 74c6750. The outline fixed at freeze is
 132.678 x 185.760 um, 24,646 um2, which gives 53.9% utilization at the
 floorplan with the scan flip-flops' area. After freeze an RTL change needs a
-reason from a report, a review or a failing test, written in its commit.
+reason from a report, a review or a failing test, written in its commit. A
+review of the signed-off layout led to two such changes, which size the
+estimate and covariance tree registers and the tracker's low gain products to
+the bits that their arithmetic can set. The outline stayed as frozen.
 
 The behaviour at the ports and registers, with every bit-exact rule, is in
 :doc:`interface`. The internal unit boundaries are in :doc:`units`. This

@@ -107,3 +107,14 @@ is the standard-cell area without macros. Each row names its record.
      - 0
      - 9,212
      - :doc:`r08_signoff_final`
+   * - r09 whole sign-off after the review
+     - dd58155
+     - GDS, views, sign-off, own checks; SIGNOFF PASS
+     - 60,199
+     - +51.5
+     - 0
+     - +5.8
+     - 11 edges at global route
+     - 0
+     - 9,207
+     - :doc:`r09_signoff_review`

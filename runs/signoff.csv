@@ -3,16 +3,16 @@ garwolin_bmt,bench_cycles,9294
 garwolin_bmt,bench_stream_end_ns,5308.5
 garwolin_bmt,bench_stream_start_ns,1671.2
 garwolin_bmt,bench_subcarriers_per_cycle,1
-garwolin_bmt,cell_area_um2,9212.27
+garwolin_bmt,cell_area_um2,9207.01
 garwolin_bmt,core_area_um2,24646.3
 garwolin_bmt,die_area_um2,24646.3
 garwolin_bmt,excepted_endpoints,2800
 garwolin_bmt,exceptions,30
-garwolin_bmt,hold_slack_ns,0.006097
+garwolin_bmt,hold_slack_ns,0.005802
 garwolin_bmt,max_delays_ns,0.888888
 garwolin_bmt,period_ns,0.888888
-garwolin_bmt,power_mw,23.5228
-garwolin_bmt,setup_slack_ns,0.041682
-garwolin_bmt,synth_cells,51384
-garwolin_bmt,timed_endpoints,46758
-garwolin_bmt,wire_length_um,453535
+garwolin_bmt,power_mw,23.6355
+garwolin_bmt,setup_slack_ns,0.051474
+garwolin_bmt,synth_cells,51480
+garwolin_bmt,timed_endpoints,46702
+garwolin_bmt,wire_length_um,459757
