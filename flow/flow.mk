@@ -195,11 +195,13 @@ VIEWS_MANIFEST = $(VIEWS_DIR)/garwolin_bmt.manifest
 views: $(VIEWS_MANIFEST) runs/views.manifest
 
 # A mode gets one hand-off SDC where both corners chose the same reference
-# pins, and one for each corner where they did not.
-$(VIEWS_MANIFEST): $(VIEW_FILES) scripts/views_manifest.py
+# pins, and one for each corner where they did not. The delivered GDS has its
+# dates cleared, since the stream writer stamps the time of each build and
+# the manifest must repeat.
+$(VIEWS_MANIFEST): $(VIEW_FILES) scripts/views_manifest.py scripts/gds_clear_dates.py
 	mkdir -p $(VIEWS_DIR)
 	rm -f $(VIEWS_DIR)/garwolin_bmt* $(VIEWS_DIR)/acc_loop_*
-	cp $(FINAL_GDS) $(VIEWS_DIR)/garwolin_bmt.gds
+	$(PYTHON) scripts/gds_clear_dates.py $(FINAL_GDS) $(VIEWS_DIR)/garwolin_bmt.gds
 	cp $(PNR_RESULTS)/garwolin_bmt.lef $(VIEWS_DIR)/garwolin_bmt.lef
 	cp $(VIEW_LIBS) $(VIEWS_DIR)/
 	cp $(FINAL_NETLIST) $(VIEWS_DIR)/garwolin_bmt.v
