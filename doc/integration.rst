@@ -4,8 +4,8 @@ Integration notes
 garwolin_bmt is delivered as a hard macro for the radio-unit top, which places
 two identical instances, one per antenna panel. No strap or parameter tells
 the instances apart: the control ring addresses a node by its hop count, which
-each node decrements. Figures below come from the release run r09 on commit
-dd58155 (``runs/``), unless a row names another source.
+each node decrements. Figures below come from the release run r10 on commit
+3a8c537 (``runs/``), unless a row names another source.
 
 Views
 -----

@@ -118,3 +118,14 @@ is the standard-cell area without macros. Each row names its record.
      - 0
      - 9,207
      - :doc:`r09_signoff_review`
+   * - r10 release run
+     - 3a8c537
+     - GDS, views, sign-off with ``--release``, own checks; SIGNOFF PASS
+     - 60,199
+     - +51.5
+     - 0
+     - +5.8
+     - 11 edges at global route
+     - 0
+     - 9,207
+     - :doc:`r10_release`
