@@ -5,8 +5,8 @@ Release 1.0 hands garwolin_bmt to the radio-unit top as a signed-off ASAP7
 hard macro at 1.125 GHz. Its views are built from commit 3a8c537 by
 ``make signoff``, and the release run r10 of the sign-off command with
 ``--release`` passed with nothing open. The tag ``v1.0`` marks the commit
-that adds this note and the run's records to 3a8c537, and changes nothing
-that the build reads.
+that adds this note, the run's records and documents to 3a8c537, and changes
+nothing that the build reads.
 
 Contents
 --------
