@@ -128,7 +128,7 @@ $(PNR_RESULTS)/5_4_eco.sdc: $(PNR_RESULTS)/5_4_eco.odb ;
 
 # Sign-off layout, netlist and parasitics. The DEF is written before the
 # extraction, which drops the router's patches.
-$(FINAL_DEF) $(FINAL_NETLIST): $(PNR_RESULTS)/6_final.odb ;
+$(PNR_RESULTS)/6_final.def $(PNR_RESULTS)/6_final.v: $(PNR_RESULTS)/6_final.odb ;
 
 $(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/5_4_eco.odb flow/final.tcl
 	$(call pnr_script,final.tcl,6_final)
