@@ -106,7 +106,7 @@ early-synth: build/synth/$(TOP).v
 # project checks beside sign-off
 CHECKS_DIR := build/checks
 FINAL_NETLIST ?= $(PNR_RESULTS)/6_final.v
-SCAN_CHAINS ?= $(PNR_REPORTS)/scan_chains.rpt
+SCAN_CHAINS ?= $(PNR_REPORTS)/scan_chains_cts.rpt
 SIGNOFF_PARASITICS ?= build/signoff/$(TOP)/parasitics
 SRAM_CLOCK_LEAD_FF := 45
 TIMER ?= sta
@@ -147,7 +147,8 @@ checks: fourstate fourstate-netlist netlist-check scan-shift loop-report clock-r
 
 # checks of the placed netlist in CI
 netlist-check-ci:
-	$(MAKE) --no-print-directory netlist-check scan-shift FINAL_NETLIST=$(FLOW_NETLIST)
+	$(MAKE) --no-print-directory netlist-check scan-shift FINAL_NETLIST=$(FLOW_NETLIST) \
+	  SCAN_CHAINS=$(PNR_REPORTS)/scan_chains.rpt
 
 # continuous integration
 CI_STEPS := lint model-test bench mutants coverage fourstate synth place-ci equivalence-layout early floorplan-check netlist-check-ci

@@ -37,7 +37,9 @@ export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(BLOCK_FLOW)/supply_pins.tcl
 
 # placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_FLOW)/place_prepare.tcl
+export GATE_CLUSTER_SIZE = 20
+export GATE_CLONE_CELL = ICGx4_ASAP7_75t_L
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 1
 
@@ -46,6 +48,8 @@ export PRE_CTS_TCL = $(BLOCK_FLOW)/cts_detach.tcl
 export POST_CTS_TCL = $(BLOCK_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_LEAD = 50
+export PORT_REGISTER_INPUTS = ^(srs_|dlbus_in|beam_)
+export PORT_CLOCK_LEADS = first 34 middle 17 last 0
 export HOLD_SLACK_MARGIN = 5
 
 # routing

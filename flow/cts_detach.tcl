@@ -7,6 +7,7 @@ set_wire_rc -clock -layer M5
 # pin, which an ICGx1 does with 300 ps of slew at SS, and clock gates are
 # barred from resizing, so the gate is sized here.
 set block [ord::get_db_block]
+source $::env(BLOCK_FLOW)/scan_procs.tcl
 set strong_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set detached 0
 foreach inst [$block getInsts] {
@@ -28,3 +29,185 @@ foreach inst [$block getInsts] {
   }
 }
 puts "sram clocks: $detached gates detached from the clock net"
+
+# Port registers take their data from an input port through buffers and at
+# most one other cell, and their hold from the port counts from the mean
+# register arrival. Stages that follow them through buffers alone join them,
+# so that no direct stage sits across their branch and the core tree. They
+# leave the clock net here and get a branch of their own, in which the last
+# stage before an output port and the stage before it are clocked later.
+proc direct_loads {flop} {
+  set loads {}
+  set to_port 0
+  set nets [list [[$flop findITerm QN] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net == "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      set to_port 1
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend loads $inst
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  list $loads $to_port
+}
+
+proc port_registers {block} {
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![regexp $::env(PORT_REGISTER_INPUTS) [$bterm getName]]} {
+      continue
+    }
+    set frontier [list [list [$bterm getNet] 0]]
+    while {[llength $frontier] > 0} {
+      set next {}
+      foreach item $frontier {
+        lassign $item net cells
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[string match SDFH* $master]} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+              lappend registers $inst
+            }
+            continue
+          }
+          if {[[$inst getMaster] isBlock] || [string match ICG* $master]} {
+            continue
+          }
+          set cost [expr {$cells + ![regexp {^(BUF|INV)} $master]}]
+          if {$cost > 1} {
+            continue
+          }
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+              lappend next [list [$output getNet] $cost]
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+
+  set frontier [lsort -unique $registers]
+  set registers $frontier
+  set drivers [dict create]
+  set last {}
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach flop $frontier {
+      lassign [direct_loads $flop] loads to_port
+      if {$to_port} {
+        lappend last [$flop getName]
+      }
+      foreach load $loads {
+        dict lappend drivers [$load getName] [$flop getName]
+        if {$load ni $registers} {
+          lappend registers $load
+          lappend next $load
+        }
+      }
+    }
+    set frontier $next
+  }
+
+  set kinds [dict create]
+  foreach flop $registers {
+    dict set kinds [$flop getName] first
+  }
+  foreach name $last {
+    if {[dict exists $drivers $name]} {
+      foreach driver [dict get $drivers $name] {
+        dict set kinds $driver middle
+      }
+    }
+  }
+  foreach name $last {
+    dict set kinds $name last
+  }
+  return $kinds
+}
+
+# each branch gets the registers' own clock pins, or their gate where it
+# clocks nothing else, or else a copy of the gate for them alone
+proc detach_branch {block names} {
+  set pins {}
+  set gates [dict create]
+  foreach name $names {
+    set flop [$block findInst $name]
+    set driver [driver_of [[$flop findITerm CLK] getNet]]
+    if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      dict lappend gates [[$driver getInst] getName] [$flop findITerm CLK]
+    } else {
+      lappend pins $name CLK
+    }
+  }
+  dict for {name members} $gates {
+    set gate [$block findInst $name]
+    set gated [[$gate findITerm GCLK] getNet]
+    set loads 0
+    foreach iterm [$gated getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads > [llength $members]} {
+      set copy [odb::dbInst_create $block [$gate getMaster] "${name}_port"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_port"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      set x 0
+      set y 0
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $net
+        set box [[$iterm getInst] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [$box yMin]
+      }
+      $copy setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      $copy setPlacementStatus PLACED
+      set name [$copy getName]
+    }
+    lappend pins $name CLK
+  }
+  foreach {name pin} $pins {
+    [[$block findInst $name] findITerm $pin] disconnect
+  }
+  return $pins
+}
+
+set ::port_kinds [port_registers $block]
+set ::port_clock_pins [detach_branch $block [dict keys $::port_kinds]]
+foreach kind {first middle last} {
+  puts "port registers: [llength [dict keys [dict filter $::port_kinds value $kind]]] $kind"
+}
+puts "port registers: [expr {[llength $::port_clock_pins] / 2}] clock pins detached"
+
+# register clock gates drive their registers directly
+set leaf_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] != "NULL"} {
+    lappend leaf_gates [$inst getName]
+  }
+}
+set_cts_config -leaf_gates [get_cells $leaf_gates]
+puts "clock gates: [llength $leaf_gates] leaves of the tree"

@@ -7,7 +7,8 @@ set clock_port [$block findBTerm clk]
 set gate_pins {}
 set sram_clocks {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] != "NULL"} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] != "NULL"
+      || [$inst getName] in $::port_clock_pins} {
     continue
   }
   [$inst findITerm CLK] connect [$clock_port getNet]
@@ -28,12 +29,60 @@ set branch [[$root findITerm Y] getNet]
 puts "sram clocks: [llength $gate_pins] gates on [$branch getName]"
 clock_tree_synthesis -clk_nets [$branch getName]
 
+# port register branch, from a buffer of its own at the clk pin
+set loads {}
+foreach {name pin} $::port_clock_pins {
+  set inst [$block findInst $name]
+  [$inst findITerm $pin] connect [$clock_port getNet]
+  lappend loads [get_pins [$inst getName]/$pin]
+}
+set port_root [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+  -buffer_name port_clkbuf -net_name port_clk]
+set port_root [$block findInst [get_full_name $port_root]]
+set net [[$port_root findITerm Y] getNet]
+puts "port registers: [llength $loads] clock pins on [$net getName]"
+clock_tree_synthesis -clk_nets [$net getName]
+
+# the later stages' clock pins on each leaf of the branch, by kind
+proc kind_of {inst} {
+  set name [$inst getName]
+  if {[dict exists $::port_kinds $name]} {
+    return [dict get $::port_kinds $name]
+  }
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [dict get $::port_kinds [[$iterm getInst] getName]]
+    }
+  }
+}
+set port_leaves [dict create]
+foreach {name pin} $::port_clock_pins {
+  set iterm [[$block findInst $name] findITerm $pin]
+  set kind [kind_of [$block findInst $name]]
+  if {$kind ne "first"} {
+    dict lappend port_leaves [list $kind [[$iterm getNet] getName]] [get_pins $name/$pin]
+  }
+}
+
 # Port budgets count from the mean register arrival, which exists only now
 # that the tree stands, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# The branches are balanced and the tree is repaired on global routes. On
+# the estimate of placement the core tree came out 15 ps faster against the
+# delay chains of the port branches than it did once routed.
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+
+proc insert_delay {args} {
+  global_route -start_incremental
+  insert_buffer {*}$args
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 
 proc clock_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
@@ -57,26 +106,101 @@ proc sram_lead {pins} {
 
 # The branch reaches SRAMs up to 190 um from the pin, and on the first routed
 # layout it led the registers by only 27 ps at FF. Buffers at the root of the
-# core tree delay every register alike until the SRAM clocks lead them by
+# core tree delay its registers until the SRAM clocks lead them by
 # SRAM_CLOCK_LEAD at the fast corner, where the lead is smallest.
-set lead [sram_lead $sram_clocks]
-set delays 0
-while {$lead < $::env(SRAM_CLOCK_LEAD)} {
-  if {$delays == 6} {
-    error "the SRAM clocks lead the registers by [format %.1f $lead] ps after $delays delay buffers"
+proc lead_sram {root clock_port sram_clocks x y} {
+  set lead [sram_lead $sram_clocks]
+  set delays 0
+  while {$lead < $::env(SRAM_CLOCK_LEAD)} {
+    if {$delays == 6} {
+      error "the SRAM clocks lead the registers by [format %.1f $lead] ps after $delays delay buffers"
+    }
+    foreach iterm [[$clock_port getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![string match {*_clkbuf*} [$inst getName]] && ![string match {port_*} [$inst getName]]} {
+        set core_root [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    insert_delay -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $core_root -location [list $x $y] \
+      -buffer_name core_clkdelay -net_name core_clk
+    set lead [sram_lead $sram_clocks]
+    incr delays
   }
-  foreach iterm [[$clock_port getNet] getITerms] {
-    if {[$iterm getInst] != $root} {
-      set core_root [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  puts [format "sram clocks: %d delay buffers at the core root, lead %.1f ps at the fast corner" $delays $lead]
+  return $delays
+}
+
+# The first port stages are clocked ahead of the mean register at the fast
+# corner, enough for their hold from the input ports without buffers. On the
+# pass-through bus the middle and last stages follow them by delay buffers
+# next to their registers, so that the hold checks between the stages share
+# the branch and keep its common path. Each target is a lead over the mean
+# register, and the root of the branch starts ahead of the core's root delay.
+proc kind_pins {kind} {
+  set pins {}
+  dict for {name value} $::port_kinds {
+    if {$value eq $kind} {
+      lappend pins [get_pins $name/CLK]
     }
   }
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $core_root -location [list $x $y] \
-    -buffer_name core_clkdelay -net_name core_clk
-  estimate_parasitics -placement
-  set lead [sram_lead $sram_clocks]
-  incr delays
+  return $pins
 }
-puts [format "sram clocks: %d delay buffers at the core root, lead %.1f ps at the fast corner" $delays $lead]
+
+proc lead_port {kind target insert x y} {
+  set pins [kind_pins $kind]
+  set lead [port_lead $pins]
+  set delays 0
+  while {$lead > $target + 4.5} {
+    if {$delays == 12} {
+      error "the $kind port registers lead the mean register by [format %.1f $lead] ps after $delays delay buffers"
+    }
+    eval $insert
+    set lead [port_lead $pins]
+    incr delays
+  }
+  puts [format "port registers: %d %s, %d delay buffers, lead %.1f ps at the fast corner" \
+    [llength $pins] $kind $delays $lead]
+}
+
+proc port_lead {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival $pin fast]}]
+  }
+  expr {[mean_clock_arrival clk fast] - $total / [llength $pins]}
+}
+
+set targets $::env(PORT_CLOCK_LEADS)
+set root_delay [list insert_delay -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins [$port_root getName]/A] \
+  -location [list $x $y] -buffer_name port_clkdelay -net_name port_clk_delayed]
+proc leaf_delay {kind} {
+  global_route -start_incremental
+  dict for {key pins} $::port_leaves {
+    if {[lindex $key 0] eq $kind} {
+      set leaf [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+        -buffer_name port_${kind}_delay -net_name port_${kind}_delayed]
+      dict set ::port_leaves $key [get_pins [get_full_name $leaf]/A]
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+set ::port_leaves $port_leaves
+for {set round 0} {$round < 3} {incr round} {
+  lead_port first [dict get $targets first] $root_delay $x $y
+  if {[lead_sram $root $clock_port $sram_clocks $x $y] == 0} {
+    break
+  }
+}
+foreach kind {middle last} {
+  lead_port $kind [dict get $targets $kind] [list leaf_delay $kind] $x $y
+}
+
+global_route -start_incremental
+source $::env(BLOCK_FLOW)/scan_restitch.tcl
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 # timing repair at both corners, setup first, then hold with its margin
 repair_timing_helper -setup

@@ -1,0 +1,102 @@
+set block [ord::get_db_block]
+set cluster_size $::env(GATE_CLUSTER_SIZE)
+set clone_master [[ord::get_db] findMaster $::env(GATE_CLONE_CELL)]
+
+# Halves a group across its longer side until each part fits one gate, so that
+# every copy of a clock gate drives registers that stand together.
+proc split_group {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set parts [expr {([llength $sinks] + $size - 1) / $size}]
+  set first [expr {[llength $sinks] * ($parts / 2) / $parts}]
+  concat [split_group [lrange $sorted 0 [expr {$first - 1}]] $size] \
+    [split_group [lrange $sorted $first end] $size]
+}
+
+proc centre {sinks} {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    incr x [lindex $sink 1]
+    incr y [lindex $sink 2]
+  }
+  list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+}
+
+# gates of the registers, the SRAM gates aside
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+
+set report [open $::env(REPORTS_DIR)/gate_clones.rpt w]
+puts $report [format "%-56s %9s %7s" gate registers copies]
+set copies 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  set other 0
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      incr other
+      continue
+    }
+    set box [$inst getBBox]
+    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {$other > 0} {
+    continue
+  }
+  if {[llength $sinks] <= $cluster_size} {
+    if {[llength $sinks] > 4} {
+      $gate swapMaster $clone_master
+    }
+    continue
+  }
+
+  set groups [split_group $sinks $cluster_size]
+  set inputs {}
+  foreach pin {CLK ENA SE} {
+    lappend inputs $pin [[$gate findITerm $pin] getNet]
+  }
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set copy $gate
+      $copy swapMaster $clone_master
+      set net $gated
+    } else {
+      set copy [odb::dbInst_create $block $clone_master "[$gate getName]_$index"]
+      foreach {pin input} $inputs {
+        [$copy findITerm $pin] connect $input
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copies
+    }
+    lassign [centre $group] x y
+    $copy setLocation [expr {$x - [[$copy getMaster] getWidth] / 2}] $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+  puts $report [format "%-56s %9d %7d" [string map {\\ ""} [$gate getName]] [llength $sinks] [expr {$index - 1}]]
+}
+close $report
+puts "clock gates: $copies copies made, [llength $gates] gates at most $cluster_size registers each"

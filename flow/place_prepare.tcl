@@ -1,0 +1,2 @@
+source $::env(BLOCK_FLOW)/scan_stitch.tcl
+source $::env(BLOCK_FLOW)/gate_clone.tcl
