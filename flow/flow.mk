@@ -192,7 +192,7 @@ VIEW_FILES = $(FINAL_GDS) $(PNR_RESULTS)/garwolin_bmt.lef $(VIEW_LIBS) $(FINAL_N
   $(PNR_RESULTS)/6_final_slow.spef $(PNR_RESULTS)/6_final_fast.spef $(HANDOFF_SDC) $(LOOP_REPORTS)
 VIEWS_MANIFEST = $(VIEWS_DIR)/garwolin_bmt.manifest
 
-views: $(VIEWS_MANIFEST) runs/views.manifest
+views: $(VIEWS_MANIFEST)
 
 # A mode gets one hand-off SDC where both corners chose the same reference
 # pins, and one for each corner where they did not. The delivered GDS has its
@@ -220,8 +220,12 @@ $(VIEWS_MANIFEST): $(VIEW_FILES) scripts/views_manifest.py scripts/gds_clear_dat
 	ls $(VIEWS_DIR)/garwolin_bmt*.sdc
 	$(PYTHON) scripts/views_manifest.py --out $@ $(VIEWS_DIR)
 
-runs/views.manifest: $(VIEWS_MANIFEST)
-	cp $< $@
+# The committed manifest is renewed only when a release is recorded, so that a
+# build leaves every committed file as it was.
+.PHONY: release-manifest
+
+release-manifest: $(VIEWS_MANIFEST)
+	cp $< runs/views.manifest
 
 # Each mode and corner is timed in two clean sessions on the views alone, one
 # with the hand-off SDC and one with the committed SDC, and their slacks and
