@@ -343,3 +343,24 @@ runs/place.png: $(PNR_RESULTS)/3_place.def flow/picture.tcl
 runs/route.png: $(FINAL_DEF) flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen LEFS="$(PNR_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=360 ROUTING=1 \
 	  $(PICTURE_EXE) -no_init -exit flow/picture.tcl
+
+# The built views are hashed again and compared with the committed manifest,
+# file by file. The line naming the commit is printed but not compared, so
+# that a rebuild of a release passes at a later commit that adds only records
+# and documents. VIEWS_MANIFEST_EDIT names a sed script that spoils a copy of
+# the built manifest first, to show that the check fails.
+VIEWS_MANIFEST_EDIT ?=
+VIEWS_MANIFEST_CHECK_DIR = build/checks/views_manifest$(if $(VIEWS_MANIFEST_EDIT),_$(basename $(notdir $(VIEWS_MANIFEST_EDIT))))
+
+.PHONY: views-manifest-check
+
+views-manifest-check: $(VIEWS_MANIFEST) runs/views.manifest scripts/check_views_manifest.py $(VIEWS_MANIFEST_EDIT)
+	@mkdir -p $(VIEWS_MANIFEST_CHECK_DIR)
+	manifest=$(VIEWS_MANIFEST); \
+	  if [ -n "$(VIEWS_MANIFEST_EDIT)" ]; then \
+	    manifest=$(VIEWS_MANIFEST_CHECK_DIR)/garwolin_bmt.manifest; \
+	    sed -f $(VIEWS_MANIFEST_EDIT) $(VIEWS_MANIFEST) > $$manifest || exit 1; \
+	  fi; \
+	  $(PYTHON) scripts/check_views_manifest.py $$manifest runs/views.manifest --views $(VIEWS_DIR) \
+	    > $(VIEWS_MANIFEST_CHECK_DIR)/report.txt; \
+	  status=$$?; cat $(VIEWS_MANIFEST_CHECK_DIR)/report.txt; exit $$status
