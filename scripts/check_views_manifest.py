@@ -88,6 +88,6 @@ if args.views:
 for fault in faults:
     print(fault)
 if faults:
-    print(f"views manifest check FAIL: {len(faults)} differences")
+    print(f"views manifest check FAIL: {len(faults)} difference{'' if len(faults) == 1 else 's'}")
     sys.exit(1)
 print(f"views manifest check PASS: {len(built)} views, every size and sha256 equal to the committed manifest")
