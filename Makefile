@@ -143,7 +143,7 @@ $(CHECKS_DIR)/clocks_%.rpt: $(FINAL_NETLIST) $(FUNC_SDC) scripts/clock_report.tc
 	mv $@.log $@
 
 checks: fourstate fourstate-netlist netlist-check scan-shift loop-report clock-report \
-  handoff-sdc-check views-readback views-manifest-check
+  handoff-sdc-check views-readback lef-pin-check views-manifest-check
 
 # checks of the placed netlist in CI
 netlist-check-ci:

@@ -364,3 +364,23 @@ views-manifest-check: $(VIEWS_MANIFEST) runs/views.manifest scripts/check_views_
 	  $(PYTHON) scripts/check_views_manifest.py $$manifest runs/views.manifest --views $(VIEWS_DIR) \
 	    > $(VIEWS_MANIFEST_CHECK_DIR)/report.txt; \
 	  status=$$?; cat $(VIEWS_MANIFEST_CHECK_DIR)/report.txt; exit $$status
+
+# The pins and outline of the delivered LEF must stay those of release 1.0.
+# LEF_PIN_EDIT names a sed script that spoils a copy of the LEF first, to show
+# that the check fails.
+PIN_TABLE = runs/pins_1.0.txt
+LEF_PIN_EDIT ?=
+LEF_PIN_CHECK_DIR = build/checks/lef_pins$(if $(LEF_PIN_EDIT),_$(basename $(notdir $(LEF_PIN_EDIT))))
+
+.PHONY: lef-pin-check
+
+lef-pin-check: $(VIEWS_MANIFEST) $(PIN_TABLE) scripts/lef_pins.py $(LEF_PIN_EDIT)
+	@mkdir -p $(LEF_PIN_CHECK_DIR)
+	lef=$(VIEWS_DIR)/garwolin_bmt.lef; \
+	  if [ -n "$(LEF_PIN_EDIT)" ]; then \
+	    lef=$(LEF_PIN_CHECK_DIR)/garwolin_bmt.lef; \
+	    sed -f $(LEF_PIN_EDIT) $(VIEWS_DIR)/garwolin_bmt.lef > $$lef || exit 1; \
+	  fi; \
+	  $(PYTHON) scripts/lef_pins.py $$lef --out $(LEF_PIN_CHECK_DIR)/pins.txt --compare $(PIN_TABLE) \
+	    > $(LEF_PIN_CHECK_DIR)/report.txt 2>&1; \
+	  status=$$?; cat $(LEF_PIN_CHECK_DIR)/report.txt; exit $$status

@@ -192,7 +192,7 @@ for name in sorted(set(built) | set(reference)):
 for fault in faults:
     print(fault)
 if faults:
-    print(f"lef pin check FAIL: {len(faults)} differences")
+    print(f"lef pin check FAIL: {len(faults)} difference{'' if len(faults) == 1 else 's'}")
     sys.exit(1)
 shapes = sum(len(pin["shapes"]) for pin in pins.values())
 print(f"lef pin check PASS: size {size[0]} x {size[1]} um, {len(pins)} pins and {shapes} shapes "
