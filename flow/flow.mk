@@ -362,7 +362,7 @@ views-manifest-check: $(VIEWS_MANIFEST) runs/views.manifest scripts/check_views_
 	    sed -f $(VIEWS_MANIFEST_EDIT) $(VIEWS_MANIFEST) > $$manifest || exit 1; \
 	  fi; \
 	  $(PYTHON) scripts/check_views_manifest.py $$manifest runs/views.manifest --views $(VIEWS_DIR) \
-	    > $(VIEWS_MANIFEST_CHECK_DIR)/report.txt; \
+	    > $(VIEWS_MANIFEST_CHECK_DIR)/report.txt 2>&1; \
 	  status=$$?; cat $(VIEWS_MANIFEST_CHECK_DIR)/report.txt; exit $$status
 
 # The pins and outline of the delivered LEF must stay those of release 1.0.
