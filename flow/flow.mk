@@ -195,7 +195,7 @@ VIEW_FILES = $(FINAL_GDS) $(PNR_RESULTS)/garwolin_bmt.lef $(VIEW_LIBS) $(FINAL_N
   $(PNR_RESULTS)/6_final_slow.spef $(PNR_RESULTS)/6_final_fast.spef $(HANDOFF_SDC) $(LOOP_REPORTS)
 VIEWS_MANIFEST = $(VIEWS_DIR)/garwolin_bmt.manifest
 
-views: $(VIEWS_MANIFEST) runs/views.manifest
+views: $(VIEWS_MANIFEST)
 
 # A mode gets one hand-off SDC where both corners chose the same reference
 # pins, and one for each corner where they did not. The delivered GDS has its
@@ -223,8 +223,12 @@ $(VIEWS_MANIFEST): $(VIEW_FILES) scripts/views_manifest.py scripts/gds_clear_dat
 	ls $(VIEWS_DIR)/garwolin_bmt*.sdc
 	$(PYTHON) scripts/views_manifest.py --out $@ $(VIEWS_DIR)
 
-runs/views.manifest: $(VIEWS_MANIFEST)
-	cp $< $@
+# The committed manifest is renewed only when a release is recorded, so that a
+# build leaves every committed file as it was.
+.PHONY: release-manifest
+
+release-manifest: $(VIEWS_MANIFEST)
+	cp $< runs/views.manifest
 
 # Each mode and corner is timed in two clean sessions on the views alone, one
 # with the hand-off SDC and one with the committed SDC, and their slacks and
@@ -342,3 +346,44 @@ runs/place.png: $(PNR_RESULTS)/3_place.def flow/picture.tcl
 runs/route.png: $(FINAL_DEF) flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen LEFS="$(PNR_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=360 ROUTING=1 \
 	  $(PICTURE_EXE) -no_init -exit flow/picture.tcl
+
+# The built views are hashed again and compared with the committed manifest,
+# file by file. The line naming the commit is printed but not compared, so
+# that a rebuild of a release passes at a later commit that adds only records
+# and documents. VIEWS_MANIFEST_EDIT names a sed script that spoils a copy of
+# the built manifest first, to show that the check fails.
+VIEWS_MANIFEST_EDIT ?=
+VIEWS_MANIFEST_CHECK_DIR = build/checks/views_manifest$(if $(VIEWS_MANIFEST_EDIT),_$(basename $(notdir $(VIEWS_MANIFEST_EDIT))))
+
+.PHONY: views-manifest-check
+
+views-manifest-check: $(VIEWS_MANIFEST) runs/views.manifest scripts/check_views_manifest.py $(VIEWS_MANIFEST_EDIT)
+	@mkdir -p $(VIEWS_MANIFEST_CHECK_DIR)
+	manifest=$(VIEWS_MANIFEST); \
+	  if [ -n "$(VIEWS_MANIFEST_EDIT)" ]; then \
+	    manifest=$(VIEWS_MANIFEST_CHECK_DIR)/garwolin_bmt.manifest; \
+	    sed -f $(VIEWS_MANIFEST_EDIT) $(VIEWS_MANIFEST) > $$manifest || exit 1; \
+	  fi; \
+	  $(PYTHON) scripts/check_views_manifest.py $$manifest runs/views.manifest --views $(VIEWS_DIR) \
+	    > $(VIEWS_MANIFEST_CHECK_DIR)/report.txt 2>&1; \
+	  status=$$?; cat $(VIEWS_MANIFEST_CHECK_DIR)/report.txt; exit $$status
+
+# The pins and outline of the delivered LEF must stay those of release 1.0.
+# LEF_PIN_EDIT names a sed script that spoils a copy of the LEF first, to show
+# that the check fails.
+PIN_TABLE = runs/pins_1.0.txt
+LEF_PIN_EDIT ?=
+LEF_PIN_CHECK_DIR = build/checks/lef_pins$(if $(LEF_PIN_EDIT),_$(basename $(notdir $(LEF_PIN_EDIT))))
+
+.PHONY: lef-pin-check
+
+lef-pin-check: $(VIEWS_MANIFEST) $(PIN_TABLE) scripts/lef_pins.py $(LEF_PIN_EDIT)
+	@mkdir -p $(LEF_PIN_CHECK_DIR)
+	lef=$(VIEWS_DIR)/garwolin_bmt.lef; \
+	  if [ -n "$(LEF_PIN_EDIT)" ]; then \
+	    lef=$(LEF_PIN_CHECK_DIR)/garwolin_bmt.lef; \
+	    sed -f $(LEF_PIN_EDIT) $(VIEWS_DIR)/garwolin_bmt.lef > $$lef || exit 1; \
+	  fi; \
+	  $(PYTHON) scripts/lef_pins.py $$lef --out $(LEF_PIN_CHECK_DIR)/pins.txt --compare $(PIN_TABLE) \
+	    > $(LEF_PIN_CHECK_DIR)/report.txt 2>&1; \
+	  status=$$?; cat $(LEF_PIN_CHECK_DIR)/report.txt; exit $$status
