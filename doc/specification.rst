@@ -219,7 +219,10 @@ keeps their M4 pins apart, plus the pass-through band below it. A strip
 10 um wide in front of each pin wall is kept under a soft blockage for the SRAM
 input registers and their hold buffers. The pass-through bus has a band of its
 own along the south edge, with its first stage at the west pins, its second
-near the middle and its third at the east pins. If the height comes out below
+near the middle and its third at the east pins. The strip in front of the
+lowest SRAM goes on down through the band to the south edge, so that the wires
+that turn west beneath the column's foot cross the bus in a channel without
+logic. If the height comes out below
 172 um, ``u_ram_pwr`` moves to the north-west corner, mirrored so that its pins
 face east. The tracker SRAMs (14.63 x 6 um) sit at the north edge beside the
 tracker. The floorplan script finds macros and ports by query and derives every

@@ -289,6 +289,12 @@ def main():
         strips.append((east_x - PIN_STRIP, y, east_x, y + row_height))
         top = y - SRAM_GAP
     band_top = top + SRAM_GAP
+
+    # The keep-out in front of the lowest SRAM goes on down through the band to
+    # the south edge. Filled with logic, the band beneath the column's foot
+    # overflowed the global route where the wires from under the SRAM turn west
+    # across the pass-through bus.
+    channel = (east_x - PIN_STRIP, 0.0, east_x, band_top)
     west_top = height
     if height < PWR_MOVE_HEIGHT:
         y = snap_down(height - row_height, MACRO_Y_STEP)
@@ -396,6 +402,9 @@ def main():
     lines += ["", "# keep-outs in front of the pin walls"]
     for x0, y0, x1, y1 in strips:
         lines.append(f"create_blockage -region {{{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}}} -soft")
+    lines += ["", "# channel beneath the column"]
+    x0, y0, x1, y1 = channel
+    lines.append(f"create_blockage -region {{{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}}} -soft")
     lines += ["", "# pins"]
     for name, _ in ports:
         layer, x, y = pins[name]
