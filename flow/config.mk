@@ -11,7 +11,7 @@ export SDC_FILE ?= $(BLOCK_ROOT)/constraints/flow.sdc
 export BLOCK_SDC = $(SDC_FILE)
 
 # libraries
-export ASAP7_USE_VT = LVT SLVT
+export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 export CORNERS = slow fast
 SRAM_MASTERS = fakeram7_64x256 fakeram7_64x28
@@ -21,8 +21,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Every flop must keep a scan twin, so DFFHQx4 stays out, while SDFH may be resized.
-# The platform assigns this list after the design config, hence the override.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*
+# RVT cells come in only at the leakage recovery after routing, so repairs
+# before it keep to LVT and SLVT. The platform assigns this list after the
+# design config, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG* *_ASAP7_75t_R
 
 # floorplan, on the outline frozen at RTL freeze
 export DIE_AREA = 0 0 132.678 185.760

@@ -15,15 +15,15 @@ PNR_RESULTS = $(PNR_DIR)/results/asap7/garwolin_bmt/base
 PNR_REPORTS = $(PNR_DIR)/reports/asap7/garwolin_bmt/base
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
 PNR_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_LEF)/fakeram7_64x256.lef \
-  $(ASAP7_LEF)/fakeram7_64x28.lef
+  $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(ASAP7_LEF)/fakeram7_64x256.lef $(ASAP7_LEF)/fakeram7_64x28.lef
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(abspath $(PNR_DIR)) SDC_FILE=$(abspath $(PNR_SDC)) OPENROAD_EXE=$(OPENROAD_EXE) \
   NUM_CORES=$(PNR_THREADS)
 ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SRAM_LIBS = $(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeram7_64x28.lib
-corner_libs = $(foreach vt,LVT SLVT,$(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+corner_libs = $(foreach vt,LVT SLVT RVT,$(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(foreach group,SIMPLE AO OA,$(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz) \
   $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(SRAM_LIBS)
 PNR_RUN = $(OPENROAD_EXE) -exit -no_init -threads $(PNR_THREADS)
