@@ -49,7 +49,7 @@ FINAL_GDS = $(PNR_RESULTS)/6_final.gds
 FINAL_NETLIST = $(PNR_RESULTS)/6_final.v
 VIEWS_DIR ?= build/views
 
-.PHONY: floorplan place place-ci place-picture check-floorplan pnr-tool cts grt route eco final gds \
+.PHONY: floorplan place place-ci place-picture check-floorplan pnr-tool cts grt route eco vt final gds \
   views route-picture pnr-times
 
 pnr-tool:
@@ -63,6 +63,7 @@ cts: $(PNR_RESULTS)/4_cts.def $(PNR_REPORTS)/cts_timing.rpt
 grt: $(PNR_RESULTS)/5_1_grt.def $(PNR_REPORTS)/grt_timing.rpt
 route: $(PNR_RESULTS)/5_route.def $(PNR_REPORTS)/route_timing.rpt
 eco: $(PNR_RESULTS)/5_4_eco.def $(PNR_REPORTS)/eco_timing.rpt
+vt: $(PNR_RESULTS)/5_5_vt.def $(PNR_REPORTS)/vt_timing.rpt
 final: $(FINAL_DEF) $(FINAL_NETLIST) $(PNR_REPORTS)/final_timing.rpt
 gds: $(FINAL_GDS)
 route-picture: runs/route.png
@@ -126,11 +127,17 @@ $(PNR_RESULTS)/5_4_eco.odb: $(PNR_RESULTS)/5_route.odb flow/eco.tcl
 
 $(PNR_RESULTS)/5_4_eco.sdc: $(PNR_RESULTS)/5_4_eco.odb ;
 
+# leakage recovery on the routed design, by swapping cells to their RVT twins
+$(PNR_RESULTS)/5_5_vt.odb: $(PNR_RESULTS)/5_4_eco.odb flow/vt_recover.tcl
+	$(call pnr_script,vt_recover.tcl,5_5_vt)
+
+$(PNR_RESULTS)/5_5_vt.sdc: $(PNR_RESULTS)/5_5_vt.odb ;
+
 # Sign-off layout, netlist and parasitics. The DEF is written before the
 # extraction, which drops the router's patches.
 $(PNR_RESULTS)/6_final.def $(PNR_RESULTS)/6_final.v: $(PNR_RESULTS)/6_final.odb ;
 
-$(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/5_4_eco.odb flow/final.tcl
+$(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/5_5_vt.odb flow/final.tcl
 	$(call pnr_script,final.tcl,6_final)
 
 $(PNR_RESULTS)/6_final.sdc $(PNR_RESULTS)/6_final_slow.spef $(PNR_RESULTS)/6_final_fast.spef: \
@@ -319,6 +326,11 @@ $(PNR_REPORTS)/route_timing.rpt: $(PNR_RESULTS)/5_route.odb flow/report_timing.t
 
 $(PNR_REPORTS)/eco_timing.rpt: $(PNR_RESULTS)/5_4_eco.odb flow/report_timing.tcl
 	ODB_FILE=$< SDC_FILE=$(PNR_RESULTS)/5_4_eco.sdc PARASITICS=extraction \
+	  $(PNR_RUN) flow/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.log $@
+
+$(PNR_REPORTS)/vt_timing.rpt: $(PNR_RESULTS)/5_5_vt.odb flow/report_timing.tcl
+	ODB_FILE=$< SDC_FILE=$(PNR_RESULTS)/5_5_vt.sdc PARASITICS=extraction \
 	  $(PNR_RUN) flow/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	mv $@.log $@
 
