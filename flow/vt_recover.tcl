@@ -32,7 +32,7 @@ proc worst_slack {delay} {
   return $worst
 }
 
-# Cell leakage leaves out the SRAMs, whose leakage no swap changes.
+# kit cell leakage at the slow corner, SRAMs left out
 proc cell_leakage_mw {} {
   set power [sta::design_power [sta::find_corner slow]]
   return [format %.3f [expr {([lindex $power 2] - [lindex $power 18]) * 1e3}]]
@@ -42,8 +42,7 @@ set setup_before [worst_slack max]
 set hold_before [worst_slack min]
 set electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 
-# clock network, traced from the clock ports through buffers and gates to the
-# register and SRAM clock pins
+# clock tree cells and gates
 set sequential {^(DFF|SDF|DHL|DLL|ASYNC)}
 set keep [dict create]
 set nets {}
@@ -81,7 +80,7 @@ while {[llength $nets]} {
   }
 }
 
-# SRAMs and the registers behind their inputs, through buffers only
+# registers behind SRAM inputs, through buffers only
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -92,7 +91,6 @@ proc driver_of {net} {
 }
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  dict set keep [$inst getName] sram
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] == "NULL"} continue
     if {[dict exists $visited [[$iterm getNet] getName]]} continue
@@ -107,8 +105,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Candidates are kit cells of a faster flavour with an RVT twin of the same
-# footprint, timed in both corners.
 proc cell_class {master} {
   if {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master]} {
     return register
@@ -119,6 +115,7 @@ proc cell_class {master} {
   }
   return logic
 }
+# kit cells with an RVT twin of the same footprint
 set candidates {}
 set twin [dict create]
 set kept [dict create]
@@ -158,7 +155,8 @@ proc through_slack {inst property} {
 
 # Swaps go in slices from the most slack down. A slice is taken back on
 # every path that it pushed under a floor, its own cells on the path first
-# and older ones only where that is not enough.
+# and older ones only where that is not enough. The setup floor lies above
+# the released worst slack, so that the swap leaves that where it was.
 set setup_floor 60.0
 set hold_floor 8.0
 set leakage_before [cell_leakage_mw]
@@ -247,7 +245,7 @@ for {set first 0} {$first < [llength $ranked]} {incr first $slice} {
  setup [format %.1f [worst_slack max]] ps, hold [format %.1f [worst_slack min]] ps"
 }
 
-# Drive limits are checked again, since an RVT cell drives its load more slowly.
+# drive limits after the swap
 set electrical_before $electrical
 set electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 

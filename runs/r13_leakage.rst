@@ -60,7 +60,11 @@ The stage's log::
     vt: slew, capacitance and fanout violations 0/0/0 before, 0/0/0 after
 
 It took 24 s of wall time on 4 threads and 1.2 GB. Run twice on the same
-database, it wrote the same DEF.
+database, it wrote the same DEF. Given a hold margin of 7 ps
+(``HOLD_SLACK_MARGIN=7`` on make's command line), which the layout does not
+meet, the stage stopped and wrote no database::
+
+    Error: vt_recover.tcl, 276 vt: worst hold slack went from 6.193511 to 6.077026 ps
 
 Swapped cells
 -------------
