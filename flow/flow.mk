@@ -15,15 +15,15 @@ PNR_RESULTS = $(PNR_DIR)/results/asap7/garwolin_bmt/base
 PNR_REPORTS = $(PNR_DIR)/reports/asap7/garwolin_bmt/base
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
 PNR_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_LEF)/fakeram7_64x256.lef \
-  $(ASAP7_LEF)/fakeram7_64x28.lef
+  $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(ASAP7_LEF)/fakeram7_64x256.lef $(ASAP7_LEF)/fakeram7_64x28.lef
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(abspath $(PNR_DIR)) SDC_FILE=$(abspath $(PNR_SDC)) OPENROAD_EXE=$(OPENROAD_EXE) \
   NUM_CORES=$(PNR_THREADS)
 ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SRAM_LIBS = $(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeram7_64x28.lib
-corner_libs = $(foreach vt,LVT SLVT,$(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+corner_libs = $(foreach vt,LVT SLVT RVT,$(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(foreach group,SIMPLE AO OA,$(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz) \
   $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(SRAM_LIBS)
 PNR_RUN = $(OPENROAD_EXE) -exit -no_init -threads $(PNR_THREADS)
@@ -49,7 +49,7 @@ FINAL_GDS = $(PNR_RESULTS)/6_final.gds
 FINAL_NETLIST = $(PNR_RESULTS)/6_final.v
 VIEWS_DIR ?= build/views
 
-.PHONY: floorplan place place-ci place-picture check-floorplan pnr-tool cts grt route eco final gds \
+.PHONY: floorplan place place-ci place-picture check-floorplan pnr-tool cts grt route eco vt final gds \
   views route-picture pnr-times
 
 pnr-tool:
@@ -63,6 +63,7 @@ cts: $(PNR_RESULTS)/4_cts.def $(PNR_REPORTS)/cts_timing.rpt
 grt: $(PNR_RESULTS)/5_1_grt.def $(PNR_REPORTS)/grt_timing.rpt
 route: $(PNR_RESULTS)/5_route.def $(PNR_REPORTS)/route_timing.rpt
 eco: $(PNR_RESULTS)/5_4_eco.def $(PNR_REPORTS)/eco_timing.rpt
+vt: $(PNR_RESULTS)/5_5_vt.def $(PNR_REPORTS)/vt_timing.rpt
 final: $(FINAL_DEF) $(FINAL_NETLIST) $(PNR_REPORTS)/final_timing.rpt
 gds: $(FINAL_GDS)
 route-picture: runs/route.png
@@ -129,11 +130,17 @@ $(PNR_RESULTS)/5_4_eco.odb: $(PNR_RESULTS)/5_route.odb flow/eco.tcl
 
 $(PNR_RESULTS)/5_4_eco.sdc: $(PNR_RESULTS)/5_4_eco.odb ;
 
+# leakage recovery on the routed design, by swapping cells to their RVT twins
+$(PNR_RESULTS)/5_5_vt.odb: $(PNR_RESULTS)/5_4_eco.odb flow/vt_recover.tcl
+	$(call pnr_script,vt_recover.tcl,5_5_vt)
+
+$(PNR_RESULTS)/5_5_vt.sdc: $(PNR_RESULTS)/5_5_vt.odb ;
+
 # Sign-off layout, netlist and parasitics. The DEF is written before the
 # extraction, which drops the router's patches.
 $(PNR_RESULTS)/6_final.def $(PNR_RESULTS)/6_final.v: $(PNR_RESULTS)/6_final.odb ;
 
-$(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/5_4_eco.odb flow/final.tcl
+$(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/5_5_vt.odb flow/final.tcl
 	$(call pnr_script,final.tcl,6_final)
 
 $(PNR_RESULTS)/6_final.sdc $(PNR_RESULTS)/6_final_slow.spef $(PNR_RESULTS)/6_final_fast.spef: \
@@ -326,6 +333,11 @@ $(PNR_REPORTS)/route_timing.rpt: $(PNR_RESULTS)/5_route.odb flow/report_timing.t
 
 $(PNR_REPORTS)/eco_timing.rpt: $(PNR_RESULTS)/5_4_eco.odb flow/report_timing.tcl
 	ODB_FILE=$< SDC_FILE=$(PNR_RESULTS)/5_4_eco.sdc PARASITICS=extraction \
+	  $(PNR_RUN) flow/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.log $@
+
+$(PNR_REPORTS)/vt_timing.rpt: $(PNR_RESULTS)/5_5_vt.odb flow/report_timing.tcl
+	ODB_FILE=$< SDC_FILE=$(PNR_RESULTS)/5_5_vt.sdc PARASITICS=extraction \
 	  $(PNR_RUN) flow/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	mv $@.log $@
 
