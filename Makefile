@@ -142,6 +142,21 @@ $(CHECKS_DIR)/clocks_%.rpt: $(FINAL_NETLIST) $(FUNC_SDC) scripts/clock_report.tc
 	  $(TIMER) -no_init -exit scripts/clock_report.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
 	mv $@.log $@
 
+# power at the workload by unit and by class, from the folder of a sign-off run
+# with the power check. POWER_EDIT names a sed script that spoils its instance
+# table first, to show that the report fails.
+POWER_DIR ?= build/signoff/$(TOP)
+POWER_EDIT ?=
+POWER_REPORT = $(CHECKS_DIR)/power_$(notdir $(POWER_DIR))$(if $(POWER_EDIT),_$(basename $(notdir $(POWER_EDIT))))
+
+.PHONY: power-report
+
+power-report:
+	@mkdir -p $(CHECKS_DIR)
+	$(if $(POWER_EDIT),sed -f $(POWER_EDIT) $(POWER_DIR)/power/instances.tsv > $(POWER_REPORT).tsv)
+	$(PYTHON) scripts/power_report.py $(POWER_DIR) --config $(SIGNOFF_CONFIG) \
+	  $(if $(POWER_EDIT),--instances $(POWER_REPORT).tsv) --out $(POWER_REPORT).rpt
+
 checks: fourstate fourstate-netlist netlist-check scan-shift loop-report clock-report \
   handoff-sdc-check views-readback
 
