@@ -39,9 +39,7 @@ export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(BLOCK_FLOW)/supply_pins.tcl
 
 # placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_FLOW)/place_prepare.tcl
-export GATE_CLUSTER_SIZE = 20
-export GATE_CLONE_CELL = ICGx4_ASAP7_75t_L
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_FLOW)/scan_stitch.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 1
 
@@ -50,6 +48,9 @@ export PRE_CTS_TCL = $(BLOCK_FLOW)/cts_detach.tcl
 export POST_CTS_TCL = $(BLOCK_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_LEAD = 50
+export GATE_CLUSTER_SIZE = 20
+export GATE_CLUSTER_SPAN = 30
+export GATE_CLONE_CELL = ICGx4_ASAP7_75t_L
 export PORT_REGISTER_INPUTS = ^(srs_|dlbus_in|beam_)
 export PORT_CLOCK_LEADS = first 34 middle 17 last 0
 export HOLD_SLACK_MARGIN = 5

@@ -8,6 +8,7 @@ set_wire_rc -clock -layer M5
 # barred from resizing, so the gate is sized here.
 set block [ord::get_db_block]
 source $::env(BLOCK_FLOW)/scan_procs.tcl
+source $::env(BLOCK_FLOW)/gate_clone.tcl
 set strong_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set detached 0
 foreach inst [$block getInsts] {
@@ -197,15 +198,34 @@ proc detach_branch {block names} {
 
 set ::port_kinds [port_registers $block]
 set ::port_clock_pins [detach_branch $block [dict keys $::port_kinds]]
+set report [open $::env(REPORTS_DIR)/port_registers.rpt w]
 foreach kind {first middle last} {
-  puts "port registers: [llength [dict keys [dict filter $::port_kinds value $kind]]] $kind"
+  set names [lsort [dict keys [dict filter $::port_kinds value $kind]]]
+  foreach name $names {
+    puts $report "$kind [string map {\\ ""} $name]"
+  }
+  puts "port registers: [llength $names] $kind"
 }
+close $report
 puts "port registers: [expr {[llength $::port_clock_pins] / 2}] clock pins detached"
 
-# register clock gates drive their registers directly
+# Small register clock gates drive their registers directly, sized for it.
+# Larger ones keep a tree of their own below them, where the clock runs only
+# while the gate is open.
 set leaf_gates {}
+set leaf_master [[ord::get_db] findMaster $::env(GATE_CLONE_CELL)]
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] != "NULL"} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] == "NULL"} {
+    continue
+  }
+  set sinks 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    incr sinks [$iterm isInputSignal]
+  }
+  if {$sinks <= $::env(GATE_CLUSTER_SIZE)} {
+    if {$sinks > 4} {
+      $inst swapMaster $leaf_master
+    }
     lappend leaf_gates [$inst getName]
   }
 }

@@ -41,19 +41,23 @@ set port_root [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads 
 set port_root [$block findInst [get_full_name $port_root]]
 set net [[$port_root findITerm Y] getNet]
 puts "port registers: [llength $loads] clock pins on [$net getName]"
-clock_tree_synthesis -clk_nets [$net getName]
+set branch_nets [list [$net getName]]
+foreach {name pin} $::port_clock_pins {
+  set inst [$block findInst $name]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend branch_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets $branch_nets
 
 # the later stages' clock pins on each leaf of the branch, by kind
+# the gates on the branch clock first-stage registers alone
 proc kind_of {inst} {
   set name [$inst getName]
   if {[dict exists $::port_kinds $name]} {
     return [dict get $::port_kinds $name]
   }
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      return [dict get $::port_kinds [[$iterm getInst] getName]]
-    }
-  }
+  return first
 }
 set port_leaves [dict create]
 foreach {name pin} $::port_clock_pins {

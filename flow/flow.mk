@@ -95,8 +95,7 @@ $(PNR_RESULTS)/2_floorplan.odb: $(PNR_RESULTS)/2_3_floorplan_tapcell.odb flow/pd
 	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # placement
-$(PNR_RESULTS)/3_1_place_gp_skip_io.odb: $(PNR_RESULTS)/2_floorplan.odb flow/place_prepare.tcl flow/scan_stitch.tcl \
-    flow/scan_procs.tcl flow/gate_clone.tcl flow/config.mk
+$(PNR_RESULTS)/3_1_place_gp_skip_io.odb: $(PNR_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_procs.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
 
 $(PNR_RESULTS)/3_3_place_gp.odb: $(PNR_RESULTS)/3_1_place_gp_skip_io.odb
@@ -107,7 +106,7 @@ $(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/3_3_place_gp.odb
 
 # clock tree
 $(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb flow/cts_detach.tcl flow/cts_repair.tcl flow/scan_restitch.tcl \
-    flow/scan_procs.tcl
+    flow/scan_procs.tcl flow/gate_clone.tcl flow/config.mk
 	$(ORFS) do-4_1_cts do-4_cts
 
 $(PNR_RESULTS)/4_cts.sdc: $(PNR_RESULTS)/4_cts.odb ;

@@ -1,21 +1,24 @@
 set block [ord::get_db_block]
 set cluster_size $::env(GATE_CLUSTER_SIZE)
+set cluster_span [expr {round($::env(GATE_CLUSTER_SPAN) * [$block getDbUnitsPerMicron])}]
 set clone_master [[ord::get_db] findMaster $::env(GATE_CLONE_CELL)]
 
-# Halves a group across its longer side until each part fits one gate, so that
-# every copy of a clock gate drives registers that stand together.
-proc split_group {sinks size} {
-  if {[llength $sinks] <= $size} {
-    return [list $sinks]
-  }
+# Halves a group across its longer side until each part fits one gate and
+# spans at most GATE_CLUSTER_SPAN, so that every copy of a clock gate drives
+# registers that stand together.
+proc split_group {sinks size span} {
   set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
   set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+  if {[llength $sinks] <= $size
+      && [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] <= $span} {
+    return [list $sinks]
+  }
   set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
   set sorted [lsort -integer -index $axis $sinks]
-  set parts [expr {([llength $sinks] + $size - 1) / $size}]
+  set parts [expr {max(2, ([llength $sinks] + $size - 1) / $size)}]
   set first [expr {[llength $sinks] * ($parts / 2) / $parts}]
-  concat [split_group [lrange $sorted 0 [expr {$first - 1}]] $size] \
-    [split_group [lrange $sorted $first end] $size]
+  concat [split_group [lrange $sorted 0 [expr {$first - 1}]] $size $span] \
+    [split_group [lrange $sorted $first end] $size $span]
 }
 
 proc centre {sinks} {
@@ -58,14 +61,10 @@ foreach gate $gates {
   if {$other > 0} {
     continue
   }
-  if {[llength $sinks] <= $cluster_size} {
-    if {[llength $sinks] > 4} {
-      $gate swapMaster $clone_master
-    }
+  set groups [split_group $sinks $cluster_size $cluster_span]
+  if {[llength $groups] == 1} {
     continue
   }
-
-  set groups [split_group $sinks $cluster_size]
   set inputs {}
   foreach pin {CLK ENA SE} {
     lappend inputs $pin [[$gate findITerm $pin] getNet]

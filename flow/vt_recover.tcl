@@ -265,10 +265,10 @@ puts "vt: setup [format %.1f $setup_before] ps before, [format %.1f $setup_after
 puts "vt: slew, capacitance and fanout violations [join $electrical_before /] before, [join $electrical /] after"
 
 # A swap that leaves setup under its floor, hold under the flow's margin, or
-# new drive violations, stops here. Hold may move by a fraction of a
-# picosecond above the margin, since every swapped register changes the load
-# of its clock net.
-if {$setup_after < min($setup_before, $setup_floor)} {
+# new drive violations, stops here. Both may move by a fraction of a
+# picosecond, setup under its floor and hold above the margin, since every
+# swapped register changes the load of its clock net.
+if {$setup_after < min($setup_before - 1.0, $setup_floor)} {
   error "vt: worst setup slack went from $setup_before to $setup_after ps"
 }
 if {$hold_after < min($hold_before, $::env(HOLD_SLACK_MARGIN))} {

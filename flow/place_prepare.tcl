@@ -1,2 +1,0 @@
-source $::env(BLOCK_FLOW)/scan_stitch.tcl
-source $::env(BLOCK_FLOW)/gate_clone.tcl
