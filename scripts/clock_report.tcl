@@ -85,9 +85,12 @@ set srams [get_cells -quiet -filter "ref_name =~ fakeram*" *]
 if {[llength $srams] != 5} {
   lappend faults "[llength $srams] SRAMs found, 5 expected"
 }
+# each SRAM's lead is taken over the earliest register that drives one of its
+# inputs, and shown over the mean register too
 if {[info exists mean(clk)]} {
   puts ""
-  puts [format "%-24s %10s %10s %10s %10s" "SRAM" "early ps" "late ps" "mean ps" "lead ps"]
+  puts [format "%-24s %10s %10s %10s %10s %8s %10s" "SRAM" "early ps" "late ps" "mean ps" "lead ps" drivers \
+    "over ps"]
   foreach sram $srams {
     set name [get_full_name $sram]
     if {![dict exists $found(clk) $name early] || ![dict exists $found(clk) $name late]} {
@@ -95,13 +98,37 @@ if {[info exists mean(clk)]} {
       continue
     }
     set sides [dict get $found(clk) $name]
-    set lead [expr {$mean(clk) - [midway $sides]}]
-    puts [format "%-24s %10.1f %10.1f %10.1f %10.1f" $name [dict get $sides early] [dict get $sides late] \
-      [midway $sides] $lead]
+    set drivers {}
+    foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] eq "clk"} {
+        continue
+      }
+      foreach cell [get_fanin -to $pin -startpoints_only -only_cells -flat] {
+        if {[dict exists $found(clk) [get_full_name $cell] early]} {
+          lappend drivers [get_full_name $cell]
+        }
+      }
+    }
+    set drivers [lsort -unique $drivers]
+    if {[llength $drivers] == 0} {
+      lappend faults "$name has no register of clk on its inputs"
+      continue
+    }
+    set earliest ""
+    foreach driver $drivers {
+      set arrival [midway [dict get $found(clk) $driver]]
+      if {$earliest eq "" || $arrival < $earliest} {
+        set earliest $arrival
+      }
+    }
+    set lead [expr {$earliest - [midway $sides]}]
+    puts [format "%-24s %10.1f %10.1f %10.1f %10.1f %8d %10.1f" $name [dict get $sides early] [dict get $sides late] \
+      [midway $sides] $lead [llength $drivers] [expr {$mean(clk) - [midway $sides]}]]
     if {$least ne "" && $lead < $least} {
-      lappend faults "$name is clocked [format %.1f $lead] ps ahead of the mean register, less than $least ps"
+      lappend faults "$name is clocked [format %.1f $lead] ps ahead of the earliest register on its inputs, less than $least ps"
     }
   }
+  puts "lead: over the earliest register that drives the SRAM; over: over the mean register"
 }
 
 puts ""
@@ -115,4 +142,4 @@ if {[llength $faults] > 0} {
   puts "CLOCK REPORT FAIL at $corner ([llength $faults] found)"
   exit 1
 }
-puts "CLOCK REPORT PASS at $corner[expr {$least eq "" ? "" : ", every SRAM clock at least $least ps ahead"}]"
+puts "CLOCK REPORT PASS at $corner[expr {$least eq "" ? "" : ", every SRAM clock at least $least ps ahead of the registers on its inputs"}]"
