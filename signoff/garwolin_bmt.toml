@@ -72,6 +72,14 @@ name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 
+# The capture and pass-through bus registers behind the input ports have a
+# clock branch of their own, 34 ps ahead of the mean register at FF for their
+# hold from the ports, with the bus's middle and last stages delayed at their
+# leaves to share the hold margin of each direct stage and of the outputs.
+[[timing.offset]]
+name = ["u_capture.in_*", "u_capture.cap_*", "u_dlbus.*"]
+reason = "port registers clocked ahead of the mean arrival for hold from the input ports, which count from the mean register"
+
 # crossings, the resets' in the functional mode alone, since shift only moves
 # the scan chains
 [[crossing]]
