@@ -129,3 +129,58 @@ is the standard-cell area without macros. Each row names its record.
      - 0
      - 9,207
      - :doc:`r10_release`
+   * - r11 power by unit and class, precompute gating
+     - e5cae69
+     - final layout, sign-off power and slack
+     - 59,225
+     - +33.5
+     - 0
+     - +3.4
+     - -
+     - not run
+     - -
+     - :doc:`r11_power`
+   * - r12 eight registers removed
+     - a63cf1a
+     - final layout, sign-off power and slack
+     - 59,058
+     - +31.0
+     - 0
+     - +5.4
+     - -
+     - not run
+     - -
+     - :doc:`r12_registers`
+   * - r13 leakage recovery on the r10 layout
+     - 5eb1884
+     - final layout, sign-off slack, electrical and power
+     - 60,199
+     - +54.1
+     - 0
+     - +5.7
+     - 11 edges at global route
+     - not run
+     - -
+     - :doc:`r13_leakage`
+   * - r14 channel under the SRAM column
+     - 2ed43f8
+     - global route (detailed route as a check)
+     - 60,388
+     - +36.0 (global route)
+     - 0
+     - +7.1
+     - 1 edge at global route
+     - 0
+     - -
+     - :doc:`r14_congestion`
+   * - r15 clock tree, port branch, scan restitch (trials)
+     - 65347cb
+     - global route, one trial to final
+     - 56,726 to 58,468
+     - +22.5 to +36.6 (global route)
+     - 0
+     - not judged
+     - 1 to 7 edges at global route
+     - not run
+     - -
+     - :doc:`r15_clock_tree`
