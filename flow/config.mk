@@ -51,9 +51,17 @@ export SRAM_CLOCK_LEAD = 50
 export GATE_CLUSTER_SIZE = 20
 export GATE_CLUSTER_SPAN = 30
 export GATE_CLONE_CELL = ICGx4_ASAP7_75t_L
+# Gates to copy, so that each copy drives at most GATE_CLUSTER_SIZE registers
+# within GATE_CLUSTER_SPAN. None: copies of every gate took the workload power
+# from 22.1 to 24.2 mW (runs r15, r16), since the tree above the copies runs
+# in every cycle while most gates are open in under 4% of them.
+export GATE_COPY_GATES ?=
 export PORT_REGISTER_INPUTS = ^(srs_|dlbus_in|beam_)
-export PORT_CLOCK_LEADS = first 34 middle 17 last 0
+export PORT_CLOCK_LEADS = first 34 middle 34 last 5
 export HOLD_SLACK_MARGIN = 5
+# delay cells for hold repair after the tree (flow/cts_repair.tcl)
+export HOLD_DELAY_CELLS = $(foreach vt,L SL,$(foreach n,1 2 3 4,HB$(n)xp67_ASAP7_75t_$(vt)))
+export VT_SETUP_FLOOR = 60
 
 # routing
 export PRE_DETAIL_ROUTE_TCL = $(BLOCK_FLOW)/decap.tcl

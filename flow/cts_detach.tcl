@@ -209,20 +209,36 @@ foreach kind {first middle last} {
 close $report
 puts "port registers: [expr {[llength $::port_clock_pins] / 2}] clock pins detached"
 
-# Small register clock gates drive their registers directly, sized for it.
-# Larger ones keep a tree of their own below them, where the clock runs only
-# while the gate is open.
+# Small register clock gates whose registers stand together drive them
+# directly, sized for it. Larger or wider ones keep a tree of their own below
+# them, where the clock runs only while the gate is open. Gates of 15 and 16
+# registers spread over 39 to 71 um gave 69 ps of clock slew at TT, against
+# the limit of 60.
 set leaf_gates {}
 set leaf_master [[ord::get_db] findMaster $::env(GATE_CLONE_CELL)]
+set leaf_span [expr {round($::env(GATE_CLUSTER_SPAN) * [$block getDbUnitsPerMicron])}]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] == "NULL"} {
     continue
   }
   set sinks 0
+  set xs {}
+  set ys {}
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    incr sinks [$iterm isInputSignal]
+    if {[$iterm isInputSignal]} {
+      incr sinks
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
   }
-  if {$sinks <= $::env(GATE_CLUSTER_SIZE)} {
+  if {$sinks == 0} {
+    continue
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {$sinks <= $::env(GATE_CLUSTER_SIZE) && $span <= $leaf_span} {
     if {$sinks > 4} {
       $inst swapMaster $leaf_master
     }

@@ -154,12 +154,18 @@ proc lead_port {kind target insert x y} {
   set pins [kind_pins $kind]
   set lead [port_lead $pins]
   set delays 0
-  while {$lead > $target + 4.5} {
+  # A delay buffer moves the lead by a step of about 10 ps. Another goes in
+  # only while the lead stands more than half the last step above the target,
+  # so that the lead ends as near the target as the steps allow.
+  set step 10.0
+  while {$lead - $target > $step / 2.0} {
     if {$delays == 12} {
       error "the $kind port registers lead the mean register by [format %.1f $lead] ps after $delays delay buffers"
     }
     eval $insert
+    set before $lead
     set lead [port_lead $pins]
+    set step [expr {max(2.0, $before - $lead)}]
     incr delays
   }
   puts [format "port registers: %d %s, %d delay buffers, lead %.1f ps at the fast corner" \
@@ -209,7 +215,17 @@ estimate_parasitics -global_routing
 # timing repair at both corners, setup first, then hold with its margin
 repair_timing_helper -setup
 set before [llength [$block getInsts]]
+# Delay cells give several buffers' hold delay in one cell. They stay barred
+# from every other step, whose buffers must drive.
+set hold_cells {}
+if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
+  set hold_cells [get_lib_cells [lmap cell $::env(HOLD_DELAY_CELLS) {string cat */ $cell}]]
+  unset_dont_use $hold_cells
+}
 repair_timing_helper -hold
+if {$hold_cells ne ""} {
+  set_dont_use $hold_cells
+}
 puts "hold repair: [expr {[llength [$block getInsts]] - $before}] cells added"
 
 detailed_placement

@@ -32,10 +32,18 @@ proc centre {sinks} {
 }
 
 # gates of the registers, the SRAM gates aside
+# GATE_COPY_GATES names the gates to copy, as patterns of instance names.
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [string map {\\ ""} [$inst getName]]
+  foreach pattern [expr {[info exists ::env(GATE_COPY_GATES)] ? $::env(GATE_COPY_GATES) : {}}] {
+    if {[string match $pattern $name]} {
+      lappend gates $inst
+      break
+    }
   }
 }
 

@@ -155,9 +155,10 @@ proc through_slack {inst property} {
 
 # Swaps go in slices from the most slack down. A slice is taken back on
 # every path that it pushed under a floor, its own cells on the path first
-# and older ones only where that is not enough. The setup floor lies above
-# the released worst slack, so that the swap leaves that where it was.
-set setup_floor 60.0
+# and older ones only where that is not enough. The setup floor
+# (VT_SETUP_FLOOR) keeps a margin above the release's setup target of +25 ps
+# for the difference between this extraction and sign-off's.
+set setup_floor $::env(VT_SETUP_FLOOR)
 set hold_floor 8.0
 set leakage_before [cell_leakage_mw]
 set ranked {}
