@@ -206,3 +206,79 @@ sign-off run r09 (``runs/``), where the SRAM clock led the registers by
      - The targets are ``equivalence`` and ``equivalence-layout``; the tool's
        names stay as aliases in ``tools/``.
      - CI (``equivalence-layout``)
+
+Area and power of release 1.0
+-----------------------------
+
+A reading of release 1.0's run for area and power (report figures, the
+timing reports of func at SS, r04 and the layout pictures) gave the points A1
+to A7. Each row gives the figure of release 1.0 (r10) and of release 1.1
+(r17), and the run that covers the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 25 15 20
+
+   * - Id
+     - Point
+     - Change
+     - r10 to r17
+     - Covered by
+   * - A1
+     - The clock tree puts two delay buffers at the root for the SRAM lead,
+       three levels to each clock gate and three below it; its depth costs
+       clock power and, through the derates, hold cells at the input ports.
+     - The SRAM gates and the port registers get branches of their own from
+       the clock pin, so the core tree is delayed only as far as the SRAM
+       lead needs. Gate copies were tried and not kept: they cost about
+       1.1 mW at the workload. Small gates within 30 um drive their
+       registers directly.
+     - clock network 2.49 to 2.67 mW; SRAM lead at FF 54.5 to
+       SRAM_LEAD_R17
+     - r15, r16, r17 (clock report)
+   * - A2
+     - About 4,959 hold buffers, most on scan inputs, since the chains were
+       stitched before the tree, and the rest mostly on register data inputs
+       behind input ports.
+     - Chains stitched again after the tree by clock branch, then by place;
+       port registers clocked ahead of the mean and listed as a timing
+       offset; delay cells for hold. The target of 1,500 is missed and
+       listed in ``tb/pending``.
+     - cells named ``hold*``, counted alike: 4,915 to 3,077, of them on
+       scan inputs 2,668 to 317
+     - r15, r16, r17; scan shift simulation on the restitched chains
+       (``make scan-shift``)
+   * - A3
+     - Eight registers add nothing for ``LANES`` = 2.
+     - Removed in the RTL.
+     - registers 10,987 to 10,979
+     - r12; bench, coverage, mutants and equivalence in r17
+   * - A4
+     - Sequential power (5.97 mW) is above the combinational (5.20 mW).
+     - ``make power-report`` by unit and class, with each gate's open share;
+       the precompute unit's registers are clocked only in the first cycle
+       of each issue window.
+     - registers 5.97 to 5.35 mW, combinational 5.20 to 4.34 mW (sign-off's
+       groups)
+     - r11, r17 (``make power-report``)
+   * - A5
+     - Leakage on LVT and SLVT cells only (0.74 mW).
+     - RVT swaps after routing where slack allows, as a stage of its own;
+       the views and the read-back name the RVT libraries.
+     - leakage 0.743 to 0.707 mW at TT, of it 0.645 mW in the SRAMs
+     - r13, r17
+   * - A6
+     - 11 gcell edges over capacity at global route, at the foot of the SRAM
+       column.
+     - A soft keep-out channel under the column's foot. One edge is left,
+       listed in ``tb/pending``.
+     - 11 to 1 edge
+     - r14, r17
+   * - A7
+     - ``make views`` rewrote the committed ``runs/views.manifest``.
+     - The manifest is written into ``build/views``;
+       ``make views-manifest-check`` compares it with the committed one and
+       ``make release-manifest`` copies it for a release.
+     - -
+     - ``make views-manifest-check``, shown failing on
+       ``tests/cases/views_manifest_*``; r17

@@ -184,3 +184,15 @@ is the standard-cell area without macros. Each row names its record.
      - not run
      - -
      - :doc:`r15_clock_tree`
+   * - r16 clock tree for power, hold delay cells, bus leads (trials)
+     - d1f56f2
+     - global route; F4 and d1f56f2 to final with sign-off's slack, power,
+       clocks and electrical
+     - 57,277 to 58,572
+     - +8.3 to +26.0 (global route); +28.3 and +30.0 (sign-off)
+     - 0
+     - +7.3 and +7.2 (sign-off)
+     - 1 to 2 edges at global route
+     - not run
+     - -
+     - :doc:`r16_clock_power`
