@@ -233,8 +233,9 @@ to A7. Each row gives the figure of release 1.0 (r10) and of release 1.1
        lead needs. Gate copies were tried and not kept: they cost about
        1.1 mW at the workload. Small gates within 30 um drive their
        registers directly.
-     - clock network 2.49 to 2.67 mW; SRAM lead at FF 54.5 to
-       SRAM_LEAD_R17
+     - clock network 2.49 to 2.68 mW; SRAM lead over the earliest driving
+       register at FF 52.0 to 55.3 ps, then 53.7 to 58.0 ps; port register
+       skew 13.1 to 7.8 ps
      - r15, r16, r17 (clock report)
    * - A2
      - About 4,959 hold buffers, most on scan inputs, since the chains were

@@ -4,8 +4,9 @@ Integration notes
 garwolin_bmt is delivered as a hard macro for the radio-unit top, which places
 two identical instances, one per antenna panel. No strap or parameter tells
 the instances apart: the control ring addresses a node by its hop count, which
-each node decrements. Figures below come from the release run r10 on commit
-3a8c537 (``runs/``), unless a row names another source.
+each node decrements. Figures below are those of release 1.1, from its
+release run r17 (``runs/``), unless a row names another source. Release 1.0's
+figures stand in run r10.
 
 Views
 -----
@@ -58,6 +59,11 @@ release run. ``make views-readback`` reads the LEF, the four models, the
 netlist and both parasitics files back with the kit's libraries, as the chip
 top does.
 
+Since release 1.1 the netlist holds the kit's RVT cells besides LVT and SLVT
+(57.1%, 39.3% and 3.6% of the cells), so a top that times the block flat, or
+reads its netlist, loads the RVT libraries of each corner too, as
+``make views-readback`` does.
+
 The SS and FF parasitics are one extraction, because the kit has one set of RC
 rules. SRAM timing rests on the kit's typical-only SRAM views, so every figure
 that involves an SRAM is an estimate.
@@ -109,25 +115,58 @@ clock report of the release run on sign-off's parasitics.
      - Earliest to latest register
    * - ``clk``
      - SS
-     - 265.0 ps
-     - 230.1 to 297.6 ps
+     - 266.3 ps
+     - 141.7 to 302.7 ps
    * - ``clk``
      - FF
-     - 158.5 ps
-     - 140.1 to 179.2 ps
+     - 160.8 ps
+     - 90.8 to 185.4 ps
    * - ``ring_clk``
      - SS
-     - 113.3 ps
-     - 96.2 to 128.5 ps
+     - 112.5 ps
+     - 99.4 to 126.4 ps
    * - ``ring_clk``
      - FF
-     - 65.1 ps
-     - 55.4 to 73.6 ps
+     - 71.4 ps
+     - 63.2 to 79.7 ps
 
-The skew between the registers at the ports is 13.1 ps at SS. The
-SRAM clocks lead the registers that drive their inputs by 54.5 to 57.2 ps at FF.
+The SRAM clocks lead the earliest register that drives their inputs by 53.7
+to 58.0 ps at FF.
 
-Hold inside the block is met by 5.8 ps at FF.
+Hold inside the block is met by 7.2 ps at FF.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Since release 1.1 the registers behind the input ports, and the bus stages
+that follow them through buffers alone, are clocked apart from the mean
+register, so that their hold from the ports, whose minimum input delay of
+0 ps counts from the mean register arrival, needs no hold cells. Sign-off
+lists them as a timing offset (``signoff/garwolin_bmt.toml``). At FF, on the
+global-route parasitics of the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Clock lead over the mean register
+   * - Capture registers behind the SRS inputs, and the bus's first stage
+       (``u_capture.in_*``, ``u_dlbus.stage1``) and other first stages
+     - 557
+     - about 31 ps
+   * - The bus's middle stage (``u_dlbus.stage2``) and other middle stages
+     - 272
+     - about 41 ps
+   * - The bus's last stage (``u_dlbus.q``), which drives ``dlbus_out``
+     - 274
+     - about 0 ps
+
+The port budgets themselves did not change, and the timing models carry the
+new clock-to-output and setup arcs. The skew among the port registers of one
+kind, which sign-off's port skew check measures, is 7.8 ps at SS (13.1 ps in
+release 1.0). ``build/pnr/reports/.../port_registers.rpt`` lists every port
+register by kind.
 
 Resets
 ------
@@ -174,13 +213,13 @@ crosses.
    * - Figure
      - Value
    * - Power at the workload, TT
-     - 23.6 mW
+     - 22.3 mW (23.6 mW in release 1.0)
    * - of it SRAMs, with the allowance below
      - 10.0 mW
    * - of it the clock network
-     - 2.5 mW
+     - 2.7 mW
    * - of it leakage
-     - 0.7 mW
+     - 0.7 mW, 0.6 mW of it in the SRAMs
    * - SRAM allowance on top of their Liberty power
      - 2.5 mW for each 64x256 and 0.5 mW for each 64x28, 8.5 mW in all
    * - Static IR drop, worst rail
@@ -203,7 +242,7 @@ Scan
      - Ports
    * - 0 to 14
      - ``clk``
-     - 727 or 728 each
+     - 708 to 755 each
      - ``scan_in[0]`` to ``scan_in[14]``, ``scan_out[0]`` to ``scan_out[14]``
    * - 15
      - ``ring_clk``

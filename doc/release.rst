@@ -1,5 +1,120 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 recovers area and power on release 1.0's outline, pins, ports,
+modes and constraints. Its views are built from commit 8da1367 by
+``make signoff``, and the release run r17 of the sign-off command with
+``--release`` gave SIGNOFF PASS. The tag ``v1.1`` marks the commit that
+adds this note and the run's records and documents to 8da1367, and
+changes nothing that the build reads. ``v1.0`` stays where it was.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Figure, release 1.0 to 1.1
+     - Record
+   * - The precompute unit's registers are clocked only in the first cycle of
+       each issue window, and eight registers that added nothing for
+       ``LANES`` = 2 are gone from the RTL
+     - registers 10,987 to 10,979; register power 5.97 to 5.35 mW
+     - r11, r12
+   * - The SRAM clock gates and the port registers (capture and bus stages,
+       1,103 registers) have clock branches of their own from the clock pin;
+       the first and middle bus stages lead the mean register by about 34 ps
+       at FF and the last by about 5 ps
+     - port register skew at SS 13.1 to 7.8 ps; SRAM lead at FF 52.0 to
+       55.3 ps to 53.7 to 58.0 ps
+     - r15, r16
+   * - Clock gates of at most 20 registers within 30 um drive them directly;
+       the scan chains are stitched again after the tree, by clock branch;
+       hold repair may use the kit's delay cells
+     - cells named ``hold*`` 4,915 to 3,077, of them on scan inputs 2,668 to
+       317
+     - r15, r16
+   * - A stage after routing swaps cells to RVT where setup slack allows
+     - 57.1% of the cells RVT; power at the workload 23.6 to 22.3 mW
+     - r13, r17
+   * - A channel under the SRAM column's foot
+     - global-route overflow 11 to 1 edge
+     - r14
+   * - ``make views`` writes its manifest into ``build/views``;
+       ``make views-manifest-check`` and ``make lef-pin-check`` compare a
+       build with the committed manifest and with release 1.0's pins
+     - -
+     - r17
+
+Main figures
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Setup slack at SS, func and shift
+     - +51.5 ps, +157.5 ps
+     - +30.0 ps, +104.8 ps
+   * - Hold slack at FF
+     - +5.8 ps
+     - +7.2 ps
+   * - Mean clock insertion of ``clk``, SS and FF
+     - 265.0 ps, 158.5 ps
+     - 266.3 ps, 160.8 ps
+   * - Placed cells, registers
+     - 60,199, 10,987
+     - 58,237, 10,979
+   * - Power at the workload, TT
+     - 23.6 mW
+     - 22.3 mW (22.349)
+   * - Static IR drop, worst rail
+     - 0.29%
+     - 0.29%
+
+What the chip top takes again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- **Liberty** of both modes at SS and FF: the arcs changed with the new
+  clock tree and the RVT cells. The models name the kit's RVT libraries as
+  well as LVT and SLVT.
+- **SDC**: the hand-off SDC files, whose port reference pin follows the new
+  tree. The committed constraints did not change.
+- **Insertion delay and port register skew**: the top balances against the
+  new figures of :doc:`integration` (mean 266.3 ps at SS, 160.8 ps at FF).
+  The capture and bus registers behind the input ports are clocked ahead of
+  the mean, and the bus's last stage near it, as listed there.
+- **Power**: 22.3 mW at the workload, of it 2.7 mW in the clock network.
+- **GDS, netlist and SPEF**: new, for the new layout.
+- **LEF**: the outline and every pin's layer and shapes are equal to release
+  1.0's (``make lef-pin-check``).
+
+What stays open
+~~~~~~~~~~~~~~~
+
+Three targets of release 1.1 are missed, and ``tb/pending`` lists them with
+their figures (run record r17):
+
+- 3,077 hold cells against at most 1,500. The trees below the clock gates
+  are balanced against each other only coarsely; copying the gates down to
+  their registers brought the count to 1,336 to 2,082 but the power to about
+  24.2 mW.
+- 58,237 placed cells against at most 56,000: 6,409 inverters stand behind
+  the QN-only scan flops, since synthesis keeps each register's polarity
+  for sign-off's register pairing, besides the hold cells.
+- One gcell edge one track over at global route, against none. Detailed
+  routing closes with no violation.
+
+The known limitations of release 1.0 below still hold.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 hands garwolin_bmt to the radio-unit top as a signed-off ASAP7
 hard macro at 1.125 GHz. Its views are built from commit 3a8c537 by
@@ -9,7 +124,7 @@ that adds this note, the run's records and documents to 3a8c537, and changes
 nothing that the build reads.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +152,7 @@ checksum for every view, so a build of the tagged commit can be checked
 against the manifest.
 
 Main figures
-------------
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +181,7 @@ Main figures
      - 1.0 subcarriers per cycle
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - The kit has one set of RC rules, so the SS and FF parasitics are one
   extraction.
@@ -78,7 +193,7 @@ Known limitations
   as RTL simulation does. In silicon a change can pass one edge later.
 
 Open points
------------
+~~~~~~~~~~~
 
 The README lists the open points, which fail no check. In short: the placed
 count of 60,199 cells is above the estimate of about 52,000 because of the

@@ -184,7 +184,10 @@ Scan and clock gating
 ---------------------
 
 Flip-flops are swapped for scan flip-flops after the floorplan and stitched by
-location after global placement into 16 chains of at most 800. Chains 0 to 14
+location after global placement into 16 chains of at most 800. Once the clock
+tree stands, the chains are stitched again by the cell that drives each
+flop's clock pin and then by place, so that neighbours in a chain share their
+clock path and need few hold buffers. Chains 0 to 14
 hold the core domain and chain 15 the ring domain, so that no chain mixes
 clocks. The pass-through flip-flops are in the chains. No chain ends on a
 synchronizer's first stage. Every register group with an enable is behind a
@@ -249,6 +252,20 @@ five SRAM clock gates are taken off the register tree and fed by a branch of
 their own from a buffer at the ``clk`` pin, and delay buffers at the root of
 the register tree give the lead. The ring domain has a tree of its own from
 the south-edge ``ring_clk`` pin.
+
+The port budgets' minimum input delay of 0 ps counts from the mean register
+arrival, so a register behind an input port misses hold by the tree's skew
+and derate. The registers behind the input ports, and the bus stages that
+follow them through buffers alone, therefore take a third branch from the
+``clk`` pin: the first stages and the bus's middle stage lead the mean
+register by about 34 ps at FF, and the bus's last stage, which drives
+``dlbus_out``, is delayed at its leaves to about 5 ps, for hold at the
+outputs. Sign-off lists these registers as a timing offset. A register
+clock gate of at most 20 registers within 30 um drives its registers
+directly; a larger or wider one has a tree of its own below it, where the
+clock runs only while the gate is open. Gates are not copied, because the
+tree above copies runs in every cycle, while most gates are open in under 4%
+of the cycles.
 
 Timing budget
 -------------

@@ -196,3 +196,15 @@ is the standard-cell area without macros. Each row names its record.
      - not run
      - -
      - :doc:`r16_clock_power`
+   * - r17 release 1.1: record run and release run
+     - a694d14 (record), 8da1367 (release)
+     - GDS, views, whole sign-off with ``--record`` and with ``--release``,
+       own checks; SIGNOFF PASS
+     - 58,237
+     - +30.0
+     - 0
+     - +7.2
+     - 1 edge at global route
+     - 0
+     - 9,026
+     - :doc:`r17_release`

@@ -129,3 +129,6 @@ target, and the layout without copies misses the hold-buffer target by more
 than 1,900. No layout of this record was routed and signed off whole, and
 the scan shift simulation, four-state simulation and equivalence were not run
 on any of them.
+
+Release 1.1 kept the port branch and the scan restitch of this record, and
+took the gate copies out again, for the power target (r16).
