@@ -5,3 +5,13 @@ module ICGx1_ASAP7_75t_L (
   input  CLK
 );
 endmodule
+
+module TIEHIx1_ASAP7_75t_L (
+  output H
+);
+endmodule
+
+module TIELOx1_ASAP7_75t_L (
+  output L
+);
+endmodule

@@ -30,6 +30,10 @@ set_design_rules -same_polarity
 set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4 -not_behind_gates
 
 read_rtl -top garwolin_bmt {*}$sources
+
+# both tie cells of every revision bit stay, so that a metal change can
+# re-join a bit to the other one
+set_dont_touch [get_cells -hierarchical *u_revision]
 read_sdc -read_dir /opt/signoff $sdc
 
 # port budgets count from the mean register clock arrival, so the clocks are
