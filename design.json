@@ -3,6 +3,7 @@
   "files": [
     "rtl/bmt_pkg.sv",
     "rtl/bmt_clock_gate.sv",
+    "rtl/bmt_revision.sv",
     "rtl/bmt_sync.sv",
     "rtl/bmt_reset_sync.sv",
     "rtl/bmt_sram_64x256.sv",
