@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import shlex
 import shutil
 import subprocess
@@ -13,6 +14,7 @@ from pathlib import Path
 import kit_models
 
 ROOT = Path(__file__).resolve().parent.parent
+CELL = re.compile(r"^\s*(\w+)_ASAP7_75t_(L|SL|R)\s+\w+", re.M)
 
 
 def sources(arguments, out):
@@ -34,6 +36,15 @@ def sources(arguments, out):
                        check=True)
         rtl = [copy / path.relative_to(ROOT) for path in rtl]
     models = sorted(str(path) for path in (ROOT / "tb" / "models").glob("*.v"))
+
+    # kit cells that the RTL instantiates and tb/models does not model
+    modelled = {Path(path).stem for path in models}
+    used = set()
+    for path in rtl:
+        used.update(CELL.findall(Path(path).read_text()))
+    wanted = {name for name, flavour in used if f"{name}_ASAP7_75t_{flavour}" not in modelled}
+    if wanted:
+        models.append(str(kit_models.write(out / "kit_cells.v", arguments.platform, names=wanted)))
     return [*models, *macros, *(str(path) for path in rtl)]
 
 

@@ -6,11 +6,12 @@ PRIMITIVE = re.compile(r"^primitive\s+(\w+).*?^endprimitive", re.S | re.M)
 MODULE = re.compile(r"^module\s+(\w+)_ASAP7_75t_R\b.*?^endmodule", re.S | re.M)
 
 
-def write(out, platform=None):
+def write(out, platform=None, names=None):
     """Writes the kit's cell models under every Vt flavour's names.
 
     The kit ships behavioural models for RVT only. The flavours differ only in
-    timing, so the RVT text is repeated under the LVT and SLVT names.
+    timing, so the RVT text is repeated under the LVT and SLVT names. With
+    names, only those cells (without their flavour) are written.
     """
     platform = Path(platform or Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7")
     folder = platform / "verilog" / "stdcell"
@@ -29,6 +30,13 @@ def write(out, platform=None):
 
     # cells without function, which the kit's models leave out
     physical = ["TAPCELL", "FILLERxp5", "FILLER", "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10"]
+
+    if names is not None:
+        missing = set(names) - set(modules)
+        if missing:
+            raise KeyError(f"no ASAP7 cell model for {', '.join(sorted(missing))}")
+        modules = {name: text for name, text in modules.items() if name in names}
+        physical = []
 
     out = Path(out)
     out.parent.mkdir(parents=True, exist_ok=True)
