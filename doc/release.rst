@@ -1,15 +1,40 @@
 Releases
 ========
 
+Each release is named by two commits. Its views are built from the build
+commit, and the release commit adds only the release run's records and
+documents to it, so a checkout of either builds the same views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Release commit
+     - Built from
+     - Release run
+   * - 1.0
+     - a46324a
+     - 3a8c537
+     - r10
+   * - 1.1
+     - 7977880
+     - 8da1367
+     - r17
+
+A release is rebuilt from a clean checkout of its build commit with
+``make signoff SIGNOFF_FLAGS=--release``, and ``make views-manifest-check``
+then compares its views with the ``runs/views.manifest`` of that commit.
+The repository carries no tags, and nothing in the build depends on one.
+
 Release 1.1
 -----------
 
 Release 1.1 recovers area and power on release 1.0's outline, pins, ports,
 modes and constraints. Its views are built from commit 8da1367 by
 ``make signoff``, and the release run r17 of the sign-off command with
-``--release`` gave SIGNOFF PASS. The tag ``v1.1`` marks the commit that
-adds this note and the run's records and documents to 8da1367, and
-changes nothing that the build reads. ``v1.0`` stays where it was.
+``--release`` gave SIGNOFF PASS. Its release commit 7977880 adds this note
+and the run's records and documents to 8da1367, and changes nothing that
+the build reads.
 
 What changed
 ~~~~~~~~~~~~
@@ -119,9 +144,9 @@ Release 1.0
 Release 1.0 hands garwolin_bmt to the radio-unit top as a signed-off ASAP7
 hard macro at 1.125 GHz. Its views are built from commit 3a8c537 by
 ``make signoff``, and the release run r10 of the sign-off command with
-``--release`` passed with nothing open. The tag ``v1.0`` marks the commit
-that adds this note, the run's records and documents to 3a8c537, and changes
-nothing that the build reads.
+``--release`` passed with nothing open. Its release commit a46324a adds
+this note, the run's records and documents to 3a8c537, and changes nothing
+that the build reads.
 
 Contents
 ~~~~~~~~
@@ -148,8 +173,8 @@ Contents
 
 The views are not committed, since the GDS is 88 MB and each SPEF 74 MB. The
 release build and a build of the same layout in a working tree gave the same
-checksum for every view, so a build of the tagged commit can be checked
-against the manifest.
+checksum for every view, so a build of the release's build commit can be
+checked against the manifest.
 
 Main figures
 ~~~~~~~~~~~~
