@@ -4,7 +4,8 @@ endif
 
 PNR_DIR ?= build/pnr
 PNR_THREADS ?= 8
-SYNTH_NETLIST ?= build/synth/garwolin_bmt.v
+BASE_NETLIST ?= eco/base/garwolin_bmt.v
+SYNTH_NETLIST ?= $(BASE_NETLIST)
 PNR_SDC ?= $(if $(FLOW_SDC),$(FLOW_SDC),constraints/flow.sdc)
 FUNC_SDC ?= constraints/func.sdc
 PNR_CELL_AREA ?=
