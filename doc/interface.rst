@@ -521,7 +521,7 @@ a counter clears it, whatever the data. ``STATUS`` bits are cleared by writing
      - ``ID``
      - RO
      - 0xB301
-     - block identifier
+     - bits 15:8 block identifier 0xB3, bits 7:0 revision (0x01)
    * - 0x0001
      - ``CONTROL``
      - RW
@@ -585,6 +585,10 @@ a counter clears it, whatever the data. ``STATUS`` bits are cleared by writing
 
 ``SHORT``, ``FRAMING`` and ``RSAT`` are set when their event occurs, as
 ``DROP`` is. Unused bits read as 0 and ignore writes.
+
+The revision in ``ID`` counts changes to the block after release. Each of its
+bits is driven by a tie cell that a change in metal alone can exchange for the
+other value, so a metal-only revision reads a new value.
 
 Memory windows
 ~~~~~~~~~~~~~~
