@@ -29,6 +29,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* 
 # floorplan, on the outline frozen at RTL freeze
 export DIE_AREA = 0 0 132.678 185.760
 export CORE_AREA = 0 0 132.678 185.760
+export PRE_FLOORPLAN_TCL = $(BLOCK_FLOW)/revision_ties.tcl
 export FLOORPLAN_FILE = $(WORK_HOME)/floorplan/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(BLOCK_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1

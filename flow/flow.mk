@@ -82,7 +82,7 @@ $(PNR_DIR)/floorplan/floorplan.tcl $(PNR_DIR)/floorplan/regions.tcl: $(PNR_RESUL
 	$(PYTHON) flow/floorplan.py --netlist $(PNR_RESULTS)/1_2_yosys.v --lef $(PNR_LEFS) --config flow/config.mk \
 	  $(if $(PNR_CELL_AREA),--cell-area $(PNR_CELL_AREA)) --out $(PNR_DIR)/floorplan
 
-$(PNR_RESULTS)/2_1_floorplan.odb: $(PNR_RESULTS)/1_synth.odb $(PNR_DIR)/floorplan/floorplan.tcl \
+$(PNR_RESULTS)/2_1_floorplan.odb: $(PNR_RESULTS)/1_synth.odb $(PNR_DIR)/floorplan/floorplan.tcl flow/revision_ties.tcl \
     flow/floorplan.tcl flow/scan_swap.tcl
 	$(ORFS) do-2_1_floorplan
 
@@ -346,6 +346,24 @@ $(PNR_REPORTS)/final_timing.rpt: $(PNR_RESULTS)/6_final.odb flow/report_timing.t
 	  PARASITICS="slow $(PNR_RESULTS)/6_final_slow.spef fast $(PNR_RESULTS)/6_final_fast.spef" \
 	  $(PNR_RUN) flow/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	mv $@.log $@
+
+# The revision bits' tie cells, in each stage's database from the floorplan
+# on. REVISION_EDIT names a Tcl script that spoils each database first, to
+# show that the check fails.
+REVISION_STAGES ?= 2_1_floorplan 2_floorplan 3_3_place_gp 3_place 4_cts 5_route 5_4_eco 5_5_vt 6_final
+REVISION_EDIT ?=
+REVISION_CHECK_DIR = build/checks/revision$(if $(REVISION_EDIT),_$(basename $(notdir $(REVISION_EDIT))))
+
+.PHONY: revision-check
+
+revision-check: $(REVISION_STAGES:%=$(PNR_RESULTS)/%.odb) flow/check_revision.tcl $(REVISION_EDIT)
+	@mkdir -p $(REVISION_CHECK_DIR)
+	@status=0; for stage in $(REVISION_STAGES); do \
+	  ODB_FILE=$(PNR_RESULTS)/$$stage.odb $(if $(REVISION_EDIT),EDIT=$(abspath $(REVISION_EDIT))) \
+	    $(OPENROAD_EXE) -exit -no_init flow/check_revision.tcl > $(REVISION_CHECK_DIR)/$$stage.rpt 2>&1 || status=1; \
+	  grep -E '^(FAULT|REVISION)' $(REVISION_CHECK_DIR)/$$stage.rpt \
+	    || { echo "REVISION TIES FAIL: $$stage gave no verdict"; status=1; }; \
+	done; exit $$status
 
 check-floorplan: $(PNR_RESULTS)/2_floorplan.def $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_RESULTS)/2_floorplan.def \

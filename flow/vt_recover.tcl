@@ -124,6 +124,10 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $name -> base flavour]} continue
   if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+  if {[$inst isDoNotTouch]} {
+    dict incr kept dont_touch
+    continue
+  }
   if {[dict exists $keep [$inst getName]]} {
     dict incr kept [dict get $keep [$inst getName]]
     continue
