@@ -92,15 +92,23 @@ foreach line [split $setup_findings "\n"] {
   }
   if {![string is space [string index $line 0]]} {
     set finding $line
-    if {![string match "*unconstrained endpoint*" $line]} {
+    if {![string match "*unconstrained endpoint*" $line] && ![string match "*unclocked register*" $line]} {
       fault "check_setup: $line"
+    }
+    continue
+  }
+
+  # Spare flops keep their clock pins tied until a change joins them to the tree.
+  set pin [string trim $line]
+  if {[string match "*unclocked register*" $finding]} {
+    if {![string match spare_* $pin]} {
+      fault "unclocked register pin $pin"
     }
     continue
   }
 
   # An endpoint that only a set_max_delay from an asynchronous input times
   # still has a slack, and sign-off counts it as constrained.
-  set pin [string trim $line]
   if {[string match "*unconstrained endpoint*" $finding]} {
     set pattern [string map {[ \\[ ] \\]} $pin]
     if {[catch {get_property [get_pins $pattern] slack_max} slack] || $slack == "" || abs($slack) > 1e20} {

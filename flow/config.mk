@@ -44,6 +44,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_FLOW)/scan_stitch.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 1
 
+# Spare groups for metal-only changes, placed at the end of detailed placement
+# on a grid whose pitch keeps every row site within SPARE_REACH um of a group,
+# and staggered to twice the density over the units named.
+export POST_DETAIL_PLACE_TCL ?= $(BLOCK_FLOW)/spares.tcl
+export SPARE_PITCH = 22
+export SPARE_REACH = 15
+export SPARE_DENSE_UNITS = u_regs u_update.u_sched u_update.u_record
+
 # clock tree
 export PRE_CTS_TCL = $(BLOCK_FLOW)/cts_detach.tcl
 export POST_CTS_TCL = $(BLOCK_FLOW)/cts_repair.tcl
@@ -69,8 +77,9 @@ export PRE_DETAIL_ROUTE_TCL = $(BLOCK_FLOW)/decap.tcl
 
 # Decap goes in before detailed routing, since its M1 would break spacing to
 # wires drawn before it, so the fill after routing is plain filler. The
-# platform appends its decap cells to this list, hence the override.
-override export FILL_CELLS = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+# platform appends its decap cells to this list, hence the override. The
+# spares are RVT from placement on, and the filler beside them must be too.
+override export FILL_CELLS = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # reports
 export SKIP_REPORT_METRICS = 1

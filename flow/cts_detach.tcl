@@ -218,7 +218,8 @@ set leaf_gates {}
 set leaf_master [[ord::get_db] findMaster $::env(GATE_CLONE_CELL)]
 set leaf_span [expr {round($::env(GATE_CLUSTER_SPAN) * [$block getDbUnitsPerMicron])}]
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] == "NULL"} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] == "NULL"
+      || [string match spare_* [$inst getName]]} {
     continue
   }
   set sinks 0

@@ -102,7 +102,7 @@ $(PNR_RESULTS)/3_1_place_gp_skip_io.odb: $(PNR_RESULTS)/2_floorplan.odb flow/sca
 $(PNR_RESULTS)/3_3_place_gp.odb: $(PNR_RESULTS)/3_1_place_gp_skip_io.odb
 	$(ORFS) do-3_3_place_gp
 
-$(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/3_3_place_gp.odb
+$(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/3_3_place_gp.odb flow/spares.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # clock tree

@@ -4,7 +4,7 @@ foreach lef $::env(LEFS) {
 read_def $::env(DEF_FILE)
 
 # Only flops keep their unit's name in the flat netlist, so they carry the
-# colors. The routed picture shows the signal layers instead.
+# colors, with the spare groups in a color of their own. The routed picture shows the signal layers instead.
 gui::show {
   gui::fit
   gui::set_display_controls "*" visible false
@@ -21,7 +21,7 @@ gui::show {
     gui::set_display_controls "Instances/StdCells/*" visible true
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     set color 0
-    foreach unit {u_dlbus.* {u_capture.* u_chan_est.*} u_cov.* u_update.* {u_regs.* u_ring*}} {
+    foreach unit {u_dlbus.* {u_capture.* u_chan_est.*} u_cov.* u_update.* {u_regs.* u_ring*} spare_*} {
       foreach pattern $unit {
         select -type Inst -name $pattern -highlight $color
       }

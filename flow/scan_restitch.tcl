@@ -78,7 +78,7 @@ proc chain_tail {port} {
 set branches [dict create]
 set flop_count [dict create clk 0 ring_clk 0]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock [clock_port [[$inst findITerm CLK] getNet]]
@@ -126,10 +126,10 @@ if {[llength $chains] != 2 * ($core_chains + 1)} {
   error "scan restitch made [expr {[llength $chains] / 2}] chains, not [expr {$core_chains + 1}]"
 }
 
-# take every chain apart
+# take every chain apart, the spare flops aside
 set loose {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set iterm [$inst findITerm SI]
     if {[$iterm getNet] != "NULL"} {
       lappend loose [[$iterm getNet] getName]

@@ -10,6 +10,7 @@ import netlist as structure
 
 SLVT = re.compile(r"_ASAP7_75t_SL$")
 KIT_CELL = re.compile(r"_ASAP7_75t_(L|SL|R)$")
+SPARE = "spare_"
 
 
 def check_vt(masters, limit):
@@ -64,6 +65,8 @@ def check_pass_through(design, width, stages):
 
 def check_chains(design, chains, longest, ring_chain):
     flops = {name for name, master in design.masters.items() if structure.FLOP.match(master)}
+    spares = {name for name in flops if name.startswith(SPARE)}
+    flops -= spares
     chained = {}
     faults = []
     lengths = []
@@ -78,6 +81,9 @@ def check_chains(design, chains, longest, ring_chain):
             if ports or len(scan) != 1:
                 break
             flop = scan[0]
+            if flop in spares:
+                faults.append(f"chain {chain} runs into the spare flop {flop}")
+                break
             if flop in chained:
                 faults.append(f"chain {chain} runs into {flop} of chain {chained[flop]}")
                 break
@@ -100,7 +106,7 @@ def check_chains(design, chains, longest, ring_chain):
     loose = sorted(flops - set(chained))
     if loose:
         faults.append(f"{len(loose)} flops are in no chain, such as {loose[0]}")
-    print(f"chains: {len(flops)} flops, lengths {' '.join(str(length) for length in lengths)} (at most {longest} each)")
+    print(f"chains: {len(flops)} flops and {len(spares)} spares outside them, lengths {' '.join(str(length) for length in lengths)} (at most {longest} each)")
     return faults
 
 

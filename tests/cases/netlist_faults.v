@@ -4,8 +4,9 @@
 // bit 0 of the pass-through bus is correct, bit 1 has two stages, bit 2 has a
 // gate between two stages, and the second stage of bit 3 is behind a clock gate
 
-// chain 0 is too long, chain 1 holds a ring_clk flop, three flops are in no
-// chain, and most cells are SLVT
+// chain 0 is too long, chain 1 holds a ring_clk flop, chain 2 runs into a
+// spare flop, three flops are in no chain, and most cells are SLVT. The other
+// spare flop stands outside the chains, as it should.
 module garwolin_bmt(clk, ring_clk, scan_en, dlbus_in, dlbus_out, scan_in, scan_out);
   input clk;
   input ring_clk;
@@ -26,6 +27,8 @@ module garwolin_bmt(clk, ring_clk, scan_en, dlbus_in, dlbus_out, scan_in, scan_o
   wire gclk;
   wire ring_a;
   wire ring_b;
+  wire ring_c;
+  wire spare_00_low;
 
   SDFHx1_ASAP7_75t_SL s0_1 (.CLK(clk), .D(dlbus_in[0]), .QN(n0a), .SE(scan_en), .SI(scan_in[0]));
   BUFx2_ASAP7_75t_SL buffer0 (.A(n0a), .Y(n0b));
@@ -49,5 +52,10 @@ module garwolin_bmt(clk, ring_clk, scan_en, dlbus_in, dlbus_out, scan_in, scan_o
   BUFx2_ASAP7_75t_SL scan_buffer1 (.A(n3a), .Y(scan_out[1]));
 
   SDFHx1_ASAP7_75t_SL r_2 (.CLK(ring_clk), .D(ring_a), .QN(ring_b), .SE(scan_en), .SI(scan_in[2]));
-  BUFx2_ASAP7_75t_SL scan_buffer2 (.A(ring_b), .Y(scan_out[2]));
+  SDFHx1_ASAP7_75t_R spare_00_flop_0 (.CLK(spare_00_low), .D(spare_00_low), .QN(ring_c), .SE(spare_00_low),
+    .SI(ring_b));
+  BUFx2_ASAP7_75t_SL scan_buffer2 (.A(ring_c), .Y(scan_out[2]));
+
+  TIELOx1_ASAP7_75t_R spare_00_tielo (.L(spare_00_low));
+  SDFHx1_ASAP7_75t_R spare_00_flop_1 (.CLK(spare_00_low), .D(spare_00_low), .SE(spare_00_low), .SI(spare_00_low));
 endmodule
