@@ -158,6 +158,19 @@ view_corner = $(lastword $(subst _, ,$(1)))
 view_flow_corner = $(if $(filter ss,$(call view_corner,$(1))),slow,fast)
 view_libs = $(call corner_libs,$(if $(filter ss,$(call view_corner,$(1))),SS,FF))
 
+# OpenSTA passes no rising edge through the kit's clock gate once SE is held
+# at 1, which leaves nine in ten registers untimed in shift and moves their
+# mean. The hand-off sessions read the sequential libraries with the
+# condition taken off the gate's CLK to GCLK arc, as sign-off times them.
+HANDOFF_LIB_DIR = $(HANDOFF_DIR)/liberty
+handoff_libs = $(foreach library,$(call view_libs,$(1)),$(if $(findstring _SEQ_,$(notdir $(library))),$(HANDOFF_LIB_DIR)/$(notdir $(library)),$(library)))
+HANDOFF_SEQ_LIBS = $(sort $(foreach view,$(VIEW_NAMES),$(filter $(HANDOFF_LIB_DIR)/%,$(call handoff_libs,$(view)))))
+
+$(HANDOFF_SEQ_LIBS): $(HANDOFF_LIB_DIR)/%: $(ASAP7_LIB)/% scripts/open_clock_gates.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/open_clock_gates.py $< $@.new
+	mv $@.new $@
+
 # The committed SDC places its port budgets at the register nearest the mean
 # clock arrival through at_mean_arrival, which only the sign-off install has.
 # Each corner's choice is resolved here from the routed netlist and its
@@ -166,11 +179,11 @@ HANDOFF_SDC = $(VIEW_NAMES:%=$(HANDOFF_DIR)/%.sdc)
 
 $(HANDOFF_SDC): $(HANDOFF_DIR)/%.sdc: $(FINAL_NETLIST) $(PNR_RESULTS)/6_final_slow.spef \
     $(PNR_RESULTS)/6_final_fast.spef constraints/func.sdc constraints/shift.sdc \
-    scripts/resolve_sdc.tcl scripts/timing_setup.tcl
+    scripts/resolve_sdc.tcl scripts/timing_setup.tcl $(HANDOFF_SEQ_LIBS)
 	@mkdir -p $(@D)
 	NETLIST=$(FINAL_NETLIST) SDC=constraints/$(call view_mode,$*).sdc \
 	  SPEF=$(PNR_RESULTS)/6_final_$(call view_flow_corner,$*).spef \
-	  CORNER=$(if $(filter ss,$(call view_corner,$*)),SS,FF) LIBERTY="$(call view_libs,$*)" OUTPUT=$@.new \
+	  CORNER=$(if $(filter ss,$(call view_corner,$*)),SS,FF) LIBERTY="$(call handoff_libs,$*)" OUTPUT=$@.new \
 	  $(TIMER) -no_init -exit scripts/resolve_sdc.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	sed -n '/reference pin/p' $@.log
 	mv $@.new $@
@@ -247,7 +260,7 @@ HANDOFF_CHECK_DIR = build/checks/handoff_sdc$(if $(HANDOFF_SDC_EDIT),_$(basename
 HANDOFF_RESULTS = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_CHECK_DIR)/$(view).handoff.txt \
   $(HANDOFF_CHECK_DIR)/$(view).committed.txt)
 view_session = NETLIST=$(VIEWS_DIR)/garwolin_bmt.v SPEF=$(VIEWS_DIR)/garwolin_bmt_$(call view_corner,$(1)).spef \
-  LIBERTY="$(call view_libs,$(1))" OUTPUT=$@.new
+  LIBERTY="$(call handoff_libs,$(1))" OUTPUT=$@.new
 
 .PHONY: handoff-sdc-check views-readback
 
@@ -255,7 +268,8 @@ handoff-sdc-check: $(HANDOFF_RESULTS) scripts/compare_handoff_sdc.py
 	$(PYTHON) scripts/compare_handoff_sdc.py $(HANDOFF_VIEWS:%=$(HANDOFF_CHECK_DIR)/%) > $(HANDOFF_CHECK_DIR)/report.txt; \
 	  status=$$?; cat $(HANDOFF_CHECK_DIR)/report.txt; exit $$status
 
-$(HANDOFF_CHECK_DIR)/%.handoff.txt: $(VIEWS_MANIFEST) scripts/check_handoff_sdc.tcl $(HANDOFF_SDC_EDIT)
+$(HANDOFF_CHECK_DIR)/%.handoff.txt: $(VIEWS_MANIFEST) scripts/check_handoff_sdc.tcl $(HANDOFF_SEQ_LIBS) \
+    $(HANDOFF_SDC_EDIT)
 	@mkdir -p $(@D)
 	mode=$(VIEWS_DIR)/garwolin_bmt_$(call view_mode,$*).sdc; corner=$(VIEWS_DIR)/garwolin_bmt_$*.sdc; \
 	  if [ -f $$mode ] && [ -f $$corner ]; then echo "both $$mode and $$corner stand in the views"; exit 1; fi; \
@@ -266,7 +280,7 @@ $(HANDOFF_CHECK_DIR)/%.handoff.txt: $(VIEWS_MANIFEST) scripts/check_handoff_sdc.
 	mv $@.new $@
 
 $(HANDOFF_CHECK_DIR)/%.committed.txt: $(VIEWS_MANIFEST) scripts/check_handoff_sdc.tcl constraints/func.sdc \
-    constraints/shift.sdc
+    constraints/shift.sdc $(HANDOFF_SEQ_LIBS)
 	@mkdir -p $(@D)
 	$(call view_session,$*) SDC=constraints/$(call view_mode,$*).sdc ROLE=committed \
 	  $(TIMER) -no_init -exit scripts/check_handoff_sdc.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
