@@ -251,16 +251,21 @@ release-manifest: $(VIEWS_MANIFEST)
 	cp $< runs/views.manifest
 
 # Each mode and corner is timed in two clean sessions on the views alone, one
-# with the hand-off SDC and one with the committed SDC, and their slacks and
-# constraints must agree. HANDOFF_SDC_EDIT names a sed script that spoils the
-# hand-off SDC first, to show that the check fails.
+# with the hand-off SDC and one with the committed SDC. Their slacks and
+# constraints must agree, no slack may be negative and every port must be
+# timed. HANDOFF_SDC_EDIT names a sed script that spoils the hand-off SDC
+# first, and HANDOFF_TIMING_EDIT one that spoils both files alike, to show
+# that the check fails.
 HANDOFF_VIEWS ?= $(VIEW_NAMES)
 HANDOFF_SDC_EDIT ?=
-HANDOFF_CHECK_DIR = build/checks/handoff_sdc$(if $(HANDOFF_SDC_EDIT),_$(basename $(notdir $(HANDOFF_SDC_EDIT))))
+HANDOFF_TIMING_EDIT ?=
+HANDOFF_CHECK_DIR = build/checks/handoff_sdc$(if $(HANDOFF_SDC_EDIT),_$(basename $(notdir $(HANDOFF_SDC_EDIT))))$(if \
+  $(HANDOFF_TIMING_EDIT),_$(basename $(notdir $(HANDOFF_TIMING_EDIT))))
 HANDOFF_RESULTS = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_CHECK_DIR)/$(view).handoff.txt \
   $(HANDOFF_CHECK_DIR)/$(view).committed.txt)
 view_session = NETLIST=$(VIEWS_DIR)/garwolin_bmt.v SPEF=$(VIEWS_DIR)/garwolin_bmt_$(call view_corner,$(1)).spef \
   LIBERTY="$(call handoff_libs,$(1))" OUTPUT=$@.new
+timing_edit = $(if $(HANDOFF_TIMING_EDIT),sed -f $(HANDOFF_TIMING_EDIT) $$sdc > $(1) && sdc=$(1);)
 
 .PHONY: handoff-sdc-check views-readback
 
@@ -269,20 +274,23 @@ handoff-sdc-check: $(HANDOFF_RESULTS) scripts/compare_handoff_sdc.py
 	  status=$$?; cat $(HANDOFF_CHECK_DIR)/report.txt; exit $$status
 
 $(HANDOFF_CHECK_DIR)/%.handoff.txt: $(VIEWS_MANIFEST) scripts/check_handoff_sdc.tcl $(HANDOFF_SEQ_LIBS) \
-    $(HANDOFF_SDC_EDIT)
+    $(HANDOFF_SDC_EDIT) $(HANDOFF_TIMING_EDIT)
 	@mkdir -p $(@D)
 	mode=$(VIEWS_DIR)/garwolin_bmt_$(call view_mode,$*).sdc; corner=$(VIEWS_DIR)/garwolin_bmt_$*.sdc; \
 	  if [ -f $$mode ] && [ -f $$corner ]; then echo "both $$mode and $$corner stand in the views"; exit 1; fi; \
 	  sdc=$$mode; [ -f $$sdc ] || sdc=$$corner; \
 	  $(if $(HANDOFF_SDC_EDIT),sed -f $(HANDOFF_SDC_EDIT) $$sdc > $(@D)/$*.sdc && sdc=$(@D)/$*.sdc;) \
+	  $(call timing_edit,$(@D)/$*.handoff.sdc) \
 	  $(call view_session,$*) SDC=$$sdc ROLE=handoff \
 	  $(TIMER) -no_init -exit scripts/check_handoff_sdc.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	mv $@.new $@
 
 $(HANDOFF_CHECK_DIR)/%.committed.txt: $(VIEWS_MANIFEST) scripts/check_handoff_sdc.tcl constraints/func.sdc \
-    constraints/shift.sdc $(HANDOFF_SEQ_LIBS)
+    constraints/shift.sdc $(HANDOFF_SEQ_LIBS) $(HANDOFF_TIMING_EDIT)
 	@mkdir -p $(@D)
-	$(call view_session,$*) SDC=constraints/$(call view_mode,$*).sdc ROLE=committed \
+	sdc=constraints/$(call view_mode,$*).sdc; \
+	  $(call timing_edit,$(@D)/$*.committed.sdc) \
+	  $(call view_session,$*) SDC=$$sdc ROLE=committed \
 	  $(TIMER) -no_init -exit scripts/check_handoff_sdc.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	mv $@.new $@
 

@@ -82,6 +82,7 @@ proc ps {seconds} {
 # worst slack, total negative slack and every endpoint's worst slack
 set channel [open $output w]
 puts $channel "sdc $sdc"
+set timed {}
 foreach {delay role} {max setup min hold} {
   puts $channel "wns $role [ps [sta::worst_slack_cmd $delay]]"
   puts $channel "tns $role [ps [sta::total_negative_slack_cmd $delay]]"
@@ -89,13 +90,38 @@ foreach {delay role} {max setup min hold} {
   if {[llength $ends] == 0} {
     lappend faults "no $role path was found"
   }
+  # an endpoint can end paths of several groups, so its worst slack is kept
   set slacks {}
   foreach path_end $ends {
-    dict set slacks [get_full_name [$path_end pin]] [$path_end slack]
+    set end [get_full_name [$path_end pin]]
+    set slack [$path_end slack]
+    if {![dict exists $slacks $end] || $slack < [dict get $slacks $end]} {
+      dict set slacks $end $slack
+    }
+    dict set timed $end 1
+    dict set timed [get_full_name [get_property $path_end startpoint]] 1
   }
   foreach end [lsort [dict keys $slacks]] {
     puts $channel "endpoint $role $end [ps [dict get $slacks $end]]"
   }
+}
+
+# A budget that counts from a pin which the clock does not reach times
+# nothing, so every port but the clocks and the constants must start or end
+# a path.
+set untimed {}
+foreach port [get_ports *] {
+  set pin [sta::get_port_pin $port]
+  set name [get_full_name $port]
+  if {[dict exists $timed $name] || [sta::is_clock_src $pin] || [sta::pin_sim_logic_value $pin] in {0 1}} continue
+  set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  if {[llength [find_timing_paths $side $port -path_delay min]] == 0
+      && [llength [find_timing_paths $side $port -path_delay max]] == 0} {
+    lappend untimed $name
+  }
+}
+if {[llength $untimed]} {
+  lappend faults "[llength $untimed] ports start or end no timed path, the first: [join [lrange $untimed 0 4] {, }]"
 }
 puts $channel "written $written"
 foreach fault $faults {

@@ -50,6 +50,16 @@ for prefix in sys.argv[1:]:
     for role, results in (("hand-off", handoff), ("committed", committed)):
         failures.extend(f"{view}, {role} SDC: {fault}" for fault in results["faults"])
 
+    # the top times these views, so a negative slack with either file fails
+    for role, results in (("hand-off", handoff), ("committed", committed)):
+        for check in ("setup", "hold"):
+            negative = sorted((slack, pin) for (kind, pin), slack in results["endpoint"].items()
+                              if kind == check and slack < 0)
+            if results["wns"][check] < 0 or negative:
+                worst = ", ".join(f"{pin} {slack:.3f} ps" for slack, pin in negative[:3])
+                failures.append(f"{view}, {role} SDC: {check} slack {results['wns'][check]:.3f} ps, "
+                                f"{len(negative)} endpoint{'' if len(negative) == 1 else 's'} below zero, the worst: {worst or 'none listed'}")
+
     for key in ("wns", "tns"):
         for check in ("setup", "hold"):
             difference = abs(handoff[key][check] - committed[key][check])
@@ -92,4 +102,5 @@ for failure in failures:
 if failures or not rows:
     print(f"HANDOFF SDC FAIL ({len(failures)} found)")
     sys.exit(1)
-print(f"HANDOFF SDC PASS: {len(rows)} views time alike with the hand-off and the committed SDC")
+print(f"HANDOFF SDC PASS: {len(rows)} views time alike with the hand-off and the committed SDC, "
+      "with every port timed and no negative slack")
