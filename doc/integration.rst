@@ -52,12 +52,55 @@ has no arc. The models leave out the crossing bounds between ``clk`` and
 The hand-off SDC is the committed SDC of its mode with the port reference
 resolved. The port budgets count from one register clock pin, the one nearest
 the mean register clock arrival, and that pin differs between SS and FF, so
-each mode has one file a corner. The files are Tcl, as timers that read SDC
-through Tcl accept. ``make handoff-sdc-check`` times each of them on the views
-alone against the committed SDC, and the slack agreed at every endpoint in the
-release run. ``make views-readback`` reads the LEF, the four models, the
-netlist and both parasitics files back with the kit's libraries, as the chip
-top does.
+each mode has one file a corner. Both modes of a corner name the same pin,
+because ``scan_en`` changes no clock path. The files are Tcl, as timers that
+read SDC through Tcl accept.
+
+In shift ``scan_en`` holds the test enable of every clock gate at 1. The
+kit's ICG cells time the falling edge from CLK to GCLK only under a condition
+on ENA and SE, and with SE held at 1 OpenSTA then passes no rising edge
+through the gate at all. With the kit's Liberty as it stands, OpenSTA leaves
+nine in ten of the block's registers untimed in shift, among them the
+reference pin, so that the port budgets that count from it time nothing. A
+top that times the shift mode in OpenSTA must read the kit's sequential
+libraries with that condition taken off the CLK to GCLK arc, as sign-off and
+the block's own hand-off sessions do (``scripts/open_clock_gates.py``). The
+functional mode times alike with both libraries.
+
+``make handoff-sdc-check`` times each file on the views alone, with those
+libraries, in one session, and the committed SDC in another. It fails where
+the two disagree at any endpoint, where any setup or hold slack is negative
+with either file, or where a port other than a clock or a constant starts or
+ends no timed path. On the views of release 1.1, with the flow's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Worst setup slack
+     - Worst hold slack
+     - Endpoints
+   * - func, SS
+     - +25.0 ps
+     - +22.9 ps
+     - 46,688
+   * - func, FF
+     - +255.9 ps
+     - +7.3 ps
+     - 46,688
+   * - shift, SS
+     - +93.4 ps
+     - +22.9 ps
+     - 46,688
+   * - shift, FF
+     - +494.7 ps
+     - +7.3 ps
+     - 46,688
+
+The worst setup path in shift is the bounded crossing from the ring node's
+request fields into ``u_regs``. ``make views-readback`` reads the LEF, the
+four models, the netlist and both parasitics files back with the kit's
+libraries, as the chip top does.
 
 Since release 1.1 the netlist holds the kit's RVT cells besides LVT and SLVT
 (57.1%, 39.3% and 3.6% of the cells), so a top that times the block flat, or
