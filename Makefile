@@ -142,7 +142,8 @@ SIGNOFF_PARASITICS ?= build/signoff/$(TOP)/parasitics
 SRAM_CLOCK_LEAD_FF := 45
 TIMER ?= sta
 
-.PHONY: fourstate fourstate-netlist netlist-check scan-shift loop-report clock-report checks
+.PHONY: fourstate fourstate-netlist netlist-check scan-shift loop-report clock-report checks revision-check-ci \
+  spare-check-ci
 
 fourstate:
 	$(PYTHON) scripts/fourstate.py --simulator '$(FOURSTATE_SIM)' --out $(CHECKS_DIR)/fourstate_rtl
@@ -196,8 +197,16 @@ netlist-check-ci:
 	$(MAKE) --no-print-directory netlist-check scan-shift FINAL_NETLIST=$(FLOW_NETLIST) \
 	  SCAN_CHAINS=$(PNR_REPORTS)/scan_chains.rpt
 
+# the revision ties and spares of the stages that CI builds
+revision-check-ci:
+	$(MAKE) --no-print-directory revision-check REVISION_STAGES="2_1_floorplan 2_floorplan 3_3_place_gp"
+
+spare-check-ci:
+	$(MAKE) --no-print-directory spare-check SPARE_STAGES=3_place
+
 # continuous integration
-CI_STEPS := lint model-test bench mutants coverage fourstate synth base-netlist-check place-ci equivalence-layout early floorplan-check netlist-check-ci
+CI_STEPS := lint model-test bench mutants coverage fourstate synth base-netlist-check place-ci equivalence-layout \
+  early floorplan-check netlist-check-ci revision-check-ci spare-check-ci
 
 ci:
 	@passed=0; failed=0; \

@@ -387,6 +387,32 @@ revision-check: $(REVISION_STAGES:%=$(PNR_RESULTS)/%.odb) flow/check_revision.tc
 	    || { echo "REVISION TIES FAIL: $$stage gave no verdict"; status=1; }; \
 	done; exit $$status
 
+# The spare groups, in each stage's database from detailed placement on, where
+# they must stand as they were placed. SPARE_EDIT names a Tcl script that
+# spoils each database first, to show that the check fails.
+SPARE_STAGES ?= 3_place 4_cts 5_route 5_4_eco 5_5_vt 6_final
+SPARE_EDIT ?=
+SPARE_CHECK_DIR = build/checks/spares$(if $(SPARE_EDIT),_$(basename $(notdir $(SPARE_EDIT))))
+
+.PHONY: spare-check
+
+spare-check: $(SPARE_STAGES:%=$(PNR_RESULTS)/%.odb) flow/check_spares.tcl $(SPARE_EDIT)
+	@mkdir -p $(SPARE_CHECK_DIR)
+	@ODB_FILE=$(PNR_RESULTS)/3_place.odb OUTPUT=$(SPARE_CHECK_DIR)/placed.txt \
+	  $(OPENROAD_EXE) -exit -no_init flow/check_spares.tcl > $(SPARE_CHECK_DIR)/placed.rpt 2>&1 \
+	  || { grep -E '^(FAULT|SPARES|Error)' $(SPARE_CHECK_DIR)/placed.rpt; exit 1; }
+	@status=0; for stage in $(SPARE_STAGES); do \
+	  ODB_FILE=$(PNR_RESULTS)/$$stage.odb OUTPUT=$(SPARE_CHECK_DIR)/$$stage.txt \
+	    $(if $(SPARE_EDIT),EDIT=$(abspath $(SPARE_EDIT))) \
+	    $(OPENROAD_EXE) -exit -no_init flow/check_spares.tcl > $(SPARE_CHECK_DIR)/$$stage.rpt 2>&1 || status=1; \
+	  grep -E '^(FAULT|SPARES)' $(SPARE_CHECK_DIR)/$$stage.rpt \
+	    || { echo "SPARES FAIL: $$stage gave no verdict"; status=1; }; \
+	  if ! cmp -s $(SPARE_CHECK_DIR)/placed.txt $(SPARE_CHECK_DIR)/$$stage.txt; then \
+	    echo "SPARES FAIL: $$stage differs from detailed placement:"; \
+	    diff $(SPARE_CHECK_DIR)/placed.txt $(SPARE_CHECK_DIR)/$$stage.txt | head -6; status=1; \
+	  fi; \
+	done; exit $$status
+
 check-floorplan: $(PNR_RESULTS)/2_floorplan.def $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(PNR_RESULTS)/2_floorplan.def \
 	  --placed $(PLACED_DEF) --lef $(PNR_LEFS) --config flow/config.mk
