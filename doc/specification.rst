@@ -231,6 +231,36 @@ face east. The tracker SRAMs (14.63 x 6 um) sit at the north edge beside the
 tracker. The floorplan script finds macros and ports by query and derives every
 position from the outline. Signal routing uses M1 to M7.
 
+Revision and spare cells
+------------------------
+
+The block is built so that a fault or a change request after tape-out can be
+mended in metal alone. The revision in bits 7:0 of ``ID`` comes from
+``bmt_revision``, which gives each bit a tie-high and a tie-low cell of its
+own and joins the bit to the one of its value. Synthesis and layout keep all
+sixteen cells, the open ones too, so a metal change can re-join any bit.
+
+Spare groups stand on a grid over the standard-cell area, placed at the end
+of detailed placement on free sites by ``flow/spares.tcl``. The grid pitch is
+at most 22 um (18.95 x 20.64 um on this outline), so that every row site lies
+within 15 um of a group, and a second group stands in the middle of each grid
+square over the register block, the scheduler and the record queue, where
+changes are most likely. The channel beneath the column's foot, the strips in
+front of the pin walls, the bus stages' regions and the SRAMs with their
+halos get no group. A site still farther than 15 um from every group gets one
+of its own.
+
+Each group holds the cells that a decode, a register field or a counter bit
+needs: two inverters, a NAND2, a NOR2, an AOI21, an OAI21, an XOR2, an XNOR2
+and a buffer, two scan flip-flops and a clock gate, with a tie-high and a
+tie-low cell that tie every input. Outputs are open, the flip-flops' clocks
+are tied low, and the flip-flops stay out of the scan chains. Every name
+begins with ``spare_``. The spares are RVT, the kit's lowest-leakage flavour,
+because they idle for the life of the part and a metal-only change cannot
+change their flavour later. A spare that joins a critical path is therefore
+slower than its LVT twin. On this netlist there are 62 groups of 14 cells,
+868 cells or 1.5% of the placed cells.
+
 Power grid
 ----------
 
