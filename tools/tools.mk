@@ -40,10 +40,12 @@ endef
 # is taken off both sides, since the RTL ties it low and the layout drives it
 # from the chains
 EQUIVALENCE_JOB := tools/eqcheck_job.yaml
-LIBERTY_LIST := $(shell echo $(SLOW_LIBS) | sed 's/ /, /g')
+EQUIVALENCE_LIBS := $(SLOW_LIBS) $(foreach group,INVBUF_RVT_SS_nldm_220122.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz \
+  AO_RVT_SS_nldm_211120.lib.gz OA_RVT_SS_nldm_211120.lib.gz SEQ_RVT_SS_nldm_220123.lib,$(ASAP7_LIB_DIR)/asap7sc7p5t_$(group))
+LIBERTY_LIST := $(shell echo $(EQUIVALENCE_LIBS) | sed 's/ /, /g')
 define run_equivalence
 rm -rf $(1) && mkdir -p $(1)/ref $(1)/net
-$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out \
   --findings $(1)/ref/findings.txt -o $(1)/ref/$(TOP).v $(RTL) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 python3 tools/strip_ports.py $(2) $(1)/net/$(TOP).v scan_out
 cp -r $(3) $(1)/hints
