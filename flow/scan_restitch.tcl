@@ -60,18 +60,30 @@ proc chain_head {port} {
   }
 }
 
-# end of each chain, the pin that the scan output's buffers start from
+# End of each chain: the pin where the path to the scan output starts. A
+# buffer on that path whose output also feeds logic belongs to the function
+# (timing repair shares the last flop's buffer this way), so the walk stops
+# below it, and only pins that serve the scan output alone are rejoined.
 proc chain_tail {port} {
+  set sink $port
   set net [$port getNet]
-  set driver [driver_of $net]
-  while {$driver ne "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    set input [[$driver getInst] findITerm A]
-    set driver [driver_of [$input getNet]]
+  while {1} {
+    set driver [driver_of $net]
     if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-      return $input
+      return $sink
     }
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1} {
+      return $sink
+    }
+    set sink [[$driver getInst] findITerm A]
+    set net [$sink getNet]
   }
-  return $port
 }
 
 # flops by clock domain and branch
