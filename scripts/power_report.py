@@ -264,7 +264,12 @@ def report(args):
 
     # registers behind a clock gate, and the share of cycles that each gate is open
     clock_rate = {clock: activity[clock][0] for clock in args.clocks}
-    registers = [name for name in design.masters if REGISTER.match(design.masters[name])]
+    # spare cells are tied off and unclocked, so they have leakage alone
+    spares = [name for name in design.masters if name.startswith("spare_")]
+    spare_leakage = sum(rows[name][3] for name in spares if name in rows)
+    text.append(f"spare cells: {len(spares)}, leakage {1e6 * spare_leakage:.3f} uW\n")
+    registers = [name for name in design.masters
+                 if REGISTER.match(design.masters[name]) and not name.startswith("spare_")]
     gate_of = {}
     gated_power = 0.0
     register_power = 0.0
@@ -291,7 +296,8 @@ def report(args):
                 f"({100 * len(gated) / len(registers):.1f}%), drawing {milliwatts(gated_power)} of "
                 f"{milliwatts(register_power)} mW of register power\n")
 
-    gates = sorted(name for name in design.masters if structure.GATE.match(design.masters[name]))
+    gates = sorted(name for name in design.masters
+                   if structure.GATE.match(design.masters[name]) and not name.startswith("spare_"))
     fanout = Counter(gate_of[name] for name in gated)
     gate_rows = []
     open_share = {}
