@@ -66,7 +66,11 @@ export GATE_CLONE_CELL = ICGx4_ASAP7_75t_L
 # in every cycle while most gates are open in under 4% of them.
 export GATE_COPY_GATES ?=
 export PORT_REGISTER_INPUTS = ^(srs_|dlbus_in|beam_)
-export PORT_CLOCK_LEADS = first 34 middle 34 last 5
+# Port register leads over the mean register at FF, in ps. The bus's setup
+# between stages has over 400 ps to spare, so its leads are set for hold: the
+# middle stage is never behind the first (flow/cts_repair.tcl), and the last
+# one leads by as much as hold at the outputs allows with margin.
+export PORT_CLOCK_LEADS = first 34 middle 34 last 15
 export HOLD_SLACK_MARGIN = 5
 # delay cells for hold repair after the tree (flow/cts_repair.tcl)
 export HOLD_DELAY_CELLS = $(foreach vt,L SL,$(foreach n,1 2 3 4,HB$(n)xp67_ASAP7_75t_$(vt)))

@@ -150,15 +150,16 @@ proc kind_pins {kind} {
   return $pins
 }
 
-proc lead_port {kind target insert x y} {
+proc lead_port {kind target insert x y {floor ""}} {
   set pins [kind_pins $kind]
   set lead [port_lead $pins]
   set delays 0
   # A delay buffer moves the lead by a step of about 10 ps. Another goes in
   # only while the lead stands more than half the last step above the target,
-  # so that the lead ends as near the target as the steps allow.
+  # so that the lead ends as near the target as the steps allow, and never
+  # where the step would take the lead below the floor.
   set step 10.0
-  while {$lead - $target > $step / 2.0} {
+  while {$lead - $target > $step / 2.0 && ($floor eq "" || $lead - $step >= $floor)} {
     if {$delays == 12} {
       error "the $kind port registers lead the mean register by [format %.1f $lead] ps after $delays delay buffers"
     }
@@ -170,6 +171,7 @@ proc lead_port {kind target insert x y} {
   }
   puts [format "port registers: %d %s, %d delay buffers, lead %.1f ps at the fast corner" \
     [llength $pins] $kind $delays $lead]
+  return $lead
 }
 
 proc port_lead {pins} {
@@ -198,14 +200,17 @@ proc leaf_delay {kind} {
 }
 set ::port_leaves $port_leaves
 for {set round 0} {$round < 3} {incr round} {
-  lead_port first [dict get $targets first] $root_delay $x $y
+  set first_lead [lead_port first [dict get $targets first] $root_delay $x $y]
   if {[lead_sram $root $clock_port $sram_clocks $x $y] == 0} {
     break
   }
 }
-foreach kind {middle last} {
-  lead_port $kind [dict get $targets $kind] [list leaf_delay $kind] $x $y
-}
+
+# The middle stage must not be clocked after the first, or every bit of the
+# bus needs hold buffers between them. One layout of r18 ended 2.7 ps behind
+# and took 245.
+lead_port middle [dict get $targets middle] [list leaf_delay middle] $x $y $first_lead
+lead_port last [dict get $targets last] [list leaf_delay last] $x $y
 
 global_route -start_incremental
 source $::env(BLOCK_FLOW)/scan_restitch.tcl

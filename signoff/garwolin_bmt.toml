@@ -74,8 +74,9 @@ output_ns = [0.0, 4.0]
 
 # The capture and pass-through bus registers behind the input ports have a
 # clock branch of their own, 34 ps ahead of the mean register at FF for their
-# hold from the ports. The bus's middle stage shares that lead, and its last
-# stage is delayed at its leaves to about 5 ps, for hold at the outputs.
+# hold from the ports. The bus's middle stage leads at least as far, and its
+# last stage is delayed at its leaves to about 15 ps, which halves the hold
+# buffers between the last two stages and keeps hold at the outputs.
 [[timing.offset]]
 name = ["u_capture.in_*", "u_capture.cap_*", "u_dlbus.*"]
 reason = "port registers clocked ahead of the mean arrival for hold from the input ports, which count from the mean register"
