@@ -181,7 +181,8 @@ close $channel
 attempt "read_spef $spef" [list read_spef $spef] 1
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 
-# A driver whose net has no load has no wire, and so no parasitics.
+# A driver whose net has no load has no wire, and so no parasitics. An
+# output joined to no net at all, as the spare cells' are, counts -1 loads.
 if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
   lappend faults "report_parasitic_annotation gave no count of unannotated drivers"
 }
@@ -191,11 +192,14 @@ foreach line [split $text \n] {
   if {![regexp {^\s+(\S+)$} $line -> name]} continue
   set pin [get_pins -quiet [list $name]]
   if {$pin eq ""} {
+    set pin [get_pins -quiet [list [string map {\\ ""} $name]]]
+  }
+  if {$pin eq ""} {
     set pin [get_ports -quiet [list $name]]
   }
   set net [get_nets -quiet -of_objects $pin]
   set loads [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
-  if {$pin ne "" && $loads == 0} {
+  if {$pin ne "" && $loads <= 0} {
     incr floating
   } else {
     lappend missing $name
