@@ -283,3 +283,78 @@ to A7. Each row gives the figure of release 1.0 (r10) and of release 1.1
      - -
      - ``make views-manifest-check``, shown failing on
        ``tests/cases/views_manifest_*``; r17
+
+Readiness for metal-only changes, release 1.2
+---------------------------------------------
+
+A reading of release 1.1 before the block was made ready for changes in
+metal alone gave the points E1 to E7, the last two found while the layout
+with spares was built. Each row gives the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - Id
+     - Point
+     - Change
+     - Covered by
+   * - E1
+     - The README and the release notes named tags that a clone of the
+       repository does not hold.
+     - Each release is named by its release commit and its build commit in
+       the table of ``doc/release.rst``; nothing relies on a tag.
+     - r19 (release run from a clean checkout of the build commit)
+   * - E2
+     - The hand-off views timed shift with 942 of 10,984 register clock pins
+       clocked, since OpenSTA passes no edge through the kit's clock gate
+       with SE held at 1. The reference pin moved to a leading bus register,
+       and the views showed shift hold of -6.4 ps at FF and -3.1 ps at SS
+       that sign-off does not see. The check compared the two SDCs only.
+     - The hand-off sessions read the sequential libraries with that
+       condition taken off, as sign-off does; the shift files name the
+       functional files' pins. ``make handoff-sdc-check`` fails on any
+       negative slack and on a port that no path times.
+     - ``make handoff-sdc-check``, shown failing on
+       ``tests/cases/handoff_timing_*`` and
+       ``tests/cases/handoff_sdc_port_register.sed``; r19
+   * - E3
+     - No spare cells: a fault after tape-out needs all layers.
+     - 62 groups of 14 RVT cells on a grid of at most 22 um, twice as dense
+       over the register block, the scheduler and the record queue, placed
+       FIXED on free sites after detailed placement by ``flow/spares.tcl``;
+       out of the bus stages' regions, the pin-wall strips, the column's
+       foot channel and the SRAM halos; off the scan chains.
+     - ``make spare-check`` (every stage), shown failing on
+       ``tests/cases/spare_moved.tcl``; structure and equivalence in r19
+   * - E4
+     - The revision in ``ID`` was a constant that synthesis folds into the
+       read logic.
+     - ``bmt_revision`` gives each bit a tie-high and a tie-low cell, kept
+       by synthesis and by the layout's tie repair.
+     - ``make revision-check`` (every stage), shown failing on
+       ``tests/cases/revision_open_tie_removed.tcl``; bench and equivalence
+       in r19
+   * - E5
+     - A metal-only change after a functional RTL change needs the base
+       layers rebuilt, which a new synthesis of the changed RTL would not
+       give.
+     - The layout is built from the committed netlist
+       ``eco/base/garwolin_bmt.v``; ``make base-netlist-check`` holds it to
+       a fresh synthesis in CI.
+     - CI, shown failing on ``tests/cases/base_netlist_resized_flop.sed``
+   * - E6
+     - On the first layout with spares, sign-off's equivalence failed on 16
+       registers of one covariance accumulator and the workload failed on
+       the final netlist: the scan restitch had moved a buffer that fed
+       both logic and a scan output.
+     - The restitch's walk back from a scan output stops below any buffer
+       with another load.
+     - equivalence and gate simulation in r18 and r19
+   * - E7
+     - The bus stages took 511 hold buffers, since the middle stage ended
+       behind the first and the last trailed the middle by 30 ps, while
+       their setup had over 400 ps to spare.
+     - The middle stage never trails the first, and the last leads by
+       15 ps.
+     - r18 (hold buffers on the bus stages 511 to 253)

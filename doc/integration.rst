@@ -4,9 +4,9 @@ Integration notes
 garwolin_bmt is delivered as a hard macro for the radio-unit top, which places
 two identical instances, one per antenna panel. No strap or parameter tells
 the instances apart: the control ring addresses a node by its hop count, which
-each node decrements. Figures below are those of release 1.1, from its
-release run r17 (``runs/``), unless a row names another source. Release 1.0's
-figures stand in run r10.
+each node decrements. Figures below are those of release 1.2, from its
+release run r19 (``runs/``), unless a row names another source. Release 1.1's
+figures stand in run r17 and release 1.0's in run r10.
 
 Views
 -----
@@ -158,25 +158,27 @@ clock report of the release run on sign-off's parasitics.
      - Earliest to latest register
    * - ``clk``
      - SS
-     - 266.3 ps
-     - 141.7 to 302.7 ps
+     - 248.1 ps
+     - 130.9 to 288.7 ps
    * - ``clk``
      - FF
-     - 160.8 ps
-     - 90.8 to 185.4 ps
+     - 149.5 ps
+     - 80.5 to 173.9 ps
    * - ``ring_clk``
      - SS
-     - 112.5 ps
-     - 99.4 to 126.4 ps
+     - 119.5 ps
+     - 104.7 to 133.2 ps
    * - ``ring_clk``
      - FF
-     - 71.4 ps
-     - 63.2 to 79.7 ps
+     - 75.6 ps
+     - 67.1 to 84.3 ps
 
-The SRAM clocks lead the earliest register that drives their inputs by 53.7
-to 58.0 ps at FF.
+The SRAM clocks lead the earliest register that drives their inputs by 44.0
+to 51.3 ps at FF, and the mean register by 46.2 to 48.3 ps. The plan asks
+for 45 ps over the earliest register, which ``u_ram_r0`` and ``u_ram_r1``
+miss by 1.0 and 0.6 ps (r18); sign-off's hold at FF on their inputs passes.
 
-Hold inside the block is met by 7.2 ps at FF.
+Hold inside the block is met by 6.9 ps at FF.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -285,7 +287,7 @@ Scan
      - Ports
    * - 0 to 14
      - ``clk``
-     - 708 to 755 each
+     - 701 to 739 each
      - ``scan_in[0]`` to ``scan_in[14]``, ``scan_out[0]`` to ``scan_out[14]``
    * - 15
      - ``ring_clk``
@@ -296,3 +298,32 @@ Shift runs at 100 MHz on both clocks with ``scan_en`` at 1. A chain may invert
 its data. Chain 15 shifts on ``ring_clk``, so the tester drives both clocks in
 shift. The scan ports have the same 40% budgets of the shift period as the ring
 ports (:doc:`interface`).
+
+Spare cells and revision
+------------------------
+
+Since release 1.2 the block carries spare cells, so that a fault or a change
+request after tape-out can be mended by a change of metal alone. The GDS and
+the routed netlist hold 62 groups of 14 RVT cells (868 cells), each with its
+own tie cells, named ``spare_*``. Their inputs are tied, their outputs are
+open and the spare flip-flops' clocks are tied low, so the spares carry no
+activity and leak 0.12 uW at TT. They are not on the scan chains and have no
+arc in the timing models. A metal-only revision leaves every cell, fill and
+decap in its place and changes only wires and vias on M1 to M7. The pins, the
+outline and the LEF are then unchanged, and the top takes again only the
+views that the revision lists.
+
+``ID`` reads the block identifier 0xB3 in bits 15:8 and the revision in bits
+7:0. Each revision bit is driven by a tie cell of its own behind
+``bmt_revision``, beside an unused tie cell of the other value, so a
+metal-only revision reads a new value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+     - Layers changed
+   * - 1.2
+     - 0xB301
+     - all

@@ -20,11 +20,104 @@ documents to it, so a checkout of either builds the same views.
      - 7977880
      - 8da1367
      - r17
+   * - 1.2
+     - the commit that adds its section
+     - c272f1d
+     - r19
 
 A release is rebuilt from a clean checkout of its build commit with
 ``make signoff SIGNOFF_FLAGS=--release``, and ``make views-manifest-check``
 then compares its views with the ``runs/views.manifest`` of that commit.
 The repository carries no tags, and nothing in the build depends on one.
+
+Release 1.2
+-----------
+
+Release 1.2 makes the block ready for changes in metal alone, on release
+1.1's outline, pins, ports, modes and constraints, and with the same
+function. Its views are built from commit c272f1d by ``make signoff``, and
+the release run r19 of the sign-off command with ``--release`` gave
+SIGNOFF PASS. The release commit adds this note and the run's
+records and documents to c272f1d.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Figure, release 1.1 to 1.2
+     - Record
+   * - 62 groups of 14 RVT spare cells (two inverters, NAND2, NOR2, AOI21,
+       OAI21, XOR2, XNOR2, a buffer, two scan flip-flops, a clock gate and
+       their own tie cells) on a grid of at most 22 um, twice as dense over
+       the register block, the scheduler and the record queue
+     - 868 spare cells, 1.5% of the placed cells, every row site within
+       14.8 um of a group; their leakage 0.12 uW at TT
+     - r18
+   * - The revision in ``ID`` (0x01) is driven by tie cells that a metal
+       change can re-join
+     - ``ID`` reads 0xB301 as before
+     - r18
+   * - The layout is built from the committed netlist
+       ``eco/base/garwolin_bmt.v``, held to a fresh synthesis in CI
+     - -
+     - r18
+   * - The bus's middle stage never trails the first, and its last stage
+       leads by 15 ps
+     - hold cells on the bus 511 to 253, in all 3,077 to 2,793
+     - r18
+   * - The hand-off views time shift with the clock gates passing the
+       clock, and their check fails on negative slack
+     - shift hold of the views at FF -6.4 to +7.3 ps
+     - r18, r19
+
+The testbench (``tb/``) and the bench vectors are those of release 1.1.
+``tests/cases`` gains only inputs for the project's new checks.
+
+Main figures
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Setup slack at SS, func and shift
+     - +30.0 ps, +104.8 ps
+     - +37.0 ps, +99.6 ps
+   * - Hold slack at FF
+     - +7.2 ps
+     - +6.9 ps
+   * - Placed cells, with and without spares
+     - 58,237
+     - 59,085 and 58,217
+   * - Power at the workload, TT
+     - 22.349 mW
+     - 22.503 mW (target 22.4 mW, missed)
+
+What the chip top takes again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All views: the placement, the tree and the routing are new. The LEF's pins
+and outline are release 1.0's (``make lef-pin-check``). The shift SDCs name
+the functional files' reference pins, and a top that times shift in OpenSTA
+reads the sequential libraries as :doc:`integration` says.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Power at the workload is 22.503 mW, 0.10 mW over the target of 22.4 mW.
+- The SRAM clocks lead the earliest register on their inputs by 44.0 ps at
+  FF against the plan's 45 ps; sign-off's hold at FF passes at +6.9 ps.
+- ``tb/sim.f``, a source list that no make target reads, does not name
+  ``rtl/bmt_revision.sv``, since ``tb/`` was held equal to release 1.1's.
+- The release 1.1 items of ``tb/pending`` stand unchanged: the hold cells
+  (2,793) and placed cells (58,217 without spares) still miss release 1.1's
+  targets of 1,500 and 56,000, and global routing leaves 3 edges one track
+  over, against none.
 
 Release 1.1
 -----------

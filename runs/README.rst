@@ -208,3 +208,28 @@ is the standard-cell area without macros. Each row names its record.
      - 0
      - 9,026
      - :doc:`r17_release`
+   * - r18 spare cells, revision ties and bus leads (trials and record run)
+     - 7a492c1 to 5ee620f
+     - trials to final with sign-off's equivalence, slack, power and clocks;
+       5ee620f to GDS with the whole sign-off and ``--record``; SIGNOFF PASS,
+       own clock report failed on the SRAM lead
+     - 59,085
+     - +37.0
+     - 0
+     - +6.9
+     - 3 edges at global route
+     - 0
+     - 9,141
+     - :doc:`r18_spares`
+   * - r19 release 1.2: release run
+     - c272f1d
+     - GDS, views, whole sign-off with ``--release``, own checks; SIGNOFF
+       PASS, own clock report failed on the SRAM lead
+     - 59,085
+     - +37.0
+     - 0
+     - +6.9
+     - 3 edges at global route
+     - 0
+     - 9,141
+     - :doc:`r19_release`
