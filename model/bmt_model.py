@@ -1,6 +1,6 @@
 from collections import namedtuple
 
-ID_VALUE = 0xB301
+ID_VALUE = 0xB302
 MIN_RUN = 16
 USERS = 64
 ENTRIES = 16
@@ -25,6 +25,7 @@ STATUS_DROP = 1
 STATUS_SHORT = 2
 STATUS_FRAMING = 4
 STATUS_RSAT = 8
+STATUS_CLEAR_COUNTERS = 0x8000
 
 INT32_MAX = (1 << 31) - 1
 INT32_MIN = -(1 << 31)
@@ -34,6 +35,12 @@ Track = namedtuple("Track", "angle rate count")
 # ring timing in ring_clk cycles, cycle 0 carrying a request's data word
 REGISTER_ANSWER_CYCLE = 3
 SETTLE_CYCLES = 3
+
+# clk edges from the end of ring_clk cycle 0 to the edge at which a register write takes effect
+WRITE_EDGE = 3
+
+# clk edges from the edge that samples a subcarrier to the edge that counts its event
+COUNT_EDGE = {"framing": 2, "short": 2, "job": 11, "drop": 36}
 
 
 def to_signed(value, bits):
@@ -438,6 +445,11 @@ class BmtModel:
             self.gain_rate = data
         elif addr == ADDR_STATUS:
             self.status &= ~data & 0xF
+            if data & STATUS_CLEAR_COUNTERS:
+                self.drop_count = 0
+                self.short_count = 0
+                self.framing_count = 0
+                self.job_count = 0
         elif addr == ADDR_DROP_COUNT:
             self.drop_count = 0
         elif addr == ADDR_SHORT_COUNT:

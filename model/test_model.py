@@ -427,7 +427,7 @@ def test_run_of_one():
 def test_register_reset_values():
     model = BmtModel()
     expected = {
-        0x0000: 0xB301, 0x0001: 0x0004, 0x0002: 0x4000, 0x0003: 0x1000,
+        0x0000: 0xB302, 0x0001: 0x0004, 0x0002: 0x4000, 0x0003: 0x1000,
         0x0004: 0, 0x0005: 0, 0x0006: 0, 0x0007: 0, 0x0008: 0,
         0x0080: 0, 0x00BF: 0,
     }
@@ -449,7 +449,13 @@ def test_register_write_and_unused_bits():
 def test_id_is_read_only():
     model = BmtModel()
     assert model.ring_write(0x0000, 0x1234) is True
-    assert read(model, 0x0000) == 0xB301
+    assert read(model, 0x0000) == 0xB302
+
+
+def test_id_holds_block_and_revision():
+    value = read(BmtModel(), 0x0000)
+    assert value >> 8 == 0xB3
+    assert value & 0xFF == 0x02
 
 
 @pytest.mark.parametrize("addr", [0x0009, 0x007F, 0x00C0, 0x0FFF, 0x1900, 0x1BFF, 0x2000, 0xFFFF])
@@ -467,7 +473,7 @@ def test_status_write_one_to_clear():
     assert read(model, 0x0004) == 0x7
     write(model, 0x0004, 0x0002)
     assert read(model, 0x0004) == 0x5
-    write(model, 0x0004, 0xFFF0)
+    write(model, 0x0004, 0x7FF0)
     assert read(model, 0x0004) == 0x5
     write(model, 0x0004, 0x0005)
     assert read(model, 0x0004) == 0
@@ -483,6 +489,67 @@ def test_counter_write_clears():
         assert read(model, addr) != 0
         assert model.ring_write(addr, 0x1234) is False
         assert read(model, addr) == 0
+
+
+def counters(model):
+    return [read(model, addr) for addr in (0x0005, 0x0006, 0x0007, 0x0008)]
+
+
+def events_on_every_counter(model):
+    feed(model, 1, 16)
+    feed(model, 2, 1)
+    feed(model, 2, 1, first=False)
+    model.note_drop(2)
+
+
+def test_status_bit_15_clears_every_counter():
+    model = BmtModel()
+    events_on_every_counter(model)
+    assert counters(model) == [2, 1, 1, 1]
+    assert read(model, 0x0004) == 0x7
+    write(model, 0x0004, 0x8000)
+    assert counters(model) == [0, 0, 0, 0]
+    assert read(model, 0x0004) == 0x7
+
+
+def test_status_bit_15_with_status_bits():
+    model = BmtModel()
+    events_on_every_counter(model)
+    write(model, 0x0004, 0x8005)
+    assert counters(model) == [0, 0, 0, 0]
+    assert read(model, 0x0004) == 0x2
+    events_on_every_counter(model)
+    assert counters(model) == [2, 1, 1, 1]
+
+
+def test_status_without_bit_15_keeps_counters():
+    model = BmtModel()
+    events_on_every_counter(model)
+    write(model, 0x0004, 0x7FFF)
+    assert read(model, 0x0004) == 0
+    assert counters(model) == [2, 1, 1, 1]
+    events_on_every_counter(model)
+    assert counters(model) == [4, 2, 2, 2]
+
+
+def test_status_bit_15_reads_0():
+    model = BmtModel()
+    write(model, 0x0004, 0xFFFF)
+    assert read(model, 0x0004) == 0
+    events_on_every_counter(model)
+    assert read(model, 0x0004) & 0x8000 == 0
+
+
+def test_status_bit_15_clears_what_counter_writes_clear():
+    together = BmtModel()
+    apart = BmtModel()
+    for model in (together, apart):
+        events_on_every_counter(model)
+        model.job_count = 0xFFFF
+    write(together, 0x0004, 0x8000)
+    for addr in (0x0005, 0x0006, 0x0007, 0x0008):
+        write(apart, addr, 0)
+    assert counters(together) == counters(apart) == [0, 0, 0, 0]
 
 
 def test_counters_saturate_and_job_count_wraps():
