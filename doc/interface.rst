@@ -507,7 +507,9 @@ Register map
 
 Addresses are 16-bit. ``RW`` registers read back what was written. A write to
 a counter clears it, whatever the data. ``STATUS`` bits are cleared by writing
-1.
+1. A write to ``STATUS`` with bit 15 set also clears all four counters in the
+same cycle, exactly as a write to each of them in that cycle would, so that
+software can start one interval for all of them. Bit 15 reads as 0.
 
 .. list-table::
    :header-rows: 1
@@ -520,8 +522,8 @@ a counter clears it, whatever the data. ``STATUS`` bits are cleared by writing
    * - 0x0000
      - ``ID``
      - RO
-     - 0xB301
-     - bits 15:8 block identifier 0xB3, bits 7:0 revision (0x01)
+     - 0xB302
+     - bits 15:8 block identifier 0xB3, bits 7:0 revision (0x02)
    * - 0x0001
      - ``CONTROL``
      - RW
@@ -541,7 +543,8 @@ a counter clears it, whatever the data. ``STATUS`` bits are cleared by writing
      - ``STATUS``
      - W1C
      - 0
-     - bit 0 ``DROP``, 1 ``SHORT``, 2 ``FRAMING``, 3 ``RSAT``
+     - bit 0 ``DROP``, 1 ``SHORT``, 2 ``FRAMING``, 3 ``RSAT``, 15
+       ``CLEAR_COUNTERS`` (write only)
    * - 0x0005
      - ``DROP_COUNT``
      - RO, write clears
@@ -589,6 +592,37 @@ a counter clears it, whatever the data. ``STATUS`` bits are cleared by writing
 The revision in ``ID`` counts changes to the block after release. Each of its
 bits is driven by a tie cell that a change in metal alone can exchange for the
 other value, so a metal-only revision reads a new value.
+
+Counting
+~~~~~~~~
+
+A register write takes effect at the third ``clk`` edge after the end of
+``ring_clk`` cycle 0, with the synchronizers counted as in the reply timing.
+An event is counted, and sets its ``STATUS`` bit, at a fixed ``clk`` edge after
+the edge that samples the subcarrier behind it at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Subcarrier
+     - Counted at edge
+   * - framing error
+     - the one that causes it
+     - 2
+   * - short run
+     - the run's last
+     - 2
+   * - job
+     - the run's last
+     - 11
+   * - dropped record
+     - the last of the record's run
+     - 36
+
+An event counted at the edge at which a write clears its counter or its
+``STATUS`` bit is kept, so the counter reads 1 after the clear and the bit
+stays set. A ``STATUS`` write without bit 15 leaves every counter counting.
 
 Memory windows
 ~~~~~~~~~~~~~~

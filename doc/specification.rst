@@ -19,6 +19,14 @@ review of the signed-off layout led to two such changes, which size the
 estimate and covariance tree registers and the tracker's low gain products to
 the bits that their arithmetic can set. The outline stayed as frozen.
 
+Release 1.3 changes the registers in two ways. Bit 15 of a ``STATUS`` write
+clears all four counters in one core cycle, because software reads them as one
+interval and clearing them one at a time over the ring lets events fall
+between the writes. The revision in bits 7:0 of ``ID`` is 0x02, so that
+software can tell the revised block apart. The revision bits come from tie
+cells in ``bmt_revision``, each bit with a tie-high and a tie-low cell of its
+own, so that a metal change can set another revision.
+
 The behaviour at the ports and registers, with every bit-exact rule, is in
 :doc:`interface`. The internal unit boundaries are in :doc:`units`. This
 document gives the plan: data flow, memories, clocks, floorplan, power and
