@@ -91,7 +91,7 @@ def all_keys():
 def address_keys(addr):
     window, user, part = DECODER.decode(addr)
     if window == "reg":
-        return [("reg", part)]
+        return [("reg", a) for a in REGISTERS]
     if window == "cfg":
         return [("cfg", user)]
     if window == "r":
@@ -227,7 +227,8 @@ class Case:
 
     def ring(self, addr, data=0, write=False, hop=0, reply=False, error_bit=False, expect=EXPECT_REPLY,
              deadline=0, conflict=False, words=3, overlap=False, on_reply=False, error_allowed=False,
-             no_reply_allowed=False, post=False, arm=None, apply=True, error_expected=None, reply_cycle=0):
+             no_reply_allowed=False, post=False, arm=None, apply=True, error_expected=None, reply_cycle=0,
+             aligned=None):
         self.tag = (self.tag + 1) & 0x1FF
         header = (hop << 12) | (int(reply) << 11) | (int(write) << 10) | (int(error_bit) << 9) | self.tag
         if addr == bm.ADDR_DROP_COUNT and not write and expect == EXPECT_REPLY:
@@ -240,7 +241,7 @@ class Case:
             "conflict": conflict, "words": words, "overlap": overlap, "on_reply": on_reply,
             "error_allowed": error_allowed, "no_reply_allowed": no_reply_allowed, "post": post,
             "arm": arm, "apply": apply and expect in (EXPECT_REPLY, EXPECT_DROP_COUNT, EXPECT_STATUS),
-            "error_expected": error_expected, "reply_cycle": reply_cycle,
+            "error_expected": error_expected, "reply_cycle": reply_cycle, "aligned": aligned,
         }
         self.events.append(event)
         return event
@@ -382,7 +383,7 @@ class Case:
                 if affected:
                     event["error_allowed"] = True
                     event["near_reset"] = reset
-            if not event["write"] or not event["apply"] or event["arm"]:
+            if not event["write"] or not event["apply"] or event["arm"] or event["aligned"] is not None:
                 continue
             window, user, part = DECODER.decode(event["addr"])
             # the reply comes before the stream event at the window's end is driven
@@ -409,6 +410,8 @@ class Case:
                 event["maybe_lost"] = True
 
         self.simulate()
+        if self.aligned is not None and not self.aligned["applied"]:
+            raise ValueError(f"{self.name}: the case ends before its aligned write takes effect")
         self.resolve_candidates()
 
     def simulate(self):
@@ -419,11 +422,14 @@ class Case:
         self.all_worlds = list(self.worlds)
         self.records = []
         self.snapshot = None
+        self.aligned = None
         measuring = False
 
         for event in self.events:
             seq = event["seq"]
             kind = event["kind"]
+            if self.aligned is not None:
+                self.align_step(event, seq)
             alive = self.worlds
 
             if kind == "sc" and event["modelled"]:
@@ -459,6 +465,44 @@ class Case:
                 self.ring_event(event, seq)
             elif kind == "wait":
                 self.collapse(seq)
+
+    def start_aligned(self, event):
+        if len(self.worlds) != 1 or event["arm"] or event["aligned"] > 0x1FF:
+            raise ValueError(f"{self.name}: aligned write at {event['cycle']} needs one outcome and a lead below 512")
+        event["error"] = copy.deepcopy(self.worlds[0].model).ring_write(event["addr"], event["data"])
+        self.aligned = {"event": event, "edge": event["cycle"] + event["aligned"], "applied": False}
+
+    def apply_aligned(self, seq):
+        world = self.worlds[0]
+        event = self.aligned["event"]
+        world.model.ring_write(event["addr"], event["data"])
+        world.refresh(address_keys(event["addr"]), seq)
+        self.aligned["applied"] = True
+
+    def align_step(self, event, seq):
+        # the write goes in between the words whose events are counted before its edge and those counted at it or later
+        edge = self.aligned["edge"]
+        if event["cycle"] >= edge:
+            if not self.aligned["applied"]:
+                self.apply_aligned(seq)
+            self.aligned = None
+            return
+        if event["kind"] == "idle" or (event["kind"] == "sc" and not event["modelled"]):
+            return
+        if event["kind"] != "sc":
+            raise ValueError(f"{self.name}: {event['kind']} at {event['cycle']} inside the lead of an aligned write")
+        trial = copy.deepcopy(self.worlds[0].model)
+        before = counter_values(trial)
+        trial.subcarrier(event["first"], event["last"], event["user"], event["ref_i"], event["ref_q"],
+                         event["rx_i"], event["rx_q"])
+        counted = [event["cycle"] + bm.COUNT_EDGE[kind] for kind, value in counter_values(trial).items()
+                   if value != before[kind]]
+        if any(edge_at < edge for edge_at in counted) and (self.aligned["applied"] or
+                                                          any(edge_at >= edge for edge_at in counted)):
+            raise ValueError(f"{self.name}: an event at {event['cycle']} is counted before the aligned write at {edge}, "
+                             f"after one counted at it")
+        if counted and min(counted) >= edge and not self.aligned["applied"]:
+            self.apply_aligned(seq)
 
     def add_world(self, world):
         self.worlds.append(world)
@@ -531,6 +575,9 @@ class Case:
         if event["write"]:
             errors = set()
             self.snapshot = None
+            if event["aligned"] is not None:
+                self.start_aligned(event)
+                return
             arm = event["arm"]
             performed = True
             if arm and arm["ring"] and arm["cycle"] is not None:
@@ -679,9 +726,10 @@ class Case:
                 | int(event["on_reply"]) << 58 | int(event.get("chain", False)) << 59
                 | event.get("part", 0) << 60 | event.get("candidate_count", 0) << 65
                 | event.get("candidate_base", 0) << 74 | event["deadline"] << 90
-                | int(event["write"] and event["addr"] == bm.ADDR_DROP_COUNT and not error) << 106
+                | int(event["write"] and clears_drop_count(event) and not error) << 106
                 | int(event["write"] and event["addr"] == bm.ADDR_STATUS and bool(event["data"] & 1)) << 107
-                | int(event["post"]) << 108 | self.reply_cycle(event) << 109)
+                | int(event["post"]) << 108 | self.reply_cycle(event) << 109
+                | int(event["aligned"] is not None) << 114 | (event["aligned"] or 0) << 115)
         if event["expect"] in (EXPECT_FORWARD, EXPECT_NOTHING):
             word &= ~(0x7 << 52)
         return word
@@ -724,6 +772,16 @@ class Case:
         return (f"{self.name}: {self.cycle} stream cycles, {sum(1 for e in self.events if e['kind'] == 'ring')} ring requests, "
                 f"{sum(1 for r in self.records if r['kind'] == ENTRY_RECORD)} records ({options} open), "
                 f"{len(self.candidates)} candidates, {len(self.all_worlds)} outcomes")
+
+
+def clears_drop_count(event):
+    if event["addr"] == bm.ADDR_STATUS:
+        return bool(event["data"] & bm.STATUS_CLEAR_COUNTERS)
+    return event["addr"] == bm.ADDR_DROP_COUNT
+
+
+def counter_values(model):
+    return {"short": model.short_count, "framing": model.framing_count, "job": model.job_count}
 
 
 def model_state(model):
@@ -1015,6 +1073,95 @@ def registers(case):
     case.wait_ring()
     case.drain()
     every_user(case)
+    clear_counters(case)
+
+
+QUEUE_DEPTH = 8
+COUNTER_ADDRESSES = (bm.ADDR_DROP_COUNT, bm.ADDR_SHORT_COUNT, bm.ADDR_FRAMING_COUNT, bm.ADDR_JOB_COUNT)
+
+
+def saturating_run(case, user, length=300):
+    # R_00 starts at the top, and with k = 8 a long run at full scale adds more than R >>> 8 takes off
+    case.write(bm.ADDR_USER_CFG + user, 0x0070)
+    case.write(group_address("r", user, 0), 0xFFFF)
+    case.write(group_address("r", user, 1), 0x7FFF)
+    case.wait_ring()
+    for index in range(length):
+        x_i, x_q, rx_i, rx_q = direct_sample(case.rng, [(127, 127)] * 4)
+        last = index == length - 1
+        case.subcarrier(user, index == 0, last, x_i, x_q, rx_i, rx_q, run_length=length if last else 0)
+    case.idle(JOB_LATENCY)
+
+
+def events_at_one_edge(case, users, data, missing):
+    filler, dropped, job, open_run, single = users
+
+    # one record dropped and seen missing before the write
+    case.ready(0, tolerant=True)
+    for _ in range(QUEUE_DEPTH):
+        case.run(filler)
+    case.run(dropped)
+    case.idle(bm.COUNT_EDGE["drop"] + 4)
+    case.ready(100, tolerant=True)
+    case.run(filler)
+    case.run(filler)
+    case.idle(JOB_LATENCY)
+
+    # a full queue again, then a drop, a job, a framing error and a short run all counted at the write's edge
+    lead = bm.COUNT_EDGE["drop"]
+    job_last = lead - bm.COUNT_EDGE["job"]
+    single_at = lead - bm.COUNT_EDGE["short"]
+    if bm.COUNT_EDGE["framing"] != bm.COUNT_EDGE["short"] or job_last < bm.MIN_RUN or single_at - job_last < 2:
+        raise ValueError(f"{case.name}: counter edges leave no plan for events in one cycle")
+    case.ready(0, tolerant=True)
+    for _ in range(QUEUE_DEPTH):
+        case.run(filler)
+    case.run(dropped, bm.MIN_RUN - 1, last=False)
+    case.write(bm.ADDR_STATUS, data, aligned=lead)
+    case.run(dropped, 1, first=False)
+    case.run(job, job_last)
+    case.run(open_run, single_at - job_last - 1, last=False)
+    case.run(single, 1)
+    case.idle(JOB_LATENCY)
+    case.wait_ring()
+    case.drain(missing=missing)
+
+    for addr in (bm.ADDR_STATUS, bm.ADDR_ID) + COUNTER_ADDRESSES:
+        case.read(addr)
+    case.wait_ring()
+    case.idle(1)
+
+
+def write_and_read_status(case, data):
+    # the drain closes the window of the reads before the write, so each read has one value
+    case.write(bm.ADDR_STATUS, data)
+    case.wait_ring()
+    case.drain()
+    for addr in (bm.ADDR_STATUS, bm.ADDR_ID) + COUNTER_ADDRESSES:
+        case.read(addr)
+    case.wait_ring()
+    case.idle(1)
+
+
+def clear_counters(case):
+    users = [10, 11, 12, 13, 14]
+    case.core_reset()
+    case.idle(CORE_RESET_CYCLES + RESET_TRAIL)
+    small_users(case, users)
+    for user in users:
+        case.configure(user, 0, 1)
+    saturating_run(case, 20)
+    case.read(bm.ADDR_STATUS)
+    case.read(bm.ADDR_ID)
+    case.wait_ring()
+
+    # bit 15 with bits 3:0, then bits 3:0 alone, each with an event on every counter in its own cycle
+    events_at_one_edge(case, users, bm.STATUS_CLEAR_COUNTERS | 0x000F, 2)
+    events_at_one_edge(case, users, 0x000F, 5)
+
+    # bit 15 alone leaves the status bits, and every bit set clears everything
+    write_and_read_status(case, bm.STATUS_CLEAR_COUNTERS)
+    write_and_read_status(case, 0xFFFF)
 
 
 def configure_everyone(case):
