@@ -2,6 +2,7 @@ rtl/bmt_pkg.sv
 rtl/bmt_sync.sv
 rtl/bmt_reset_sync.sv
 rtl/bmt_clock_gate.sv
+rtl/bmt_revision.sv
 rtl/bmt_sram_64x256.sv
 rtl/bmt_sram_64x28.sv
 rtl/bmt_dlbus.sv
@@ -23,4 +24,6 @@ rtl/garwolin_bmt.sv
 macros/fakeram7_64x256.sv
 macros/fakeram7_64x28.sv
 tb/models/ICGx1_ASAP7_75t_L.v
+tb/models/TIEHIx1_ASAP7_75t_L.v
+tb/models/TIELOx1_ASAP7_75t_L.v
 tb/garwolin_bmt_tb.sv
