@@ -1145,6 +1145,9 @@ def write_and_read_status(case, data):
 
 def clear_counters(case):
     users = [10, 11, 12, 13, 14]
+
+    # a cycle apart, so that the reset stays out of the window of the reads before it
+    case.idle(1)
     case.core_reset()
     case.idle(CORE_RESET_CYCLES + RESET_TRAIL)
     small_users(case, users)
