@@ -189,6 +189,28 @@ power-report:
 	$(PYTHON) scripts/power_report.py $(POWER_DIR) --config $(SIGNOFF_CONFIG) \
 	  $(if $(POWER_EDIT),--instances $(POWER_REPORT).tsv) --out $(POWER_REPORT).rpt
 
+# testbench vectors against those of the previous release, the merge base with
+# main unless CASE_DIFF_BASE names a commit. CASE_DIFF_EDIT names a sed script
+# that spoils a copy of CASE_DIFF_FILE first, to show that the comparison fails.
+CASE_DIFF_BASE ?=
+CASE_DIFF_EDIT ?=
+CASE_DIFF_FILE ?= smoke.rec
+CASE_DIFF_DIR = $(CHECKS_DIR)/case_diff$(if $(CASE_DIFF_EDIT),_$(basename $(notdir $(CASE_DIFF_EDIT))))
+
+.PHONY: case-diff
+
+case-diff:
+	@mkdir -p $(CASE_DIFF_DIR)
+	cases=tests/cases; \
+	  if [ -n "$(CASE_DIFF_EDIT)" ]; then \
+	    cases=$(CASE_DIFF_DIR)/cases; rm -rf $$cases; mkdir -p $$cases; \
+	    cp tests/cases/*.cmd tests/cases/*.rec tests/cases/*.cand $$cases/ || exit 1; \
+	    sed -f $(CASE_DIFF_EDIT) tests/cases/$(CASE_DIFF_FILE) > $$cases/$(CASE_DIFF_FILE) || exit 1; \
+	  fi; \
+	  $(PYTHON) scripts/case_diff.py $(if $(CASE_DIFF_BASE),--base $(CASE_DIFF_BASE)) --cases $$cases \
+	    > $(CASE_DIFF_DIR)/report.txt 2>&1; \
+	  status=$$?; cat $(CASE_DIFF_DIR)/report.txt; exit $$status
+
 checks: fourstate fourstate-netlist netlist-check scan-shift loop-report clock-report \
   handoff-sdc-check views-readback lef-pin-check views-manifest-check
 
