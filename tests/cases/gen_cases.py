@@ -1162,6 +1162,19 @@ def clear_counters(case):
     events_at_one_edge(case, users, bm.STATUS_CLEAR_COUNTERS | 0x000F, 2)
     events_at_one_edge(case, users, 0x000F, 5)
 
+    # bit 15 in a write to any other register clears no counter but the one written
+    for addr, data in ((bm.ADDR_GAIN_ANGLE, 0xC123), (bm.ADDR_CONTROL, 0x8004), (bm.ADDR_USER_CFG + 30, 0x8000),
+                       (group_address("r", 30, 3), 0x8000), (bm.ADDR_ID, 0x8000), (bm.ADDR_DROP_COUNT, 0x8000)):
+        case.write(addr, data)
+    case.write(bm.ADDR_GAIN_ANGLE, 0x4000)
+    case.wait_ring()
+    case.drain()
+    for addr in (bm.ADDR_STATUS, bm.ADDR_CONTROL, bm.ADDR_USER_CFG + 30) + COUNTER_ADDRESSES:
+        case.read(addr)
+    case.read_group("r", 30, [0, 3])
+    case.wait_ring()
+    case.idle(1)
+
     # bit 15 alone leaves the status bits, and every bit set clears everything
     write_and_read_status(case, bm.STATUS_CLEAR_COUNTERS)
     write_and_read_status(case, 0xFFFF)
