@@ -36,9 +36,6 @@ Track = namedtuple("Track", "angle rate count")
 REGISTER_ANSWER_CYCLE = 3
 SETTLE_CYCLES = 3
 
-# clk edges from the end of ring_clk cycle 0 to the edge at which a register write takes effect
-WRITE_EDGE = 3
-
 # clk edges from the edge that samples a subcarrier to the edge that counts its event
 COUNT_EDGE = {"framing": 2, "short": 2, "job": 11, "drop": 36}
 
