@@ -9,7 +9,7 @@ SIGNOFF_RUN := signoff run $(SIGNOFF_CONFIG) -j 4
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: all lint model-test bench mutants coverage synth equivalence equivalence-layout early early-synth \
+.PHONY: all lint model-test bench mutants coverage synth equivalence equivalence-layout equivalence-eco early early-synth \
         floorplan-check ci signoff
 .DELETE_ON_ERROR:
 
@@ -134,6 +134,10 @@ build/equivalence/$(EQUIVALENCE_NAME).passed: $(EQUIVALENCE_NETLIST) build/synth
 
 equivalence-layout:
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(FLOW_NETLIST) EQUIVALENCE_NAME=layout
+
+# the base netlist with the gates of the ECO, against the changed RTL
+equivalence-eco:
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO_NETLIST) EQUIVALENCE_NAME=eco$(ECO_CASE)
 
 # floorplan and scan targets of the placed design
 floorplan-check: $(PLACED_DEF)

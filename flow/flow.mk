@@ -465,3 +465,29 @@ lef-pin-check: $(VIEWS_MANIFEST) $(PIN_TABLE) scripts/lef_pins.py $(LEF_PIN_EDIT
 	  $(PYTHON) scripts/lef_pins.py $$lef --out $(LEF_PIN_CHECK_DIR)/pins.txt --compare $(PIN_TABLE) \
 	    > $(LEF_PIN_CHECK_DIR)/report.txt 2>&1; \
 	  status=$$?; cat $(LEF_PIN_CHECK_DIR)/report.txt; exit $$status
+
+# Metal-only ECO of release 1.3 on the base layout, whose gates eco/patch.tcl
+# gives. The patched netlist is the base netlist with those gates as new cells,
+# for the equivalence check before layout. ECO_PATCH_EDIT names a sed script
+# that spoils a copy of the patch first, to show that the check fails.
+ECO_PATCH = eco/patch.tcl
+ECO_NETS = eco/find_nets.txt
+ECO_PATCH_EDIT ?=
+ECO_CASE = $(if $(ECO_PATCH_EDIT),_$(basename $(notdir $(ECO_PATCH_EDIT))))
+ECO_NETLIST = build/eco/garwolin_bmt$(ECO_CASE).v
+
+# nets of the base netlist that carry the signals of the change, by simulation
+.PHONY: eco-nets
+
+eco-nets: $(ECO_NETS)
+
+$(ECO_NETS): $(BASE_NETLIST) eco/find_nets.py
+	$(PYTHON) eco/find_nets.py $(BASE_NETLIST) --liberty $(call corner_libs,SS) --out $@
+
+$(ECO_NETLIST): $(BASE_NETLIST) $(ECO_PATCH) flow/eco_procs.tcl flow/eco_netlist.tcl $(ECO_PATCH_EDIT) | pnr-tool
+	@mkdir -p $(@D)
+	patch=$(ECO_PATCH); \
+	  $(if $(ECO_PATCH_EDIT),sed -f $(ECO_PATCH_EDIT) $(ECO_PATCH) > $(@:.v=.patch.tcl) && patch=$(@:.v=.patch.tcl);) \
+	  LEFS="$(PNR_LEFS)" BASE_NETLIST=$(BASE_NETLIST) ECO_PATCH=$$patch NETLIST_FILE=$@ \
+	  $(PNR_RUN) flow/eco_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep -E '^(signal|move|gate|tie) ' $@.log

@@ -1,0 +1,255 @@
+# Commands of eco/patch.tcl, on the loaded block. With ::eco_spares set, each
+# gate takes the nearest unused spare cell of its function; without, it is a
+# new cell, for the netlist that the equivalence check proves.
+
+set ::eco_block [ord::get_db_block]
+array set ::eco_net {}
+array set ::eco_undriven {}
+set ::eco_touched {}
+set ::eco_report {}
+set ::eco_taken {}
+
+# names in the netlist carry their brackets bare, the database escapes them
+proc eco_inst {name} {
+  set inst [$::eco_block findInst $name]
+  if {$inst == "NULL"} {
+    set inst [$::eco_block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst == "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+
+proc eco_iterm {path} {
+  set slash [string last / $path]
+  set inst [eco_inst [string range $path 0 [expr {$slash - 1}]]]
+  set iterm [$inst findITerm [string range $path [expr {$slash + 1}] end]]
+  if {$iterm == "NULL"} {
+    error "eco: no pin $path"
+  }
+  return $iterm
+}
+
+proc eco_new_net {name} {
+  set net [odb::dbNet_create $::eco_block eco_$name]
+  if {$net == "NULL"} {
+    error "eco: net eco_$name exists already"
+  }
+  return $net
+}
+
+proc eco_touch {net} {
+  if {$net != "NULL"} {
+    lappend ::eco_touched $net
+  }
+}
+
+proc eco_connect {iterm net} {
+  eco_touch [$iterm getNet]
+  if {[$iterm getNet] != "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  eco_touch $net
+}
+
+proc eco_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "eco: [$inst getName] has no output"
+}
+
+proc eco_net_name {net} {
+  return [$net getName]
+}
+
+# a signal of the base netlist, by its driver
+proc signal {name driver} {
+  set net [[eco_iterm $driver] getNet]
+  if {$net == "NULL"} {
+    error "eco: $driver drives no net"
+  }
+  set ::eco_net($name) $net
+  lappend ::eco_report "signal $name: [$net getName], driven by $driver"
+}
+
+# The driver moves onto a new net, base, and the old net keeps its loads and
+# waits for a gate of the patch to drive it as name.
+proc move {name driver base} {
+  set iterm [eco_iterm $driver]
+  set old [$iterm getNet]
+  if {$old == "NULL"} {
+    error "eco: $driver drives no net"
+  }
+  set ::eco_net($name) $old
+  set ::eco_undriven($name) 1
+  set ::eco_net($base) [eco_new_net $base]
+  eco_connect $iterm $::eco_net($base)
+  lappend ::eco_report "move $driver from [$old getName] to [$::eco_net($base) getName]; [$old getName] is $name"
+}
+
+# centre of an instance, in database units
+proc eco_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# mean place of the cells that a gate's nets already join
+proc eco_target {nets} {
+  set x 0
+  set y 0
+  set count 0
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      lassign [eco_centre [$iterm getInst]] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "eco: no placed pin on the nets of a gate"
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc eco_function {master function} {
+  return [regexp "^${function}x" [$master getName]]
+}
+
+# An unused spare has its inputs on tie nets and drives no other pin.
+proc eco_spare_unused {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net != "NULL" && [llength [$net getITerms]] > 1} {
+        return 0
+      }
+    } elseif {$net == "NULL" || ![string match spare_* [$net getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc eco_spare {function target} {
+  lassign $target tx ty
+  set best "NULL"
+  foreach inst [$::eco_block getInsts] {
+    if {![string match spare_* [$inst getName]] || ![eco_function [$inst getMaster] $function]} {
+      continue
+    }
+    if {[lsearch -exact $::eco_taken [$inst getName]] >= 0 || ![eco_spare_unused $inst]} {
+      continue
+    }
+    lassign [eco_centre $inst] x y
+    set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+    if {$best == "NULL" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best == "NULL"} {
+    error "eco: no unused spare $function"
+  }
+  lappend ::eco_taken [$best getName]
+  return $best
+}
+
+# The narrowest LVT master of a function, for the netlist alone. The spares
+# are RVT, but the equivalence check reads only the LVT and SLVT libraries.
+proc eco_new_cell {function name} {
+  set best "NULL"
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[eco_function $master $function] && [string match *_ASAP7_75t_L [$master getName]]
+          && ($best == "NULL" || [$master getWidth] < [$best getWidth])} {
+        set best $master
+      }
+    }
+  }
+  if {$best == "NULL"} {
+    error "eco: no master for $function"
+  }
+  return [odb::dbInst_create $::eco_block $best eco_$name]
+}
+
+# A gate of the patch, with its inputs as pin and signal pairs. Its output is
+# a new net, or the old net of a moved driver of the same name.
+proc gate {name function args} {
+  set nets {}
+  foreach {pin input} $args {
+    if {![info exists ::eco_net($input)]} {
+      error "eco: gate $name reads $input, which is not yet defined"
+    }
+    lappend nets $::eco_net($input)
+  }
+  if {[info exists ::eco_undriven($name)]} {
+    set output $::eco_net($name)
+    unset ::eco_undriven($name)
+    lappend nets $output
+  } else {
+    set output [eco_new_net $name]
+    set ::eco_net($name) $output
+  }
+
+  if {[info exists ::eco_spares]} {
+    set inst [eco_spare $function [eco_target $nets]]
+    lassign [eco_centre $inst] x y
+    set place [format " at (%.3f, %.3f) um" [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  } else {
+    set inst [eco_new_cell $function $name]
+    set place ""
+  }
+
+  set joined {}
+  foreach {pin input} $args {
+    set iterm [$inst findITerm $pin]
+    if {$iterm == "NULL"} {
+      error "eco: [[$inst getMaster] getName] has no pin $pin"
+    }
+    eco_connect $iterm $::eco_net($input)
+    lappend joined "$pin [$::eco_net($input) getName]"
+  }
+  set iterm [eco_output $inst]
+  eco_connect $iterm $output
+  lappend joined "[[$iterm getMTerm] getName] [$output getName]"
+  lappend ::eco_report "gate $name $function: [$inst getName] [[$inst getMaster] getName]$place; [join $joined {, }]"
+}
+
+# A revision bit is re-joined to the tie cell of value, and the other cell
+# takes the net that the first one drove alone.
+proc tie {bit value} {
+  set high [eco_iterm $bit.u_high/H]
+  set low [eco_iterm $bit.u_low/L]
+  set from [expr {$value ? $low : $high}]
+  set to [expr {$value ? $high : $low}]
+  set used [$from getNet]
+  set spare [$to getNet]
+  if {$used == "NULL" || [llength [$used getITerms]] < 2} {
+    error "eco: $bit is not driven by its tie cell of [expr {1 - $value}]"
+  }
+  $from disconnect
+  $to disconnect
+  $to connect $used
+  eco_touch $used
+  if {$spare != "NULL"} {
+    $from connect $spare
+    eco_touch $spare
+  }
+  lappend ::eco_report "tie $bit: [$used getName] from [[$from getInst] getName] to [[$to getInst] getName]"
+}
+
+proc eco_check {} {
+  set open [array names ::eco_undriven]
+  if {$open != ""} {
+    error "eco: no gate drives [join $open {, }]"
+  }
+}

@@ -1,0 +1,2 @@
+/^move job_hold /d
+/^gate job_hold/d
