@@ -45,13 +45,29 @@ proc eco_touch {net} {
   }
 }
 
-proc eco_connect {iterm net} {
-  eco_touch [$iterm getNet]
-  if {[$iterm getNet] != "NULL"} {
+# Spares, their tie nets and the revision's tie cells are dont_touch, which
+# the database also holds against a change of connection, so the mark is
+# lifted around each change.
+proc eco_rewire {iterm net} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set old [$iterm getNet]
+  if {$old != "NULL"} {
+    eco_touch $old
+    set old_held [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch $old_held
   }
-  $iterm connect $net
-  eco_touch $net
+  if {$net != "NULL"} {
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $net_held
+    eco_touch $net
+  }
+  $inst setDoNotTouch $held
 }
 
 proc eco_output {inst} {
@@ -88,7 +104,7 @@ proc move {name driver base} {
   set ::eco_net($name) $old
   set ::eco_undriven($name) 1
   set ::eco_net($base) [eco_new_net $base]
-  eco_connect $iterm $::eco_net($base)
+  eco_rewire $iterm $::eco_net($base)
   lappend ::eco_report "move $driver from [$old getName] to [$::eco_net($base) getName]; [$old getName] is $name"
 }
 
@@ -215,11 +231,11 @@ proc gate {name function args} {
     if {$iterm == "NULL"} {
       error "eco: [[$inst getMaster] getName] has no pin $pin"
     }
-    eco_connect $iterm $::eco_net($input)
+    eco_rewire $iterm $::eco_net($input)
     lappend joined "$pin [$::eco_net($input) getName]"
   }
   set iterm [eco_output $inst]
-  eco_connect $iterm $output
+  eco_rewire $iterm $output
   lappend joined "[[$iterm getMTerm] getName] [$output getName]"
   lappend ::eco_report "gate $name $function: [$inst getName] [[$inst getMaster] getName]$place; [join $joined {, }]"
 }
@@ -236,14 +252,9 @@ proc tie {bit value} {
   if {$used == "NULL" || [llength [$used getITerms]] < 2} {
     error "eco: $bit is not driven by its tie cell of [expr {1 - $value}]"
   }
-  $from disconnect
-  $to disconnect
-  $to connect $used
-  eco_touch $used
-  if {$spare != "NULL"} {
-    $from connect $spare
-    eco_touch $spare
-  }
+  eco_rewire $from NULL
+  eco_rewire $to $used
+  eco_rewire $from $spare
   lappend ::eco_report "tie $bit: [$used getName] from [[$from getInst] getName] to [[$to getInst] getName]"
 }
 
