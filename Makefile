@@ -263,7 +263,22 @@ ci:
 # both run even when the first fails.
 SIGNOFF_FLAGS ?=
 
-signoff: synth place $(FINAL_DEF) $(FINAL_GDS) views
+signoff: synth place $(FINAL_DEF) $(FINAL_GDS) eco-metal views
 	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
+
+# The ECO's report takes its figures from sign-off's frozen check, and is
+# written even when that check fails, which then fails the target.
+ECO_FROZEN_DIR = build/signoff/eco_frozen
+
+.PHONY: eco-report
+
+eco-report: $(ECO_REPORTS)/eco_report.txt
+
+$(ECO_REPORTS)/eco_report.txt: $(FINAL_DEF) $(ECO_DEF) $(ECO_GDS) $(ECO_REPORTS)/eco_patch.txt eco/report.py \
+    $(SIGNOFF_INPUTS)
+	status=0; $(SIGNOFF_RUN) --only frozen --out $(ECO_FROZEN_DIR) || status=1; \
+	  $(PYTHON) eco/report.py --base $(FINAL_DEF) --eco $(ECO_DEF) --patch $(ECO_REPORTS)/eco_patch.txt \
+	    --frozen $(ECO_FROZEN_DIR)/report.json --out $@.new && mv $@.new $@ || status=1; \
+	  exit $$status

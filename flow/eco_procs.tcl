@@ -140,7 +140,7 @@ proc eco_function {master function} {
 # An unused spare has its inputs on tie nets and drives no other pin.
 proc eco_spare_unused {inst} {
   foreach iterm [$inst getITerms] {
-    if {![$iterm isSignal]} {
+    if {[$iterm getSigType] in {POWER GROUND}} {
       continue
     }
     set net [$iterm getNet]

@@ -1,5 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_5_vt.odb 5_5_vt.sdc
+
+# the base takes the leakage recovery, an ECO variant its own last stage
+set source [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "5_5_vt"}]
+load_design $source.odb $source.sdc
 set_propagated_clock [all_clocks]
 global_connect
 

@@ -491,3 +491,57 @@ $(ECO_NETLIST): $(BASE_NETLIST) $(ECO_PATCH) flow/eco_procs.tcl flow/eco_netlist
 	  LEFS="$(PNR_LEFS)" BASE_NETLIST=$(BASE_NETLIST) ECO_PATCH=$$patch NETLIST_FILE=$@ \
 	  $(PNR_RUN) flow/eco_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep -E '^(signal|move|gate|tie) ' $@.log
+
+# The ECO variant starts from a copy of the base's final database. Its last
+# stage is the final stage of the base, and the GDS rule is the base's too.
+ECO_RESULTS = $(PNR_DIR)/results/asap7/garwolin_bmt/eco
+ECO_REPORTS = $(PNR_DIR)/reports/asap7/garwolin_bmt/eco
+ECO_LOGS = $(PNR_DIR)/logs/asap7/garwolin_bmt/eco
+ECO_DEF = $(ECO_RESULTS)/6_final.def
+ECO_GDS = $(ECO_RESULTS)/6_final.gds
+ECO_FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
+eco_script = /usr/bin/time -a -o $(ECO_LOGS)/$(2).log \
+  -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.' \
+  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/$(1)) RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: eco-metal eco-global-route
+
+eco-metal: $(ECO_DEF) $(ECO_FINAL_NETLIST) $(ECO_GDS) $(ECO_REPORTS)/final_timing.rpt
+
+$(ECO_RESULTS)/6_0_base.odb $(ECO_RESULTS)/6_0_base.sdc: $(PNR_RESULTS)/6_final.odb $(PNR_RESULTS)/6_final.sdc
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(PNR_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
+	cp $(PNR_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc
+
+$(ECO_RESULTS)/5_6_eco_metal.odb: $(ECO_RESULTS)/6_0_base.odb $(PNR_RESULTS)/6_final_slow.spef \
+    $(PNR_RESULTS)/6_final_fast.spef $(ECO_PATCH) flow/eco_procs.tcl flow/eco_metal.tcl
+	$(call eco_script,eco_metal.tcl,5_6_eco_metal) BASE_RESULTS=$(abspath $(PNR_RESULTS)) \
+	  ECO_PATCH=$(abspath $(ECO_PATCH))
+
+$(ECO_RESULTS)/5_6_eco_metal.sdc $(ECO_REPORTS)/eco_patch.txt: $(ECO_RESULTS)/5_6_eco_metal.odb ;
+
+# the patch judged on global-route estimates alone, without detailed routing
+eco-global-route: $(ECO_RESULTS)/6_0_base.odb
+	$(call eco_script,eco_metal.tcl,5_6_eco_metal_grt) BASE_RESULTS=$(abspath $(PNR_RESULTS)) \
+	  ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_STOP=global_route
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_6_eco_metal.odb flow/final.tcl
+	$(call eco_script,final.tcl,6_final) FINAL_SOURCE=5_6_eco_metal
+
+$(ECO_DEF) $(ECO_FINAL_NETLIST) $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final_slow.spef \
+  $(ECO_RESULTS)/6_final_fast.spef: $(ECO_RESULTS)/6_final.odb ;
+
+$(ECO_GDS): $(ECO_DEF)
+	$(ORFS) FLOW_VARIANT=eco do-gds
+
+$(ECO_REPORTS)/final_timing.rpt: export PNR_SLOW_LIBS = $(call corner_libs,SS)
+$(ECO_REPORTS)/final_timing.rpt: export PNR_FAST_LIBS = $(call corner_libs,FF)
+$(ECO_REPORTS)/final_timing.rpt: export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+$(ECO_REPORTS)/final_timing.rpt: export REPORTS_DIR = $(abspath $(ECO_REPORTS))
+
+$(ECO_REPORTS)/final_timing.rpt: $(ECO_RESULTS)/6_final.odb flow/report_timing.tcl
+	@mkdir -p $(@D)
+	ODB_FILE=$< SDC_FILE=$(ECO_RESULTS)/6_final.sdc \
+	  PARASITICS="slow $(ECO_RESULTS)/6_final_slow.spef fast $(ECO_RESULTS)/6_final_fast.spef" \
+	  $(PNR_RUN) flow/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.log $@

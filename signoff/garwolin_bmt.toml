@@ -2,12 +2,19 @@ include = "signoff/garwolin_bmt.limits.toml"
 design = "design.json"
 
 [vars]
-layout = "build/pnr/results/asap7/garwolin_bmt/base"
+base = "build/pnr/results/asap7/garwolin_bmt/base"
+layout = "build/pnr/results/asap7/garwolin_bmt/eco"
 
 [files]
 synth = "build/synth/garwolin_bmt.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
+
+# release 1.3 changes metal alone on release 1.2's layout
+[frozen]
+start = "$base/6_final.def"
+keep = ["base_layers", "pins", "outline"]
+reason = "release 1.3 is a metal-only ECO on release 1.2's layout, rebuilt from its committed netlist, so every cell, fill and decap included, keeps its master and place, and the pins and outline stay"
 
 # memories
 [[macro]]
