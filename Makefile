@@ -257,28 +257,31 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
+# The ECO's report takes its figures from the frozen check of a sign-off run,
+# and is written even when that check fails, which then fails it.
+ECO_REPORT = $(ECO_REPORTS)/eco_report.txt
+eco_report = $(PYTHON) eco/report.py --base $(BASE_DEF) --eco $(ECO_DEF) --patch $(ECO_LISTING) \
+  --frozen $(1)/report.json --out $(ECO_REPORT).new && mv $(ECO_REPORT).new $(ECO_REPORT)
+
 # whole sign-off, outside CI, with SIGNOFF_FLAGS = --record after a change
-# that moves the figures and --release for a release
-# The project's checks read sign-off's parasitics, so they follow its run, and
-# both run even when the first fails.
+# that moves the figures and --release for a release. The base layout is
+# built from the committed netlist and the ECO variant from it, and sign-off
+# reads the ECO variant. The project's checks read sign-off's parasitics, so
+# they follow its run, and all of them run even when the first fails.
 SIGNOFF_FLAGS ?=
 
-signoff: synth place $(FINAL_DEF) $(FINAL_GDS) eco-metal views
+signoff: synth place $(BASE_DEF) eco-metal views
 	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	$(call eco_report,build/signoff/$(TOP)) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
-# The ECO's report takes its figures from sign-off's frozen check, and is
-# written even when that check fails, which then fails the target.
+# the ECO's report alone, from a run of the frozen check
 ECO_FROZEN_DIR = build/signoff/eco_frozen
 
 .PHONY: eco-report
 
-eco-report: $(ECO_REPORTS)/eco_report.txt
-
-$(ECO_REPORTS)/eco_report.txt: $(FINAL_DEF) $(ECO_DEF) $(ECO_GDS) $(ECO_REPORTS)/eco_patch.txt eco/report.py \
-    $(SIGNOFF_INPUTS)
+eco-report: $(BASE_DEF) $(ECO_DEF) $(ECO_GDS) $(ECO_LISTING) eco/report.py $(SIGNOFF_INPUTS)
 	status=0; $(SIGNOFF_RUN) --only frozen --out $(ECO_FROZEN_DIR) || status=1; \
-	  $(PYTHON) eco/report.py --base $(FINAL_DEF) --eco $(ECO_DEF) --patch $(ECO_REPORTS)/eco_patch.txt \
-	    --frozen $(ECO_FROZEN_DIR)/report.json --out $@.new && mv $@.new $@ || status=1; \
+	  $(call eco_report,$(ECO_FROZEN_DIR)) || status=1; \
 	  exit $$status

@@ -14,6 +14,15 @@ PYTHON ?= python3
 
 PNR_RESULTS = $(PNR_DIR)/results/asap7/garwolin_bmt/base
 PNR_REPORTS = $(PNR_DIR)/reports/asap7/garwolin_bmt/base
+
+# Release 1.3 is a metal-only ECO on the base layout of release 1.2, built as a
+# flow variant of its own. The delivered layout, its views and the checks are
+# the ECO variant's.
+ECO_RESULTS = $(PNR_DIR)/results/asap7/garwolin_bmt/eco
+ECO_REPORTS = $(PNR_DIR)/reports/asap7/garwolin_bmt/eco
+ECO_LOGS = $(PNR_DIR)/logs/asap7/garwolin_bmt/eco
+LAYOUT_RESULTS = $(ECO_RESULTS)
+ECO_LISTING = $(ECO_REPORTS)/eco_patch.txt
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
 PNR_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -35,6 +44,9 @@ PNR_LOGS = $(PNR_DIR)/logs/asap7/garwolin_bmt/base
 pnr_script = /usr/bin/time -a -o $(PNR_LOGS)/$(2).log \
   -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.' \
   $(ORFS) run RUN_SCRIPT=$(abspath flow/$(1)) RUN_LOG_NAME_STEM=$(2)
+eco_script = /usr/bin/time -a -o $(ECO_LOGS)/$(2).log \
+  -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.' \
+  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/$(1)) RUN_LOG_NAME_STEM=$(2)
 
 $(PNR_REPORTS)/%.rpt: export PNR_SLOW_LIBS = $(call corner_libs,SS)
 $(PNR_REPORTS)/%.rpt: export PNR_FAST_LIBS = $(call corner_libs,FF)
@@ -45,9 +57,11 @@ $(PNR_REPORTS)/%.rpt: export REPORTS_DIR = $(abspath $(PNR_REPORTS))
 PLACED_DEF = $(PNR_RESULTS)/3_3_place_gp.def
 FLOW_NETLIST = $(PNR_RESULTS)/3_3_place_gp.v
 FLOORPLAN_CHECK = $(MAKE) --no-print-directory check-floorplan
-FINAL_DEF = $(PNR_RESULTS)/6_final.def
-FINAL_GDS = $(PNR_RESULTS)/6_final.gds
-FINAL_NETLIST = $(PNR_RESULTS)/6_final.v
+BASE_DEF = $(PNR_RESULTS)/6_final.def
+BASE_GDS = $(PNR_RESULTS)/6_final.gds
+FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
+FINAL_GDS = $(LAYOUT_RESULTS)/6_final.gds
+FINAL_NETLIST = $(LAYOUT_RESULTS)/6_final.v
 VIEWS_DIR ?= build/views
 
 .PHONY: floorplan place place-ci place-picture check-floorplan pnr-tool cts grt route eco vt final gds \
@@ -65,8 +79,8 @@ grt: $(PNR_RESULTS)/5_1_grt.def $(PNR_REPORTS)/grt_timing.rpt
 route: $(PNR_RESULTS)/5_route.def $(PNR_REPORTS)/route_timing.rpt
 eco: $(PNR_RESULTS)/5_4_eco.def $(PNR_REPORTS)/eco_timing.rpt
 vt: $(PNR_RESULTS)/5_5_vt.def $(PNR_REPORTS)/vt_timing.rpt
-final: $(FINAL_DEF) $(FINAL_NETLIST) $(PNR_REPORTS)/final_timing.rpt
-gds: $(FINAL_GDS)
+final: $(BASE_DEF) $(PNR_RESULTS)/6_final.v $(PNR_REPORTS)/final_timing.rpt
+gds: $(BASE_GDS)
 route-picture: runs/route.png
 
 # netlist and constraints
@@ -146,11 +160,11 @@ $(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/5_5_vt.odb flow/final.tcl
 $(PNR_RESULTS)/6_final.sdc $(PNR_RESULTS)/6_final_slow.spef $(PNR_RESULTS)/6_final_fast.spef: \
   $(PNR_RESULTS)/6_final.odb ;
 
-$(FINAL_GDS): $(FINAL_DEF)
+$(BASE_GDS): $(BASE_DEF)
 	$(ORFS) do-gds
 
 # hand-off views, each mode and corner in a session of its own
-HANDOFF_DIR = $(PNR_RESULTS)/handoff
+HANDOFF_DIR = $(LAYOUT_RESULTS)/handoff
 VIEW_MODES = func shift
 VIEW_NAMES = $(foreach mode,$(VIEW_MODES),$(mode)_ss $(mode)_ff)
 view_mode = $(firstword $(subst _, ,$(1)))
@@ -177,12 +191,12 @@ $(HANDOFF_SEQ_LIBS): $(HANDOFF_LIB_DIR)/%: $(ASAP7_LIB)/% scripts/open_clock_gat
 # parasitics and written into a copy that stands alone.
 HANDOFF_SDC = $(VIEW_NAMES:%=$(HANDOFF_DIR)/%.sdc)
 
-$(HANDOFF_SDC): $(HANDOFF_DIR)/%.sdc: $(FINAL_NETLIST) $(PNR_RESULTS)/6_final_slow.spef \
-    $(PNR_RESULTS)/6_final_fast.spef constraints/func.sdc constraints/shift.sdc \
+$(HANDOFF_SDC): $(HANDOFF_DIR)/%.sdc: $(FINAL_NETLIST) $(LAYOUT_RESULTS)/6_final_slow.spef \
+    $(LAYOUT_RESULTS)/6_final_fast.spef constraints/func.sdc constraints/shift.sdc \
     scripts/resolve_sdc.tcl scripts/timing_setup.tcl $(HANDOFF_SEQ_LIBS)
 	@mkdir -p $(@D)
 	NETLIST=$(FINAL_NETLIST) SDC=constraints/$(call view_mode,$*).sdc \
-	  SPEF=$(PNR_RESULTS)/6_final_$(call view_flow_corner,$*).spef \
+	  SPEF=$(LAYOUT_RESULTS)/6_final_$(call view_flow_corner,$*).spef \
 	  CORNER=$(if $(filter ss,$(call view_corner,$*)),SS,FF) LIBERTY="$(call handoff_libs,$*)" OUTPUT=$@.new \
 	  $(TIMER) -no_init -exit scripts/resolve_sdc.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	sed -n '/reference pin/p' $@.log
@@ -192,27 +206,27 @@ $(HANDOFF_SDC): $(HANDOFF_DIR)/%.sdc: $(FINAL_NETLIST) $(PNR_RESULTS)/6_final_sl
 $(VIEW_NAMES:%=$(HANDOFF_DIR)/%.model.sdc): $(HANDOFF_DIR)/%.model.sdc: $(HANDOFF_DIR)/%.sdc
 	sed '/set_driving_cell/d' $< > $@
 
-VIEW_LIBS = $(VIEW_NAMES:%=$(PNR_RESULTS)/garwolin_bmt_%.lib)
+VIEW_LIBS = $(VIEW_NAMES:%=$(LAYOUT_RESULTS)/garwolin_bmt_%.lib)
 
-$(VIEW_LIBS): $(PNR_RESULTS)/garwolin_bmt_%.lib: $(PNR_RESULTS)/6_final.odb $(HANDOFF_DIR)/%.model.sdc \
+$(VIEW_LIBS): $(LAYOUT_RESULTS)/garwolin_bmt_%.lib: $(LAYOUT_RESULTS)/6_final.odb $(HANDOFF_DIR)/%.model.sdc \
     flow/views.tcl
-	$(call pnr_script,views.tcl,6_views_$*) CORNERS=$(call view_flow_corner,$*) VIEW_NAME=$* \
+	$(call eco_script,views.tcl,6_views_$*) CORNERS=$(call view_flow_corner,$*) VIEW_NAME=$* \
 	  VIEW_SDC=$(abspath $(HANDOFF_DIR)/$*.model.sdc)
 
-$(PNR_RESULTS)/garwolin_bmt.lef: $(PNR_RESULTS)/garwolin_bmt_func_ss.lib ;
+$(LAYOUT_RESULTS)/garwolin_bmt.lef: $(LAYOUT_RESULTS)/garwolin_bmt_func_ss.lib ;
 
 # accumulator loop report, on the delivered parasitics and hand-off SDC
 LOOP_REPORTS = $(HANDOFF_DIR)/acc_loop_ss.rpt $(HANDOFF_DIR)/acc_loop_ff.rpt
 
 $(LOOP_REPORTS): $(HANDOFF_DIR)/acc_loop_%.rpt: $(FINAL_NETLIST) $(HANDOFF_DIR)/func_%.sdc \
     scripts/acc_loop_slack.tcl scripts/timing_setup.tcl
-	NETLIST=$(FINAL_NETLIST) SDC=$(HANDOFF_DIR)/func_$*.sdc SPEF=$(PNR_RESULTS)/6_final_$(call view_flow_corner,$*).spef \
+	NETLIST=$(FINAL_NETLIST) SDC=$(HANDOFF_DIR)/func_$*.sdc SPEF=$(LAYOUT_RESULTS)/6_final_$(call view_flow_corner,$*).spef \
 	  CORNER=$(if $(filter ss,$*),SS,FF) LIBERTY="$(call view_libs,$*)" \
 	  $(TIMER) -no_init -exit scripts/acc_loop_slack.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
 	mv $@.log $@
 
-VIEW_FILES = $(FINAL_GDS) $(PNR_RESULTS)/garwolin_bmt.lef $(VIEW_LIBS) $(FINAL_NETLIST) \
-  $(PNR_RESULTS)/6_final_slow.spef $(PNR_RESULTS)/6_final_fast.spef $(HANDOFF_SDC) $(LOOP_REPORTS)
+VIEW_FILES = $(FINAL_GDS) $(LAYOUT_RESULTS)/garwolin_bmt.lef $(VIEW_LIBS) $(FINAL_NETLIST) \
+  $(LAYOUT_RESULTS)/6_final_slow.spef $(LAYOUT_RESULTS)/6_final_fast.spef $(HANDOFF_SDC) $(LOOP_REPORTS)
 VIEWS_MANIFEST = $(VIEWS_DIR)/garwolin_bmt.manifest
 
 views: $(VIEWS_MANIFEST)
@@ -225,11 +239,11 @@ $(VIEWS_MANIFEST): $(VIEW_FILES) scripts/views_manifest.py scripts/gds_clear_dat
 	mkdir -p $(VIEWS_DIR)
 	rm -f $(VIEWS_DIR)/garwolin_bmt* $(VIEWS_DIR)/acc_loop_*
 	$(PYTHON) scripts/gds_clear_dates.py $(FINAL_GDS) $(VIEWS_DIR)/garwolin_bmt.gds
-	cp $(PNR_RESULTS)/garwolin_bmt.lef $(VIEWS_DIR)/garwolin_bmt.lef
+	cp $(LAYOUT_RESULTS)/garwolin_bmt.lef $(VIEWS_DIR)/garwolin_bmt.lef
 	cp $(VIEW_LIBS) $(VIEWS_DIR)/
 	cp $(FINAL_NETLIST) $(VIEWS_DIR)/garwolin_bmt.v
-	cp $(PNR_RESULTS)/6_final_slow.spef $(VIEWS_DIR)/garwolin_bmt_ss.spef
-	cp $(PNR_RESULTS)/6_final_fast.spef $(VIEWS_DIR)/garwolin_bmt_ff.spef
+	cp $(LAYOUT_RESULTS)/6_final_slow.spef $(VIEWS_DIR)/garwolin_bmt_ss.spef
+	cp $(LAYOUT_RESULTS)/6_final_fast.spef $(VIEWS_DIR)/garwolin_bmt_ff.spef
 	cp $(HANDOFF_DIR)/acc_loop_ss.rpt $(VIEWS_DIR)/garwolin_bmt_acc_loop_ss.rpt
 	cp $(HANDOFF_DIR)/acc_loop_ff.rpt $(VIEWS_DIR)/garwolin_bmt_acc_loop_ff.rpt
 	for mode in $(VIEW_MODES); do \
@@ -494,15 +508,9 @@ $(ECO_NETLIST): $(BASE_NETLIST) $(ECO_PATCH) flow/eco_procs.tcl flow/eco_netlist
 
 # The ECO variant starts from a copy of the base's final database. Its last
 # stage is the final stage of the base, and the GDS rule is the base's too.
-ECO_RESULTS = $(PNR_DIR)/results/asap7/garwolin_bmt/eco
-ECO_REPORTS = $(PNR_DIR)/reports/asap7/garwolin_bmt/eco
-ECO_LOGS = $(PNR_DIR)/logs/asap7/garwolin_bmt/eco
 ECO_DEF = $(ECO_RESULTS)/6_final.def
 ECO_GDS = $(ECO_RESULTS)/6_final.gds
 ECO_FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
-eco_script = /usr/bin/time -a -o $(ECO_LOGS)/$(2).log \
-  -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.' \
-  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/$(1)) RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: eco-metal eco-global-route
 
