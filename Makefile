@@ -231,7 +231,7 @@ case-diff:
 	  status=$$?; cat $(CASE_DIFF_DIR)/report.txt; exit $$status
 
 checks: fourstate fourstate-netlist netlist-check scan-shift loop-report clock-report \
-  handoff-sdc-check views-readback lef-pin-check views-manifest-check
+  handoff-sdc-check views-readback lef-pin-check views-manifest-check revision-check spare-check
 
 # checks of the placed netlist in CI
 netlist-check-ci:
@@ -240,10 +240,11 @@ netlist-check-ci:
 
 # the revision ties and spares of the stages that CI builds
 revision-check-ci:
-	$(MAKE) --no-print-directory revision-check REVISION_STAGES="2_1_floorplan 2_floorplan 3_3_place_gp"
+	$(MAKE) --no-print-directory revision-check REVISION_STAGES="2_1_floorplan 2_floorplan 3_3_place_gp" \
+	  REVISION_ECO_STAGES=
 
 spare-check-ci:
-	$(MAKE) --no-print-directory spare-check SPARE_STAGES=3_place
+	$(MAKE) --no-print-directory spare-check SPARE_STAGES=3_place SPARE_ECO_STAGES=
 
 # continuous integration
 CI_STEPS := lint model-test bench mutants coverage fourstate synth base-netlist-check place-ci equivalence-layout \

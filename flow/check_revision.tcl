@@ -21,6 +21,7 @@ proc loads_of {net} {
 # Each revision bit has a tie-high and a tie-low cell. The one that gives the
 # bit drives the revision net, and the other stays in place with no load.
 set bits 8
+set value 0
 for {set bit 0} {$bit < $bits} {incr bit} {
   set driven {}
   foreach {cell kind pin} {u_high TIEHI H u_low TIELO L} {
@@ -54,10 +55,21 @@ for {set bit 0} {$bit < $bits} {incr bit} {
   }
   if {[llength $driven] != 1} {
     fault "bit $bit: [llength $driven] of its tie cells drive a load, not one"
+  } elseif {$driven == "u_high"} {
+    set value [expr {$value | (1 << $bit)}]
   }
 }
 
-puts "REVISION TIES [expr {$faults ? "FAIL" : "PASS"}]: $::env(ODB_FILE), $faults faults"
+# the value that the ties give, against the revision of the RTL built here
+set expected [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : ""}]
+if {![string is xdigit -strict $expected]} {
+  fault "no revision to compare with (REVISION '$expected')"
+} elseif {$value != "0x$expected"} {
+  fault [format "the ties give revision 0x%02X, not 0x%02X" $value "0x$expected"]
+}
+
+puts [format "REVISION TIES %s: %s, revision 0x%02X, %d faults" [expr {$faults ? "FAIL" : "PASS"}] \
+  $::env(ODB_FILE) $value $faults]
 if {$faults} {
   exit 1
 }

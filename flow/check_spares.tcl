@@ -21,6 +21,15 @@ if {[dict size $groups] == 0} {
   fault "no spare cells"
 }
 
+# Spares that an ECO has taken keep their place and master, and their pins
+# follow the patch.
+set used [expr {[info exists ::env(USED_SPARES)] ? $::env(USED_SPARES) : {}}]
+foreach name $used {
+  if {[$block findInst $name] == "NULL"} {
+    fault "$name is listed as used but is no spare of the layout"
+  }
+}
+
 # Each group has its own ties, every input on one of them and every other
 # output open, with its cells fixed and RVT. Only the flops may be touched.
 set placements {}
@@ -43,6 +52,9 @@ dict for {group members} $groups {
     }
     if {$kind ne "SDFH" && ![$inst isDoNotTouch]} {
       fault "$name is not dont_touch"
+    }
+    if {$name in $used} {
+      continue
     }
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
@@ -76,7 +88,8 @@ set listing [open $::env(OUTPUT) w]
 puts $listing [join [lsort $placements] "\n"]
 close $listing
 
-puts "SPARES [expr {$faults ? "FAIL" : "PASS"}]: $::env(ODB_FILE), [dict size $groups] groups, $cells cells, $faults faults"
+puts "SPARES [expr {$faults ? "FAIL" : "PASS"}]: $::env(ODB_FILE), [dict size $groups] groups, $cells cells,\
+  [llength $used] used, $faults faults"
 if {$faults} {
   exit 1
 }

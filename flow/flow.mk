@@ -384,39 +384,56 @@ $(PNR_REPORTS)/final_timing.rpt: $(PNR_RESULTS)/6_final.odb flow/report_timing.t
 	mv $@.log $@
 
 # The revision bits' tie cells, in each stage's database from the floorplan
-# on. REVISION_EDIT names a Tcl script that spoils each database first, to
-# show that the check fails.
+# on, and the value that they give: the base's stages that of BASE_COMMIT's
+# RTL, the ECO variant's that of the current RTL. REVISION_EDIT names a Tcl
+# script that spoils each database first, to show that the check fails.
 REVISION_STAGES ?= 2_1_floorplan 2_floorplan 3_3_place_gp 3_place 4_cts 5_route 5_4_eco 5_5_vt 6_final
+REVISION_ECO_STAGES ?= 6_final
 REVISION_EDIT ?=
 REVISION_CHECK_DIR = build/checks/revision$(if $(REVISION_EDIT),_$(basename $(notdir $(REVISION_EDIT))))
+revision_in = sed -n 's/.*ID_REVISION = 8.h\([0-9A-Fa-f]*\);.*/\1/p'
+BASE_REVISION = $(shell $(if $(BASE_COMMIT),git show $(BASE_COMMIT):rtl/bmt_pkg.sv,cat rtl/bmt_pkg.sv) | $(revision_in))
+ECO_REVISION = $(shell $(revision_in) rtl/bmt_pkg.sv)
+revision_databases = $(foreach stage,$(REVISION_STAGES),$(PNR_RESULTS)/$(stage).odb:$(stage):$(BASE_REVISION)) \
+  $(foreach stage,$(REVISION_ECO_STAGES),$(ECO_RESULTS)/$(stage).odb:eco_$(stage):$(ECO_REVISION))
 
 .PHONY: revision-check
 
-revision-check: $(REVISION_STAGES:%=$(PNR_RESULTS)/%.odb) flow/check_revision.tcl $(REVISION_EDIT)
+revision-check: $(REVISION_STAGES:%=$(PNR_RESULTS)/%.odb) $(REVISION_ECO_STAGES:%=$(ECO_RESULTS)/%.odb) \
+    flow/check_revision.tcl $(REVISION_EDIT)
 	@mkdir -p $(REVISION_CHECK_DIR)
-	@status=0; for stage in $(REVISION_STAGES); do \
-	  ODB_FILE=$(PNR_RESULTS)/$$stage.odb $(if $(REVISION_EDIT),EDIT=$(abspath $(REVISION_EDIT))) \
+	@status=0; for entry in $(revision_databases); do \
+	  database=$${entry%%:*}; revision=$${entry##*:}; stage=$${entry#*:}; stage=$${stage%:*}; \
+	  ODB_FILE=$$database REVISION=$$revision $(if $(REVISION_EDIT),EDIT=$(abspath $(REVISION_EDIT))) \
 	    $(OPENROAD_EXE) -exit -no_init flow/check_revision.tcl > $(REVISION_CHECK_DIR)/$$stage.rpt 2>&1 || status=1; \
 	  grep -E '^(FAULT|REVISION)' $(REVISION_CHECK_DIR)/$$stage.rpt \
 	    || { echo "REVISION TIES FAIL: $$stage gave no verdict"; status=1; }; \
 	done; exit $$status
 
 # The spare groups, in each stage's database from detailed placement on, where
-# they must stand as they were placed. SPARE_EDIT names a Tcl script that
-# spoils each database first, to show that the check fails.
+# they must stand as they were placed. In the ECO variant the spares that the
+# patch took, as its listing names them, are exempt from the ties and open
+# outputs alone. SPARE_EDIT names a Tcl script that spoils each database
+# first, to show that the check fails.
 SPARE_STAGES ?= 3_place 4_cts 5_route 5_4_eco 5_5_vt 6_final
+SPARE_ECO_STAGES ?= 6_final
 SPARE_EDIT ?=
 SPARE_CHECK_DIR = build/checks/spares$(if $(SPARE_EDIT),_$(basename $(notdir $(SPARE_EDIT))))
+spare_databases = $(foreach stage,$(SPARE_STAGES),$(PNR_RESULTS)/$(stage).odb:$(stage)) \
+  $(foreach stage,$(SPARE_ECO_STAGES),$(ECO_RESULTS)/$(stage).odb:eco_$(stage))
 
 .PHONY: spare-check
 
-spare-check: $(SPARE_STAGES:%=$(PNR_RESULTS)/%.odb) flow/check_spares.tcl $(SPARE_EDIT)
+spare-check: $(SPARE_STAGES:%=$(PNR_RESULTS)/%.odb) $(SPARE_ECO_STAGES:%=$(ECO_RESULTS)/%.odb) \
+    $(if $(SPARE_ECO_STAGES),$(ECO_LISTING)) flow/check_spares.tcl $(SPARE_EDIT)
 	@mkdir -p $(SPARE_CHECK_DIR)
 	@ODB_FILE=$(PNR_RESULTS)/3_place.odb OUTPUT=$(SPARE_CHECK_DIR)/placed.txt \
 	  $(OPENROAD_EXE) -exit -no_init flow/check_spares.tcl > $(SPARE_CHECK_DIR)/placed.rpt 2>&1 \
 	  || { grep -E '^(FAULT|SPARES|Error)' $(SPARE_CHECK_DIR)/placed.rpt; exit 1; }
-	@status=0; for stage in $(SPARE_STAGES); do \
-	  ODB_FILE=$(PNR_RESULTS)/$$stage.odb OUTPUT=$(SPARE_CHECK_DIR)/$$stage.txt \
+	@status=0; for entry in $(spare_databases); do \
+	  database=$${entry%:*}; stage=$${entry##*:}; used=; \
+	  case $$stage in eco_*) used=$$(sed -n 's/^gate [^:]*: \(spare_[^ ]*\) .*/\1/p' $(ECO_LISTING));; esac; \
+	  ODB_FILE=$$database OUTPUT=$(SPARE_CHECK_DIR)/$$stage.txt USED_SPARES="$$used" \
 	    $(if $(SPARE_EDIT),EDIT=$(abspath $(SPARE_EDIT))) \
 	    $(OPENROAD_EXE) -exit -no_init flow/check_spares.tcl > $(SPARE_CHECK_DIR)/$$stage.rpt 2>&1 || status=1; \
 	  grep -E '^(FAULT|SPARES)' $(SPARE_CHECK_DIR)/$$stage.rpt \
