@@ -94,8 +94,9 @@ base-netlist: build/synth/$(TOP).v
 
 # Once an ECO has changed the RTL, the base netlist is held to a synthesis of
 # the RTL of BASE_COMMIT, the build commit of the base release, by that
-# commit's own rules in a copy of its tree taken from the history.
-BASE_COMMIT ?=
+# commit's own rules in a copy of its tree taken from the history. Release
+# 1.3's base is release 1.2, whose build inputs are those of 5ee620f.
+BASE_COMMIT ?= 5ee620f
 BASE_SYNTH_DIR = build/base_synth
 BASE_SYNTH = $(if $(BASE_COMMIT),$(BASE_SYNTH_DIR)/tree/build/synth/$(TOP).v,build/synth/$(TOP).v)
 BASE_RTL_NAME = $(if $(BASE_COMMIT),the RTL of $(BASE_COMMIT),the current RTL)
@@ -132,8 +133,16 @@ build/equivalence/$(EQUIVALENCE_NAME).passed: $(EQUIVALENCE_NETLIST) build/synth
 	$(call run_equivalence,$(abspath $(shell readlink -f build))/equivalence/$(EQUIVALENCE_NAME),$(abspath $(EQUIVALENCE_NETLIST)),$(abspath build/synth/hints))
 	touch $@
 
+# The placed netlist is the base's, so with BASE_COMMIT set it is proved
+# against the base's RTL, in the copy of that commit's tree and by its rules.
+ifneq ($(BASE_COMMIT),)
+equivalence-layout: $(BASE_SYNTH) $(FLOW_NETLIST)
+	$(MAKE) --no-print-directory -C $(BASE_SYNTH_DIR)/tree equivalence EQUIVALENCE_NETLIST=$(abspath $(FLOW_NETLIST)) \
+	  EQUIVALENCE_NAME=layout
+else
 equivalence-layout:
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(FLOW_NETLIST) EQUIVALENCE_NAME=layout
+endif
 
 # the base netlist with the gates of the ECO, against the changed RTL
 equivalence-eco:
@@ -208,10 +217,10 @@ power-report:
 	$(PYTHON) scripts/power_report.py $(POWER_DIR) --config $(SIGNOFF_CONFIG) \
 	  $(if $(POWER_EDIT),--instances $(POWER_REPORT).tsv) --out $(POWER_REPORT).rpt
 
-# testbench vectors against those of the previous release, the merge base with
-# main unless CASE_DIFF_BASE names a commit. CASE_DIFF_EDIT names a sed script
-# that spoils a copy of CASE_DIFF_FILE first, to show that the comparison fails.
-CASE_DIFF_BASE ?=
+# testbench vectors against those of the previous release, whose build commit
+# CASE_DIFF_BASE names. CASE_DIFF_EDIT names a sed script that spoils a copy of
+# CASE_DIFF_FILE first, to show that the comparison fails.
+CASE_DIFF_BASE ?= $(BASE_COMMIT)
 CASE_DIFF_EDIT ?=
 CASE_DIFF_FILE ?= smoke.rec
 CASE_DIFF_DIR = $(CHECKS_DIR)/case_diff$(if $(CASE_DIFF_EDIT),_$(basename $(notdir $(CASE_DIFF_EDIT))))
@@ -226,7 +235,7 @@ case-diff:
 	    cp tests/cases/*.cmd tests/cases/*.rec tests/cases/*.cand $$cases/ || exit 1; \
 	    sed -f $(CASE_DIFF_EDIT) tests/cases/$(CASE_DIFF_FILE) > $$cases/$(CASE_DIFF_FILE) || exit 1; \
 	  fi; \
-	  $(PYTHON) scripts/case_diff.py $(if $(CASE_DIFF_BASE),--base $(CASE_DIFF_BASE)) --cases $$cases \
+	  $(PYTHON) scripts/case_diff.py --base $(CASE_DIFF_BASE) --cases $$cases \
 	    > $(CASE_DIFF_DIR)/report.txt 2>&1; \
 	  status=$$?; cat $(CASE_DIFF_DIR)/report.txt; exit $$status
 
@@ -247,8 +256,8 @@ spare-check-ci:
 	$(MAKE) --no-print-directory spare-check SPARE_STAGES=3_place SPARE_ECO_STAGES=
 
 # continuous integration
-CI_STEPS := lint model-test bench mutants coverage fourstate synth base-netlist-check place-ci equivalence-layout \
-  early floorplan-check netlist-check-ci revision-check-ci spare-check-ci
+CI_STEPS := lint model-test bench mutants coverage case-diff fourstate synth base-netlist-check equivalence-eco \
+  place-ci equivalence-layout early floorplan-check netlist-check-ci revision-check-ci spare-check-ci
 
 ci:
 	@passed=0; failed=0; \

@@ -186,18 +186,12 @@ def compare(base, cases, verbose):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--base", help="commit of the previous release (default: git merge-base HEAD main)")
+    parser.add_argument("--base", required=True, help="build commit of the previous release")
     parser.add_argument("--cases", default=str(ROOT / "tests" / "cases"), help="folder of the vectors to compare")
     parser.add_argument("--verbose", action="store_true", help="print every added row too")
     arguments = parser.parse_args()
 
     base = arguments.base
-    if not base:
-        result = subprocess.run(["git", "merge-base", "HEAD", "main"], cwd=ROOT, capture_output=True, text=True)
-        if result.returncode != 0:
-            print(f"CASE DIFF FAIL: no merge base with main: {result.stderr.strip()}")
-            return 1
-        base = result.stdout.strip()
     try:
         kinds = compare(base, Path(arguments.cases), arguments.verbose)
     except (OSError, ValueError, subprocess.CalledProcessError) as error:
