@@ -23,9 +23,12 @@ Release 1.3 changes the registers in two ways. Bit 15 of a ``STATUS`` write
 clears all four counters in one core cycle, because software reads them as one
 interval and clearing them one at a time over the ring lets events fall
 between the writes. The revision in bits 7:0 of ``ID`` is 0x02, so that
-software can tell the revised block apart. The revision bits come from tie
-cells in ``bmt_revision``, each bit with a tie-high and a tie-low cell of its
-own, so that a metal change can set another revision.
+software can tell the revised block apart. Both changes are made in metal
+alone on the layout of release 1.2. Ten spare gates (five OAI21 and five
+inverters) join each counter's clear with a ``STATUS`` write of bit 15, and
+revision bits 0 and 1 are joined to their other tie cells. Every cell, fill
+and decap included, keeps its master and place, and the pins and outline are
+unchanged.
 
 The behaviour at the ports and registers, with every bit-exact rule, is in
 :doc:`interface`. The internal unit boundaries are in :doc:`units`. This
