@@ -309,22 +309,26 @@ $(HANDOFF_CHECK_DIR)/%.committed.txt: $(VIEWS_MANIFEST) scripts/check_handoff_sd
 	mv $@.new $@
 
 # The views are read back as a chip top reads them, one corner a session.
-# READBACK_LIB_EDIT names a sed script that spoils the shift views first, to
-# show that the check fails.
+# READBACK_LIB_EDIT names a sed script that spoils the shift views first, and
+# READBACK_SPEF_EDIT one that spoils the parasitics, to show that the check
+# fails.
 READBACK_EXE ?= openroad
 READBACK_LIB_EDIT ?=
-READBACK_DIR = build/checks/views_readback$(if $(READBACK_LIB_EDIT),_$(basename $(notdir $(READBACK_LIB_EDIT))))
+READBACK_SPEF_EDIT ?=
+READBACK_DIR = build/checks/views_readback$(if $(READBACK_LIB_EDIT),_$(basename $(notdir $(READBACK_LIB_EDIT))))$(if \
+  $(READBACK_SPEF_EDIT),_$(basename $(notdir $(READBACK_SPEF_EDIT))))
 
 views-readback: $(READBACK_DIR)/ss.rpt $(READBACK_DIR)/ff.rpt
 	@grep -h -E '^(lef|liberty|netlist|spef|kit|VIEWS)' $^
 
-$(READBACK_DIR)/%.rpt: $(VIEWS_MANIFEST) scripts/views_readback.tcl $(READBACK_LIB_EDIT)
+$(READBACK_DIR)/%.rpt: $(VIEWS_MANIFEST) scripts/views_readback.tcl $(READBACK_LIB_EDIT) $(READBACK_SPEF_EDIT)
 	@mkdir -p $(@D)
-	shift=$(VIEWS_DIR)/garwolin_bmt_shift_$*.lib; \
+	shift=$(VIEWS_DIR)/garwolin_bmt_shift_$*.lib; spef=$(VIEWS_DIR)/garwolin_bmt_$*.spef; \
 	  $(if $(READBACK_LIB_EDIT),sed -f $(READBACK_LIB_EDIT) $$shift > $(@D)/garwolin_bmt_shift_$*.lib && shift=$(@D)/garwolin_bmt_shift_$*.lib;) \
+	  $(if $(READBACK_SPEF_EDIT),sed -f $(READBACK_SPEF_EDIT) $$spef > $(@D)/garwolin_bmt_$*.spef && spef=$(@D)/garwolin_bmt_$*.spef;) \
 	  LEFS="$(PNR_LEFS)" BLOCK_LEF=$(VIEWS_DIR)/garwolin_bmt.lef LIBERTY="$(call view_libs,readback_$*)" \
 	  VIEW_LIBS="$(VIEWS_DIR)/garwolin_bmt_func_$*.lib $$shift" NETLIST=$(VIEWS_DIR)/garwolin_bmt.v \
-	  SPEF=$(VIEWS_DIR)/garwolin_bmt_$*.spef CORNER=$(if $(filter ss,$*),SS,FF) \
+	  SPEF=$$spef CORNER=$(if $(filter ss,$*),SS,FF) \
 	  $(READBACK_EXE) -no_init -exit scripts/views_readback.tcl > $@.log 2>&1 \
 	  || { grep -v STA-1212 $@.log | tail -20; exit 1; }
 	mv $@.log $@

@@ -191,6 +191,11 @@ set missing {}
 foreach line [split $text \n] {
   if {![regexp {^\s+(\S+)$} $line -> name]} continue
   set pin [get_pins -quiet [list $name]]
+
+  # the report escapes the brackets of flat names, which get_pins then misses
+  if {$pin eq ""} {
+    set pin [get_pins -quiet [list [string map {\\ ""} $name]]]
+  }
   if {$pin eq ""} {
     set pin [get_pins -quiet [list [string map {\\ ""} $name]]]
   }
@@ -198,6 +203,11 @@ foreach line [split $text \n] {
     set pin [get_ports -quiet [list $name]]
   }
   set net [get_nets -quiet -of_objects $pin]
+
+  # an open pin gives the net NULL rather than no net
+  if {$net eq "NULL"} {
+    set net ""
+  }
   set loads [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
   if {$pin ne "" && $loads <= 0} {
     incr floating
