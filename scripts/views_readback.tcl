@@ -181,8 +181,7 @@ close $channel
 attempt "read_spef $spef" [list read_spef $spef] 1
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 
-# A driver whose net has no load has no wire, and so no parasitics. An
-# output joined to no net at all, as the spare cells' are, counts -1 loads.
+# A driver whose net has no load has no wire, and so no parasitics.
 if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
   lappend faults "report_parasitic_annotation gave no count of unannotated drivers"
 }
@@ -193,9 +192,6 @@ foreach line [split $text \n] {
   set pin [get_pins -quiet [list $name]]
 
   # the report escapes the brackets of flat names, which get_pins then misses
-  if {$pin eq ""} {
-    set pin [get_pins -quiet [list [string map {\\ ""} $name]]]
-  }
   if {$pin eq ""} {
     set pin [get_pins -quiet [list [string map {\\ ""} $name]]]
   }
