@@ -95,8 +95,8 @@ base-netlist: build/synth/$(TOP).v
 # Once an ECO has changed the RTL, the base netlist is held to a synthesis of
 # the RTL of BASE_COMMIT, the build commit of the base release, by that
 # commit's own rules in a copy of its tree taken from the history. Release
-# 1.3's base is release 1.2, whose build inputs are those of 5ee620f.
-BASE_COMMIT ?= 5ee620f
+# 1.3's base is release 1.2, built from c272f1d.
+BASE_COMMIT ?= c272f1d
 BASE_SYNTH_DIR = build/base_synth
 BASE_SYNTH = $(if $(BASE_COMMIT),$(BASE_SYNTH_DIR)/tree/build/synth/$(TOP).v,build/synth/$(TOP).v)
 BASE_RTL_NAME = $(if $(BASE_COMMIT),the RTL of $(BASE_COMMIT),the current RTL)

@@ -11,8 +11,8 @@ garwolin_bmt,exceptions,30
 garwolin_bmt,hold_slack_ns,0.006897
 garwolin_bmt,max_delays_ns,0.888888
 garwolin_bmt,period_ns,0.888888
-garwolin_bmt,power_mw,22.5029
+garwolin_bmt,power_mw,22.5034
 garwolin_bmt,setup_slack_ns,0.037043
-garwolin_bmt,synth_cells,51454
+garwolin_bmt,synth_cells,51398
 garwolin_bmt,timed_endpoints,46690
-garwolin_bmt,wire_length_um,465607
+garwolin_bmt,wire_length_um,466056
