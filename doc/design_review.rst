@@ -358,3 +358,49 @@ with spares was built. Each row gives the run that covers it.
      - The middle stage never trails the first, and the last leads by
        15 ps.
      - r18 (hold buffers on the bus stages 511 to 253)
+
+The first metal-only change, release 1.3
+----------------------------------------
+
+The change request of release 1.3 was read against release 1.2 before it was
+made. Each row gives the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - Id
+     - Point
+     - Change
+     - Covered by
+   * - E8
+     - Clearing the four counters one at a time over the ring lets events
+       fall between the writes.
+     - Bit 15 of a ``STATUS`` write clears all four in one cycle; an event
+       in that cycle is counted.
+     - ``registers`` case with an event on every counter in the clearing
+       cycle; r20, r21
+   * - E9
+     - The change must reach the layout in metal alone.
+     - ``eco/patch.tcl`` (ten gates, two re-ties) proved by
+       ``make equivalence-eco``; the ECO stage maps it onto spares by query
+       and routes only the changed nets.
+     - ``[frozen]`` with base layers, pins and outline kept; equiv and rtl
+       against the changed RTL; r20, r21
+   * - E10
+     - The job counter's data path decodes its clear apart from its clock
+       gate, so one cut per counter leaves it stale.
+     - A second cut on its hold term.
+     - ``make equivalence-eco``, shown failing on
+       ``tests/cases/eco_patch_without_hold.sed``
+   * - E11
+     - The bench must show that only reads of ``ID``, and reads after a
+       write of bit 15, change.
+     - ``make case-diff`` classifies every changed row against release
+       1.2's vectors.
+     - CI; shown failing on ``tests/cases/case_diff_smoke_record.sed``
+   * - E12
+     - The revision ties must read 0x01 on every base stage and 0x02 after
+       the change.
+     - ``make revision-check`` checks each value.
+     - shown failing on ``tests/cases/revision_bit_0_swapped.tcl``; r21

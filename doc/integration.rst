@@ -5,7 +5,10 @@ garwolin_bmt is delivered as a hard macro for the radio-unit top, which places
 two identical instances, one per antenna panel. No strap or parameter tells
 the instances apart: the control ring addresses a node by its hop count, which
 each node decrements. Figures below are those of release 1.2, from its
-release run r19 (``runs/``), unless a row names another source. Release 1.1's
+release run r19 (``runs/``), unless a row names another source. Release 1.3
+changes metal alone. Its clock figures are these, and its slack is the same
+but for setup in shift at SS, +45.7 ps on a ring crossing through the
+re-joined revision bit 1 (r20, r21). Release 1.1's
 figures stand in run r17 and release 1.0's in run r10.
 
 Views
@@ -327,3 +330,6 @@ metal-only revision reads a new value.
    * - 1.2
      - 0xB301
      - all
+   * - 1.3
+     - 0xB302
+     - M1 to M7 and their vias

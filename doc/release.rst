@@ -21,14 +21,77 @@ documents to it, so a checkout of either builds the same views.
      - 8da1367
      - r17
    * - 1.2
-     - the commit that adds its section
+     - 4da2fd9
      - c272f1d
      - r19
+   * - 1.3
+     - the commit that adds its section
+     - 319899f
+     - r21
 
 A release is rebuilt from a clean checkout of its build commit with
 ``make signoff SIGNOFF_FLAGS=--release``, and ``make views-manifest-check``
 then compares its views with the ``runs/views.manifest`` of that commit.
 The repository carries no tags, and nothing in the build depends on one.
+
+Release 1.3
+-----------
+
+Release 1.3 is the first change to the block in metal alone. A write to
+``STATUS`` with bit 15 set clears ``DROP_COUNT``, ``SHORT_COUNT``,
+``FRAMING_COUNT`` and ``JOB_COUNT`` in the same core cycle, and ``ID`` reads
+0xB302. Ten spare gates of release 1.2 carry the change, and revision bits 0
+and 1 are joined to their other tie cells. Its views are built from commit
+319899f by ``make signoff``, which rebuilds release 1.2's layout from the
+committed netlist and runs the ECO stage on it, and the release run r21 of
+the sign-off command with ``--release`` gave SIGNOFF PASS, with ``frozen``
+passing. The release commit adds this note and the run's records and documents to
+319899f.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Figure
+     - Record
+   * - Each counter's clear is joined with a ``STATUS`` write of bit 15 by
+       five OAI21 and five inverter spares
+     - 10 of 868 spares used; 28 signal nets changed, on M1 to M7
+     - r20
+   * - Revision 0x02 by re-joining bits 0 and 1
+     - ``ID`` 0xB301 to 0xB302
+     - r20
+   * - Sign-off's ``[frozen]`` against release 1.2's routed database, keeping
+       base layers, pins and outline
+     - cells added, removed, resized and moved 0; 26 nets rerouted
+     - r20, r21
+   * - The testbench, model and interface take the change; the
+       ``registers`` case tests it
+     - 140 earlier rows changed, all reads of ``ID``; 1,178 rows added
+     - r20
+
+What the chip top takes again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layers and views that change are the metal and via layers M1 to M7 and
+V1 to V6 in the GDS, the routed netlist, both SPEFs, the Liberty models of
+both modes at SS and FF, and the hand-off SDCs. The base layers (every cell,
+fill and decap, with its master and place), the LEF's pins and outline, the
+M8 supply pins and the power grid are release 1.2's, as sign-off's
+``[frozen]`` and ``make lef-pin-check`` show. A top that has merged release
+1.2 replaces the block's metal and via layers and its timing views.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Release 1.2's limitations stand: power at the workload 22.503 mW against
+  22.4 mW, and the SRAM lead at FF 44.0 ps against 45 ps, which metal alone
+  cannot change.
+- The counting edges that the interface now gives for each event were read
+  from the RTL when the bench was extended, not planned ahead of it.
 
 Release 1.2
 -----------

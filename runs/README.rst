@@ -233,3 +233,29 @@ is the standard-cell area without macros. Each row names its record.
      - 0
      - 9,141
      - :doc:`r19_release`
+   * - r20 release 1.3: metal-only ECO, record run
+     - e4db1dd (record), 319899f (build)
+     - release 1.2's layout rebuilt from the committed netlist, the ECO
+       stage, GDS, views, whole sign-off with ``--record``; SIGNOFF PASS with
+       ``frozen``, own clock report failed on the SRAM lead
+     - 59,085
+     - +37.0
+     - 0
+     - +6.9
+     - release 1.2's
+     - 0
+     - 9,141
+     - :doc:`r20_eco`
+   * - r21 release 1.3: release run
+     - 319899f
+     - release 1.2's layout, the ECO stage, GDS, views, whole sign-off with
+       ``--release``, own checks; SIGNOFF PASS with ``frozen``, own clock
+       report failed on the SRAM lead
+     - 59,085
+     - +37.0
+     - 0
+     - +6.9
+     - release 1.2's
+     - 0
+     - 9,141
+     - :doc:`r21_release`
