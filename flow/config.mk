@@ -56,6 +56,8 @@ export SPARE_DENSE_UNITS = u_regs u_update.u_sched u_update.u_record
 export PRE_CTS_TCL = $(BLOCK_FLOW)/cts_detach.tcl
 export POST_CTS_TCL = $(BLOCK_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# lead of each SRAM clock over the earliest register on its inputs at FF, in
+# ps, against the plan's 45 at sign-off
 export SRAM_CLOCK_LEAD = 50
 export GATE_CLUSTER_SIZE = 20
 export GATE_CLUSTER_SPAN = 30
@@ -71,7 +73,12 @@ export PORT_REGISTER_INPUTS = ^(srs_|dlbus_in|beam_)
 # middle stage is never behind the first (flow/cts_repair.tcl), and the last
 # one leads by as much as hold at the outputs allows with margin.
 export PORT_CLOCK_LEADS = first 34 middle 34 last 15
-export HOLD_SLACK_MARGIN = 5
+# Hold is repaired where it misses, never padded. At a margin of zero or more
+# the repair also pads every end that meets hold narrowly, which took 2,862
+# cells in run r22 where about 300 ends missed. After the tree the misses are
+# repaired to CTS_HOLD_MARGIN, and later stages mend only real misses.
+export HOLD_SLACK_MARGIN = -0.01
+export CTS_HOLD_MARGIN = 5
 # delay cells for hold repair after the tree (flow/cts_repair.tcl)
 export HOLD_DELAY_CELLS = $(foreach vt,L SL,$(foreach n,1 2 3 4,HB$(n)xp67_ASAP7_75t_$(vt)))
 export VT_SETUP_FLOOR = 60

@@ -96,12 +96,43 @@ proc clock_arrival {pin corner} {
   expr {($early + $late) / 2.0}
 }
 
-proc sram_lead {pins} {
-  set mean [mean_clock_arrival clk fast]
-  set lead ""
+# registers on each SRAM's inputs, whose earliest clock the SRAM must lead
+proc sram_drivers {pins} {
+  set drivers {}
   foreach pin $pins {
-    set gap [expr {$mean - [clock_arrival $pin fast]}]
-    if {$lead == "" || $gap < $lead} {
+    set sram [get_cells -of_objects $pin]
+    set clocks {}
+    foreach input [get_pins -of_objects $sram -filter "direction == input"] {
+      if {[get_property $input lib_pin_name] eq "clk"} {
+        continue
+      }
+      foreach cell [get_fanin -to $input -startpoints_only -only_cells -flat] {
+        set clock [get_pins -quiet [get_full_name $cell]/CLK]
+        if {$clock ne ""} {
+          lappend clocks $clock
+        }
+      }
+    }
+    if {[llength $clocks] == 0} {
+      error "no register drives [get_full_name $sram]"
+    }
+    lappend drivers $pin [lsort -unique $clocks]
+  }
+  return $drivers
+}
+
+proc sram_lead {drivers} {
+  set lead ""
+  foreach {pin clocks} $drivers {
+    set earliest ""
+    foreach clock $clocks {
+      set arrival [clock_arrival $clock fast]
+      if {$earliest eq "" || $arrival < $earliest} {
+        set earliest $arrival
+      }
+    }
+    set gap [expr {$earliest - [clock_arrival $pin fast]}]
+    if {$lead eq "" || $gap < $lead} {
       set lead $gap
     }
   }
@@ -110,10 +141,11 @@ proc sram_lead {pins} {
 
 # The branch reaches SRAMs up to 190 um from the pin, and on the first routed
 # layout it led the registers by only 27 ps at FF. Buffers at the root of the
-# core tree delay its registers until the SRAM clocks lead them by
-# SRAM_CLOCK_LEAD at the fast corner, where the lead is smallest.
+# core tree delay its registers until each SRAM clock leads the earliest
+# register on that SRAM's inputs by SRAM_CLOCK_LEAD at the fast corner, where
+# the lead is smallest.
 proc lead_sram {root clock_port sram_clocks x y} {
-  set lead [sram_lead $sram_clocks]
+  set lead [sram_lead $::sram_drivers]
   set delays 0
   while {$lead < $::env(SRAM_CLOCK_LEAD)} {
     if {$delays == 6} {
@@ -127,7 +159,7 @@ proc lead_sram {root clock_port sram_clocks x y} {
     }
     insert_delay -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $core_root -location [list $x $y] \
       -buffer_name core_clkdelay -net_name core_clk
-    set lead [sram_lead $sram_clocks]
+    set lead [sram_lead $::sram_drivers]
     incr delays
   }
   puts [format "sram clocks: %d delay buffers at the core root, lead %.1f ps at the fast corner" $delays $lead]
@@ -199,6 +231,7 @@ proc leaf_delay {kind} {
   estimate_parasitics -global_routing
 }
 set ::port_leaves $port_leaves
+set ::sram_drivers [sram_drivers $sram_clocks]
 for {set round 0} {$round < 3} {incr round} {
   set first_lead [lead_port first [dict get $targets first] $root_delay $x $y]
   if {[lead_sram $root $clock_port $sram_clocks $x $y] == 0} {
@@ -227,7 +260,7 @@ if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
   set hold_cells [get_lib_cells [lmap cell $::env(HOLD_DELAY_CELLS) {string cat */ $cell}]]
   unset_dont_use $hold_cells
 }
-repair_timing_helper -hold
+repair_timing_helper -hold -hold_margin $::env(CTS_HOLD_MARGIN) -hold_missed_only
 if {$hold_cells ne ""} {
   set_dont_use $hold_cells
 }
