@@ -200,13 +200,13 @@ global-route parasitics of the flow:
      - Count
      - Clock lead over the mean register
    * - Capture registers behind the SRS inputs, and the bus's first stage
-       (``u_capture.in_*``, ``u_dlbus.stage1``) and other first stages
+       (``u_capture.in_*``, ``u_dlbus.stage1_n``) and other first stages
      - 557
      - about 31 ps
    * - The bus's middle stage (``u_dlbus.stage2``) and other middle stages
      - 272
      - about 41 ps
-   * - The bus's last stage (``u_dlbus.q``), which drives ``dlbus_out``
+   * - The bus's last stage (``u_dlbus.stage3_n``), which drives ``dlbus_out``
      - 274
      - about 0 ps
 
