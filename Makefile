@@ -217,6 +217,16 @@ power-report:
 	$(PYTHON) scripts/power_report.py $(POWER_DIR) --config $(SIGNOFF_CONFIG) \
 	  $(if $(POWER_EDIT),--instances $(POWER_REPORT).tsv) --out $(POWER_REPORT).rpt
 
+# inverters behind the flip-flops of a netlist, by unit and by load, which
+# fails on a netlist it cannot read or one without flip-flops
+INVERTER_NETLIST ?= build/synth/$(TOP).v
+INVERTER_REPORT = $(CHECKS_DIR)/flop_inverters_$(basename $(notdir $(INVERTER_NETLIST))).rpt
+
+.PHONY: inverter-report
+
+inverter-report: $(INVERTER_NETLIST)
+	$(PYTHON) scripts/flop_inverters.py $< --out $(INVERTER_REPORT)
+
 # testbench vectors against those of the previous release, whose build commit
 # CASE_DIFF_BASE names. CASE_DIFF_EDIT names a sed script that spoils a copy of
 # CASE_DIFF_FILE first, to show that the comparison fails.
