@@ -168,6 +168,8 @@ FINAL_NETLIST ?= $(PNR_RESULTS)/6_final.v
 SCAN_CHAINS ?= $(PNR_REPORTS)/scan_chains_cts.rpt
 SIGNOFF_PARASITICS ?= build/signoff/$(TOP)/parasitics
 SRAM_CLOCK_LEAD_FF := 45
+SETUP_SKEW_MAX_SS := 10
+CLOCK_GATED_SPREAD_MAX ?=
 TIMER ?= sta
 
 .PHONY: fourstate fourstate-netlist netlist-check scan-shift loop-report clock-report checks revision-check-ci \
@@ -198,7 +200,8 @@ $(CHECKS_DIR)/acc_loop_%.rpt: $(FINAL_NETLIST) $(FUNC_SDC) scripts/acc_loop_slac
 $(CHECKS_DIR)/clocks_%.rpt: $(FINAL_NETLIST) $(FUNC_SDC) scripts/clock_report.tcl scripts/timing_setup.tcl
 	@mkdir -p $(@D)
 	NETLIST=$< SDC=$(FUNC_SDC) SPEF=$(SIGNOFF_PARASITICS)/$*.spef CORNER=$* LIBERTY="$(call corner_libs,$*)" \
-	  SRAM_LEAD=$(if $(filter FF,$*),$(SRAM_CLOCK_LEAD_FF)) \
+	  SRAM_LEAD=$(if $(filter FF,$*),$(SRAM_CLOCK_LEAD_FF)) SKEW_MAX=$(if $(filter SS,$*),$(SETUP_SKEW_MAX_SS)) \
+	  GATED_SPREAD_MAX=$(CLOCK_GATED_SPREAD_MAX) \
 	  $(TIMER) -no_init -exit scripts/clock_report.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
 	mv $@.log $@
 

@@ -131,6 +131,293 @@ if {[info exists mean(clk)]} {
   puts "lead: over the earliest register that drives the SRAM; over: over the mean register"
 }
 
+# a path's clock arrivals and CRPR credit are read from the timer's own path
+# report, because the path end gives neither the launch arrival nor the
+# credit, and a line of that report that is not understood is a fault
+proc path_clocks {path_end} {
+  with_output_to_variable text [list sta::report_path_end $path_end]
+  set section head
+  set found [dict create launch_gate - capture_gate -]
+  foreach line [split $text "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {$section eq "head"} {
+      if {[regexp {^(Startpoint|Endpoint): (\S+)} $line -> key name]} {
+        dict set found [string tolower $key] $name
+        continue
+      }
+      if {[regexp {^\s+\(.*\)$} $line] || [regexp {^Path (Group|Type): } $line]
+          || [regexp {^\s*Delay\s+Time\s+Description$} $line] || [regexp {^-+$} $line]} {
+        continue
+      }
+      set section launch
+    }
+    if {[regexp {^-+$} $line]} {
+      continue
+    }
+    if {[regexp {^\s*(-?[0-9.]+)\s+(data arrival time|data required time|slack \((MET|VIOLATED)\))$} $line -> time label]} {
+      if {$section eq "launch" && $label eq "data arrival time"} {
+        set section capture
+      } elseif {$section eq "capture" && $label eq "data required time"} {
+        set section summary
+      } elseif {[string match slack* $label]} {
+        dict set found slack $time
+      }
+      continue
+    }
+    if {$section ni {launch capture} || ![regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+(?:[\^v]\s+)?(.+?)\s*$} $line -> delay time what]} {
+      error "unparsed line '[string trim $line]'"
+    }
+    if {[regexp {^clock \S+ \((rise|fall) edge\)$} $what]} {
+      dict set found ${section}_edge $time
+    } elseif {[regexp {^(\S+) \((\S+)\)$} $what -> pin master]} {
+      set point [dict get $found [expr {$section eq "launch" ? "startpoint" : "endpoint"}]]
+      if {[string match ICG* $master] && [string match */GCLK $pin] && ![dict exists $found ${section}_pin]} {
+        dict set found ${section}_gate [string range $pin 0 end-5]
+      }
+      if {![dict exists $found ${section}_pin] && ($pin eq $point || [string first $point/ $pin] == 0)} {
+        dict set found ${section}_pin $pin
+        dict set found ${section}_time $time
+        dict set found ${section}_port [expr {$master in {in out}}]
+      }
+    } elseif {$what eq "clock reconvergence pessimism"} {
+      dict set found crpr $delay
+    } elseif {$what ni {"clock source latency" "clock uncertainty" "library setup time" "clock gating setup time"
+                        "input external delay" "clock network delay (propagated)" "clock network delay (ideal)"}} {
+      error "unparsed line '[string trim $line]'"
+    }
+  }
+  foreach key {launch_edge launch_time launch_pin capture_edge capture_time capture_pin slack} {
+    if {![dict exists $found $key]} {
+      error "no [string map {_ " "} $key] in the path report"
+    }
+  }
+  dict set found launch [expr {[dict get $found launch_time] - [dict get $found launch_edge]}]
+  dict set found capture [expr {[dict get $found capture_time] - [dict get $found capture_edge]}]
+  return $found
+}
+
+# worst setup paths and the skew that they lose
+set skew_limit ""
+if {[info exists ::env(SKEW_MAX)] && $::env(SKEW_MAX) ne ""} {
+  set skew_limit $::env(SKEW_MAX)
+}
+set path_count 10
+sta::set_report_path_format full_clock_expanded
+sta::set_report_path_digits 4
+set paths {}
+set launchers [all_registers -clock clk -edge_triggered -clock_pins]
+foreach path_end [find_timing_paths -from $launchers -path_delay max -group_path_count $path_count -endpoint_path_count 1 \
+    -sort_by_slack] {
+  if {[llength $paths] < $path_count && [$path_end is_check] && ![$path_end is_path_delay]} {
+    lappend paths $path_end
+  }
+}
+puts ""
+puts [format "%-9s %10s %10s %10s %10s %10s %10s  %s" "path" "slack ps" "launch ps" "capture ps" "skew ps" "CRPR ps" \
+  "lost ps" "endpoint, then launch and capture gates"]
+if {[llength $paths] == 0} {
+  lappend faults "no setup path from a register of clk to a register is timed"
+}
+set worst ""
+set rank 0
+foreach path_end $paths {
+  incr rank
+  if {[catch {path_clocks $path_end} clocks]} {
+    lappend faults "setup path $rank: $clocks"
+    continue
+  }
+  set endpoint [get_full_name [$path_end pin]]
+  set slack [expr {[$path_end slack] * 1e12}]
+  set capture [expr {[$path_end target_clk_delay] * 1e12}]
+  if {abs($slack - [dict get $clocks slack]) > 0.01 || abs($capture - [dict get $clocks capture]) > 0.01} {
+    lappend faults "setup path $rank to $endpoint: the path report does not match the timer's slack or capture arrival"
+    continue
+  }
+  if {[dict get $clocks launch_port]} {
+    lappend faults "setup path $rank to $endpoint starts at a port"
+    continue
+  }
+  if {![dict exists $clocks crpr]} {
+    lappend faults "setup path $rank to $endpoint has no CRPR line"
+    continue
+  }
+  set launch [dict get $clocks launch]
+  set skew [expr {$launch - $capture}]
+  set lost [expr {$skew - [dict get $clocks crpr]}]
+  puts [format "%-9d %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f  %s" $rank $slack $launch $capture $skew [dict get $clocks crpr] \
+    $lost $endpoint]
+  puts "          [dict get $clocks launch_gate] > [dict get $clocks capture_gate]"
+  if {$worst eq ""} {
+    set worst [list $rank $lost [dict get $clocks launch_gate] [dict get $clocks capture_gate]]
+  }
+}
+puts "skew: launch minus capture clock arrival; lost: skew less the CRPR credit, which the slack already has"
+if {$worst ne "" && $skew_limit ne "" && [lindex $worst 1] > $skew_limit} {
+  lappend faults "setup path [lindex $worst 0] loses [format %.1f [lindex $worst 1]] ps to skew after CRPR, more than $skew_limit ps"
+}
+
+# the registers of a clock gate are found below its GCLK pin through the
+# buffers and inverters of its tree, and a gate met on the way is its child
+proc gate_tree {gate} {
+  set registers {}
+  set children {}
+  set others {}
+  set queue [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue pin]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [$load instance]
+      set master [get_property $cell ref_name]
+      if {[string match ICG* $master]} {
+        lappend children [get_full_name $cell]
+      } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        lappend queue {*}[get_pins -of_objects $cell -filter "direction == output"]
+      } elseif {[dict exists $::register_clock_pins [get_full_name $load]]} {
+        lappend registers [get_full_name $cell]
+      } else {
+        lappend others [get_full_name $load]
+      }
+    }
+  }
+  list $registers $children $others
+}
+
+set spread_limit ""
+if {[info exists ::env(GATED_SPREAD_MAX)] && $::env(GATED_SPREAD_MAX) ne ""} {
+  set spread_limit $::env(GATED_SPREAD_MAX)
+}
+set register_clock_pins {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  dict set register_clock_pins [get_full_name $pin] 1
+}
+set gates {}
+foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+  set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  if {"clk" in [lmap clock [get_property $clock_pin clocks] {get_name $clock}]} {
+    lappend gates $cell
+  }
+}
+if {[llength $gates] == 0} {
+  lappend faults "no clock gate on clk"
+}
+if {[info exists mean(clk)] && [llength $gates] > 0} {
+  set parent {}
+  set gated {}
+  set tree {}
+  set others 0
+  foreach gate $gates {
+    set name [get_full_name $gate]
+    lassign [gate_tree $gate] registers children loads
+    incr others [llength $loads]
+    foreach child $children {
+      dict set parent $child $name
+    }
+    set arrivals {}
+    foreach register $registers {
+      dict set gated $register $name
+      if {[dict exists $found(clk) $register early] && [dict exists $found(clk) $register late]
+          && ![string match fakeram* [dict get $found(clk) $register master]]} {
+        lappend arrivals [midway [dict get $found(clk) $register]]
+      }
+    }
+    dict set tree $name $arrivals
+  }
+
+  set total 0.0
+  set count 0
+  dict for {cell sides} $found(clk) {
+    if {![dict exists $gated $cell] && [dict exists $sides early] && [dict exists $sides late]
+        && ![string match fakeram* [dict get $sides master]]} {
+      set total [expr {$total + [midway $sides]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    lappend faults "no ungated register of clk is timed"
+    set ungated 0.0
+  } else {
+    set ungated [expr {$total / $count}]
+  }
+
+  set rows {}
+  set empty 0
+  dict for {name arrivals} $tree {
+    if {[llength $arrivals] == 0} {
+      incr empty
+      continue
+    }
+    set average [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set group [expr {[dict exists $parent $name] ? [dict get $parent $name] : "clk"}]
+    lappend rows [list $name [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] $average \
+      [tcl::mathfunc::max {*}$arrivals] [expr {$average - $ungated}] $group]
+  }
+  puts ""
+  puts "gated trees of clk: [llength $gates] gates, [llength $rows] with timed registers, ungated registers $count at\
+    mean [format %.1f $ungated] ps"
+  if {$empty > 0} {
+    puts "          $empty gates clock no timed register (SRAMs alone, or untimed) and are left out"
+  }
+  if {$others > 0} {
+    puts "          $others clock loads below gates are neither registers, gates, buffers nor inverters"
+  }
+  if {[llength $rows] == 0} {
+    lappend faults "no gated tree of clk times a register"
+  }
+
+  # sibling gates share a parent, which is clk for a gate of the top tree
+  set widest ""
+  foreach group [lsort -unique [lmap row $rows {lindex $row 6}]] {
+    set siblings {}
+    foreach row $rows {
+      if {[lindex $row 6] eq $group} {
+        lappend siblings $row
+      }
+    }
+    set siblings [lsort -real -index 3 $siblings]
+    set spread [expr {[lindex $siblings end 3] - [lindex $siblings 0 3]}]
+    puts [format "siblings below %s: %d gates, means %.1f to %.1f ps, spread %.1f ps" $group [llength $siblings] \
+      [lindex $siblings 0 3] [lindex $siblings end 3] $spread]
+    puts "          earliest [lindex $siblings 0 0], latest [lindex $siblings end 0]"
+    if {$widest eq "" || $spread > [lindex $widest 1]} {
+      set widest [list $group $spread]
+    }
+  }
+
+  # earliest and latest gated trees
+  puts ""
+  puts [format "%-44s %10s %10s %10s %10s %10s %10s" gate registers "min ps" "mean ps" "max ps" "ungated ps" "all ps"]
+  set ranked [lsort -real -index 3 $rows]
+  if {[llength $ranked] > 10} {
+    set ranked [concat [lrange $ranked 0 4] [lrange $ranked end-4 end]]
+  }
+
+  # with the trees of the worst setup path
+  if {$worst ne ""} {
+    foreach row $rows {
+      if {[lindex $row 0] in [lrange $worst 2 3] && $row ni $ranked} {
+        lappend ranked $row
+      }
+    }
+  }
+  foreach row $ranked {
+    puts [format "%-44s %10d %10.1f %10.1f %10.1f %10.1f %10.1f" {*}[lrange $row 0 5] [expr {[lindex $row 3] - $mean(clk)}]]
+  }
+  puts "ungated: the gate's mean register arrival less the ungated registers' mean; all: less the mean register"
+  if {$worst ne ""} {
+    puts "the worst setup path runs from the tree of [lindex $worst 2] to that of [lindex $worst 3]"
+  }
+  if {$widest ne "" && $spread_limit ne "" && [lindex $widest 1] > $spread_limit} {
+    lappend faults "the gated trees below [lindex $widest 0] spread [format %.1f [lindex $widest 1]] ps, more than\
+      $spread_limit ps"
+  }
+}
+
 puts ""
 if {$ideal} {
   puts "note: clocks are ideal"
@@ -142,4 +429,14 @@ if {[llength $faults] > 0} {
   puts "CLOCK REPORT FAIL at $corner ([llength $faults] found)"
   exit 1
 }
-puts "CLOCK REPORT PASS at $corner[expr {$least eq "" ? "" : ", every SRAM clock at least $least ps ahead of the registers on its inputs"}]"
+set held {}
+if {$least ne ""} {
+  lappend held "every SRAM clock at least $least ps ahead of the registers on its inputs"
+}
+if {$skew_limit ne ""} {
+  lappend held "at most $skew_limit ps lost to skew on the worst setup path"
+}
+if {$spread_limit ne ""} {
+  lappend held "gated trees within $spread_limit ps of each other"
+}
+puts "CLOCK REPORT PASS at $corner[join [lmap item $held {string cat ", " $item}] ""]"
