@@ -183,6 +183,53 @@ miss by 1.0 and 0.6 ps (r18); sign-off's hold at FF on their inputs passes.
 
 Hold inside the block is met by 6.9 ps at FF.
 
+Setup skew and gated trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock report lists the ten worst functional setup paths of ``clk`` that
+start at a register or an SRAM. For each path it gives the skew, which is the
+launch clock arrival less the capture clock arrival, the credit for the part
+of the two clock paths that they share (CRPR), and the lost skew, which is the
+skew less that credit. The slack already contains the credit, so the lost skew
+is what the path gives up to the clock tree. The report fails at SS when the
+worst path loses more than 10 ps (``SETUP_SKEW_MAX_SS``). At FF the figures
+are reported only.
+
+Every clock gate on ``clk`` heads a gated tree. The report gives the least,
+mean and greatest clock arrival at the registers of each tree, each taken
+midway between the register's early and late arrival, and sets each mean
+against that of the ungated registers and that of all registers. Gates whose
+clock pins are fed from the same parent clock are siblings, and their spread
+is the latest mean less the earliest. Every gate of this block hangs off
+``clk`` itself. The spread includes the copies of the gates on the port
+registers' branch, which lead the other trees by design. When
+``CLOCK_GATED_SPREAD_MAX`` is set, the report fails at either corner on a
+wider spread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 1.3
+     - SS
+     - FF
+   * - Skew of the worst setup path
+     - 49.1 ps
+     - -31.4 ps
+   * - CRPR credit
+     - 20.3 ps
+     - 0.0 ps
+   * - Lost skew
+     - 28.8 ps
+     - -31.4 ps
+   * - Spread of the 144 gated trees with registers
+     - 84.8 ps
+     - 45.7 ps
+
+At SS the worst path runs from the tree of ``u_update.u_pre.u_gate_1`` to that
+of ``u_update.u_pre.u_gate_2``, the two stage gates of the metric precompute,
+so release 1.3 misses the 10 ps target. At FF the worst such path is a read of
+``u_ram_pwr``, whose clock leads the registers by plan, so it gains from skew.
+
 Port registers
 ~~~~~~~~~~~~~~
 
