@@ -170,8 +170,8 @@ SIGNOFF_PARASITICS ?= build/signoff/$(TOP)/parasitics
 SRAM_CLOCK_LEAD_FF := 45
 TIMER ?= sta
 
-.PHONY: fourstate fourstate-netlist netlist-check scan-shift loop-report clock-report checks revision-check-ci \
-  spare-check-ci
+.PHONY: fourstate fourstate-netlist netlist-check scan-shift loop-report clock-report hold-report checks \
+  revision-check-ci spare-check-ci
 
 fourstate:
 	$(PYTHON) scripts/fourstate.py --simulator '$(FOURSTATE_SIM)' --out $(CHECKS_DIR)/fourstate_rtl
@@ -201,6 +201,29 @@ $(CHECKS_DIR)/clocks_%.rpt: $(FINAL_NETLIST) $(FUNC_SDC) scripts/clock_report.tc
 	  SRAM_LEAD=$(if $(filter FF,$*),$(SRAM_CLOCK_LEAD_FF)) \
 	  $(TIMER) -no_init -exit scripts/clock_report.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
 	mv $@.log $@
+
+# Hold cells by cause at FF, from the worst hold path at every endpoint that a
+# cell serves, in func and, for scan inputs, in shift. Both sessions read the
+# shift views' sequential libraries, whose clock gates pass the clock with
+# scan_en held high. HOLD_EDIT names a sed script that spoils the functional
+# path table first, to show that the report fails.
+SHIFT_SDC := constraints/shift.sdc
+HOLD_EDIT ?=
+HOLD_PATHS = $(CHECKS_DIR)/hold_paths_FF
+HOLD_REPORT = $(CHECKS_DIR)/hold_FF$(if $(HOLD_EDIT),_$(basename $(notdir $(HOLD_EDIT))))
+
+hold-report: $(HOLD_PATHS)_func.tsv $(HOLD_PATHS)_shift.tsv scripts/hold_report.py $(HOLD_EDIT)
+	$(if $(HOLD_EDIT),sed -f $(HOLD_EDIT) $(HOLD_PATHS)_func.tsv > $(HOLD_REPORT).tsv)
+	$(PYTHON) scripts/hold_report.py $(FINAL_NETLIST) --corner FF --out $(HOLD_REPORT).rpt \
+	  --func $(if $(HOLD_EDIT),$(HOLD_REPORT).tsv,$(HOLD_PATHS)_func.tsv) --shift $(HOLD_PATHS)_shift.tsv
+
+$(CHECKS_DIR)/hold_paths_%.tsv: $(FINAL_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) scripts/hold_report.tcl scripts/timing_setup.tcl \
+    $(HANDOFF_SEQ_LIBS)
+	@mkdir -p $(@D)
+	NETLIST=$< SDC=$(if $(filter %_shift,$*),$(SHIFT_SDC),$(FUNC_SDC)) MODE=$(lastword $(subst _, ,$*)) \
+	  SPEF=$(SIGNOFF_PARASITICS)/$(firstword $(subst _, ,$*)).spef CORNER=$(firstword $(subst _, ,$*)) \
+	  LIBERTY="$(call handoff_libs,shift_$(if $(filter SS_%,$*),ss,ff))" OUTPUT=$@ \
+	  $(TIMER) -no_init -exit scripts/hold_report.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
 
 # power at the workload by unit and by class, from the folder of a sign-off run
 # with the power check. POWER_EDIT names a sed script that spoils its instance
