@@ -183,6 +183,49 @@ miss by 1.0 and 0.6 ps (r18); sign-off's hold at FF on their inputs passes.
 
 Hold inside the block is met by 6.9 ps at FF.
 
+``make hold-report`` counts the hold cells of the layout netlist, the
+instances named ``hold*``, by the cause of the paths that they serve. Each
+cell is followed through buffers, inverters and other hold cells to the
+register pins and output ports behind it. A cell ahead of other logic is
+taken with its worst path to every endpoint behind that logic. The worst hold
+path at FF at each endpoint, in ``func`` and for scan inputs in ``shift``,
+gives the class. A path from one bus stage to the next (``u_dlbus``, or
+``u_capture.in_*`` to ``u_capture.cap_*``) counts as bus stages, a scan input
+as scan, and a path from an input port or to an output port as port
+registers. A path whose capture clock arrives more than 10 ps after its launch
+clock, once the common part of the two trees is credited, counts as
+gated-tree skew when the two registers stand under different clock gates or
+only one of them is gated. Every other path counts as other. A cell that
+serves several classes is counted once, under the first of them in that
+order. The report fails when a path table cannot be read or when its total
+differs from the number of ``hold*`` instances. On release 1.3's layout, with
+sign-off's FF parasitics, it gave these counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Hold cells
+   * - Bus stages
+     - 505
+   * - Scan
+     - 369
+   * - Port registers
+     - 480
+   * - Gated-tree skew
+     - 1,253
+   * - Other
+     - 186
+   * - Total
+     - 2,793
+
+Of the other cells, 184 serve register inputs whose capture clock is at most
+10 ps late and 2 serve registers under the same gates. 13 cells serve
+endpoints of more than one class. The split between gated-tree skew and other
+depends on the bound, because most of those paths are captured 10 to 20 ps
+late. A bound of 5 ps puts 1,384 cells under gated-tree skew, and 15 ps puts
+706 there.
+
 Port registers
 ~~~~~~~~~~~~~~
 
