@@ -217,8 +217,8 @@ hold-report: $(HOLD_PATHS)_func.tsv $(HOLD_PATHS)_shift.tsv scripts/hold_report.
 	$(PYTHON) scripts/hold_report.py $(FINAL_NETLIST) --corner FF --out $(HOLD_REPORT).rpt \
 	  --func $(if $(HOLD_EDIT),$(HOLD_REPORT).tsv,$(HOLD_PATHS)_func.tsv) --shift $(HOLD_PATHS)_shift.tsv
 
-$(CHECKS_DIR)/hold_paths_%.tsv: $(FINAL_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) scripts/hold_report.tcl scripts/timing_setup.tcl \
-    $(HANDOFF_SEQ_LIBS)
+$(CHECKS_DIR)/hold_paths_%.tsv: $(FINAL_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) scripts/hold_report.tcl \
+    scripts/timing_setup.tcl $(HANDOFF_SEQ_LIBS)
 	@mkdir -p $(@D)
 	NETLIST=$< SDC=$(if $(filter %_shift,$*),$(SHIFT_SDC),$(FUNC_SDC)) MODE=$(lastword $(subst _, ,$*)) \
 	  SPEF=$(SIGNOFF_PARASITICS)/$(firstword $(subst _, ,$*)).spef CORNER=$(firstword $(subst _, ,$*)) \

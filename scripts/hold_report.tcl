@@ -155,9 +155,9 @@ proc describe {end_pin kind slack start_pin capture} {
       lassign [clock_tree $end_clock] capture_nodes gates
       set capture_gates [gates_text $gates]
       if {$launch ne "-"} {
-        # Pessimism on the common part of the two trees is credited back as the
+        # pessimism on the common part of the two trees is credited back as the
         # timer does. Where only the clock port is shared, the credit is taken
-        # as 0, which leaves out the port's driver delay (about 1.5 ps at FF).
+        # as 0, which leaves out the port's driver delay (about 1.5 ps at FF)
         set crpr 0.00
         foreach node $launch_nodes {
           if {$node in $capture_nodes} {
@@ -172,8 +172,8 @@ proc describe {end_pin kind slack start_pin capture} {
     $crpr $launch_gates $capture_gates
 }
 
-# The path ends are read before anything else asks the timer for arrivals,
-# which frees them.
+# the path ends are read before anything else asks the timer for arrivals,
+# which frees them
 proc worst_paths {args} {
   set found {}
   foreach path_end [find_timing_paths {*}$args -path_delay min -endpoint_path_count 1] {
@@ -218,7 +218,7 @@ foreach cell $holds {
   set served [dict get $endpoints $name]
   set written 0
 
-  # a cell ahead of logic is taken with its worst path to every endpoint behind that logic
+  # a cell ahead of logic is taken with its worst path to every endpoint behind it
   if {$name in $through_logic} {
     set output_pin [get_pins -of_objects $cell -filter "direction == output"]
     dict for {endpoint found} [worst_paths -through $output_pin -group_path_count 100000] {
