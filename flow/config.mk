@@ -76,9 +76,11 @@ export PORT_CLOCK_LEADS = first 34 middle 34 last 15
 # Hold is repaired where it misses, never padded. At a margin of zero or more
 # the repair also pads every end that meets hold narrowly, which took 2,862
 # cells in run r22 where about 300 ends missed. After the tree the misses are
-# repaired to CTS_HOLD_MARGIN, and later stages mend only real misses.
+# repaired to CTS_HOLD_MARGIN, at global route to just under zero, and on the
+# routed layout to ECO_HOLD_MARGIN against the difference in extraction.
 export HOLD_SLACK_MARGIN = -0.01
 export CTS_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN = 2
 # delay cells for hold repair after the tree (flow/cts_repair.tcl)
 export HOLD_DELAY_CELLS = $(foreach vt,L SL,$(foreach n,1 2 3 4,HB$(n)xp67_ASAP7_75t_$(vt)))
 export VT_SETUP_FLOOR = 60

@@ -49,13 +49,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# On the routed design hold is mended only where it fails. A margin of zero
-# or more also pads every narrow end against coupling, which sign-off does
-# not count, and with no end failing that cost 1,400 buffers and left setup
-# at -17 ps once routed.
+# On the routed design hold is mended only where it misses ECO_HOLD_MARGIN,
+# which covers the difference between this extraction and sign-off's. Ends
+# that meet it get no padding, which at any margin of zero or more would also
+# pad every narrow end against coupling: with no end failing, that cost 1,400
+# buffers and left setup at -17 ps once routed.
 global_route -start_incremental
 repair_timing_helper -setup
-repair_timing -hold -hold_margin -0.1 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verbose
 
 # Only new and resized cells move, so that the rest keeps its wires.
 set locked {}
@@ -71,7 +72,17 @@ foreach inst [$block getInsts] {
     incr changed
   }
 }
-detailed_placement
+# Where the new cells find no free site among locked neighbours, as between
+# the dense bus stages, the neighbours may move too, and their nets are
+# rerouted below.
+if {[catch {detailed_placement} message]} {
+  puts "eco: $message, placing again with every cell free"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set locked {}
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -250,6 +250,45 @@ for {set first 0} {$first < [llength $ranked]} {incr first $slice} {
  setup [format %.1f [worst_slack max]] ps, hold [format %.1f [worst_slack min]] ps"
 }
 
+# A swap can also slow a path that holds none of its cells, by the load that
+# it puts on a net of the path or on the clock net of the path's registers.
+# While setup stands under the guard below, every swapped cell on the nets
+# and clock nets of the paths under it goes back.
+set setup_guard [expr {min($setup_before - 1.0, $setup_floor)}]
+for {set round 0} {$round < 10 && [worst_slack max] < $setup_guard} {incr round} {
+  set undone 0
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_guard -group_path_count 1000 \
+      -endpoint_path_count 1] {
+    set cells {}
+    set points [get_property $path points]
+    foreach point $points {
+      set pin [get_property $point pin]
+      foreach net [get_nets -quiet -of_objects $pin] {
+        foreach other [get_pins -quiet -of_objects $net] {
+          lappend cells [sta::sta_to_db_inst [get_property $other instance]]
+        }
+      }
+    }
+    foreach point [list [lindex $points 0] [lindex $points end]] {
+      set inst [sta::sta_to_db_inst [get_property [get_property $point pin] instance]]
+      if {$inst != "NULL"} {
+        lappend cells {*}[clock_neighbours $inst]
+      }
+    }
+    foreach inst $cells {
+      if {$inst != "NULL" && [dict exists $swapped [$inst getName]]} {
+        swap $inst faster
+        incr undone
+      }
+    }
+  }
+  incr taken_back $undone
+  puts "vt: setup guard round [expr {$round + 1}], $undone taken back, setup [format %.1f [worst_slack max]] ps"
+  if {!$undone} {
+    break
+  }
+}
+
 # drive limits after the swap
 set electrical_before $electrical
 set electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
@@ -273,7 +312,7 @@ puts "vt: slew, capacitance and fanout violations [join $electrical_before /] be
 # new drive violations, stops here. Both may move by a fraction of a
 # picosecond, setup under its floor and hold above the margin, since every
 # swapped register changes the load of its clock net.
-if {$setup_after < min($setup_before - 1.0, $setup_floor)} {
+if {$setup_after < $setup_guard} {
   error "vt: worst setup slack went from $setup_before to $setup_after ps"
 }
 if {$hold_after < min($hold_before, $::env(HOLD_SLACK_MARGIN))} {
