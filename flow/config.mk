@@ -59,6 +59,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # lead of each SRAM clock over the earliest register on its inputs at FF, in
 # ps, against the plan's 45 at sign-off
 export SRAM_CLOCK_LEAD = 50
+# Branches of the core tree earlier than the 90th percentile of the gated
+# registers' arrivals at SS get delay buffers in front of their gate, or of
+# their ungated registers, each worth about CLOCK_BALANCE_STEP ps
+# (flow/clock_balance.tcl).
+export CLOCK_BALANCE_TARGET = 0.9
+export CLOCK_BALANCE_STEP = 12
+export CLOCK_BALANCE_CELL = BUFx2_ASAP7_75t_L
 export GATE_CLUSTER_SIZE = 20
 export GATE_CLUSTER_SPAN = 30
 export GATE_CLONE_CELL = ICGx4_ASAP7_75t_L

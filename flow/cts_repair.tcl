@@ -230,6 +230,10 @@ proc leaf_delay {kind} {
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
+if {$::env(CLOCK_BALANCE_TARGET) ne ""} {
+  source $::env(BLOCK_FLOW)/clock_balance.tcl
+}
+
 set ::port_leaves $port_leaves
 set ::sram_drivers [sram_drivers $sram_clocks]
 for {set round 0} {$round < 3} {incr round} {
