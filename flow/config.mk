@@ -59,13 +59,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # lead of each SRAM clock over the earliest register on its inputs at FF, in
 # ps, against the plan's 45 at sign-off
 export SRAM_CLOCK_LEAD = 50
-# Branches of the core tree earlier than the 90th percentile of the gated
-# registers' arrivals at SS get delay buffers in front of their gate, or of
-# their ungated registers, each worth about CLOCK_BALANCE_STEP ps
-# (flow/clock_balance.tcl).
-export CLOCK_BALANCE_TARGET = 0.9
-export CLOCK_BALANCE_STEP = 12
-export CLOCK_BALANCE_CELL = BUFx2_ASAP7_75t_L
+# The capture gate of the worst setup path takes a delay buffer while that
+# path is launched more than CLOCK_SKEW_LIMIT ps later than it is captured
+# (flow/clock_skew.tcl). A window of 20 ps and a limit of -5 ps delayed ten
+# gates and took 1,399 hold cells after the tree (run r24).
+export CLOCK_SKEW_WINDOW = 0
+export CLOCK_SKEW_LIMIT = 0
+export CLOCK_SKEW_RESERVE = 15
+export CLOCK_SKEW_ROUNDS = 40
+export CLOCK_SKEW_CELL = BUFx2_ASAP7_75t_L
 export GATE_CLUSTER_SIZE = 20
 export GATE_CLUSTER_SPAN = 30
 export GATE_CLONE_CELL = ICGx4_ASAP7_75t_L

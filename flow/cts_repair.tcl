@@ -230,10 +230,6 @@ proc leaf_delay {kind} {
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
-if {$::env(CLOCK_BALANCE_TARGET) ne ""} {
-  source $::env(BLOCK_FLOW)/clock_balance.tcl
-}
-
 set ::port_leaves $port_leaves
 set ::sram_drivers [sram_drivers $sram_clocks]
 for {set round 0} {$round < 3} {incr round} {
@@ -248,6 +244,10 @@ for {set round 0} {$round < 3} {incr round} {
 # and took 245.
 lead_port middle [dict get $targets middle] [list leaf_delay middle] $x $y $first_lead
 lead_port last [dict get $targets last] [list leaf_delay last] $x $y
+
+if {$::env(CLOCK_SKEW_ROUNDS) > 0} {
+  source $::env(BLOCK_FLOW)/clock_skew.tcl
+}
 
 global_route -start_incremental
 source $::env(BLOCK_FLOW)/scan_restitch.tcl

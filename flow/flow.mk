@@ -120,7 +120,7 @@ $(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/3_3_place_gp.odb flow/spares.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # clock tree
-$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb flow/cts_detach.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/scan_restitch.tcl \
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb flow/cts_detach.tcl flow/cts_repair.tcl flow/clock_skew.tcl flow/scan_restitch.tcl \
     flow/scan_procs.tcl flow/gate_clone.tcl flow/config.mk
 	$(ORFS) do-4_1_cts do-4_cts
 
