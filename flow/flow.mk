@@ -3,9 +3,8 @@ ifeq ($(filter %tools/tools.mk,$(MAKEFILE_LIST)),)
 endif
 
 PNR_DIR ?= build/pnr
-PNR_THREADS ?= 8
-BASE_NETLIST ?= eco/base/garwolin_bmt.v
-SYNTH_NETLIST ?= $(BASE_NETLIST)
+PNR_THREADS ?= 4
+SYNTH_NETLIST ?= build/synth/garwolin_bmt.v
 PNR_SDC ?= $(if $(FLOW_SDC),$(FLOW_SDC),constraints/flow.sdc)
 FUNC_SDC ?= constraints/func.sdc
 PNR_CELL_AREA ?=
@@ -516,14 +515,14 @@ ECO_NETLIST = build/eco/garwolin_bmt$(ECO_CASE).v
 
 eco-nets: $(ECO_NETS)
 
-$(ECO_NETS): $(BASE_NETLIST) eco/find_nets.py
-	$(PYTHON) eco/find_nets.py $(BASE_NETLIST) --liberty $(call corner_libs,SS) --out $@
+$(ECO_NETS): $(SYNTH_NETLIST) eco/find_nets.py
+	$(PYTHON) eco/find_nets.py $(SYNTH_NETLIST) --liberty $(call corner_libs,SS) --out $@
 
-$(ECO_NETLIST): $(BASE_NETLIST) $(ECO_PATCH) flow/eco_procs.tcl flow/eco_netlist.tcl $(ECO_PATCH_EDIT) | pnr-tool
+$(ECO_NETLIST): $(SYNTH_NETLIST) $(ECO_PATCH) flow/eco_procs.tcl flow/eco_netlist.tcl $(ECO_PATCH_EDIT) | pnr-tool
 	@mkdir -p $(@D)
 	patch=$(ECO_PATCH); \
 	  $(if $(ECO_PATCH_EDIT),sed -f $(ECO_PATCH_EDIT) $(ECO_PATCH) > $(@:.v=.patch.tcl) && patch=$(@:.v=.patch.tcl);) \
-	  LEFS="$(PNR_LEFS)" BASE_NETLIST=$(BASE_NETLIST) ECO_PATCH=$$patch NETLIST_FILE=$@ \
+	  LEFS="$(PNR_LEFS)" BASE_NETLIST=$(SYNTH_NETLIST) ECO_PATCH=$$patch NETLIST_FILE=$@ \
 	  $(PNR_RUN) flow/eco_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep -E '^(signal|move|gate|tie) ' $@.log
 
