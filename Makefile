@@ -6,20 +6,20 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_RUN := signoff run $(SIGNOFF_CONFIG) -j 4
 .DEFAULT_GOAL := all
 
-include tools/tools.mk
-include flow/flow.mk
-
-.PHONY: all lint model-test bench mutants coverage synth equivalence equivalence-layout equivalence-eco early early-synth \
-        floorplan-check ci signoff
-.DELETE_ON_ERROR:
-
-all: synth
-
 # a stamp is rewritten only when the content of its inputs changes, so a stage
 # is redone for new content and never for a new date alone
 stamp = $(strip $(shell mkdir -p build/stamps; f=build/stamps/$(1); \
   { sha256sum /dev/null $(sort $(2)); echo '$(3)'; } > $$f.new 2>&1; \
   if cmp -s $$f.new $$f; then rm $$f.new; else mv $$f.new $$f; fi; echo $$f))
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: all lint model-test bench mutants coverage synth equivalence equivalence-layout early early-synth \
+        floorplan-check ci signoff
+.DELETE_ON_ERROR:
+
+all: synth
 
 SIGNOFF_INPUTS := design.json $(SIGNOFF_CONFIG) signoff/$(TOP).limits.toml $(wildcard signoff/pending)
 BENCH_INPUTS := $(RTL) $(SIGNOFF_INPUTS) $(wildcard macros/*.sv tb/*.sv tb/pending tests/cases/*)
@@ -181,8 +181,27 @@ case-diff:
 	    > $(CASE_DIFF_DIR)/report.txt 2>&1; \
 	  status=$$?; cat $(CASE_DIFF_DIR)/report.txt; exit $$status
 
-checks: fourstate fourstate-netlist netlist-check scan-shift loop-report clock-report \
-  handoff-sdc-check views-readback lef-pin-check views-manifest-check revision-check spare-check
+# Each step runs whatever the others gave, and the run ends with a line for
+# each step and one for the whole.
+define run_steps
+@passed=0; failed=0; summary=; \
+for step in $(1); do \
+  if $(MAKE) --no-print-directory $$step; then result=PASS; passed=$$((passed + 1)); \
+  else result=FAIL; failed=$$((failed + 1)); fi; \
+  summary="$$summary $$step=$$result"; \
+done; \
+echo; for entry in $$summary; do printf '%-28s %s\n' "$${entry%=*}" "$${entry##*=}"; done; \
+if [ $$failed -eq 0 ]; then overall=PASS; else overall=FAIL; fi; \
+printf '%-28s %s\n' "$(2)" $$overall; \
+echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+endef
+
+# the project's checks of the final layout and its views
+CHECKS := fourstate fourstate-netlist netlist-check scan-shift loop-report clock-report handoff-sdc-check \
+  views-readback lef-pin-check views-manifest-check revision-check spare-check
+
+checks:
+	$(call run_steps,$(CHECKS),checks)
 
 # checks of the placed netlist in CI
 netlist-check-ci:
@@ -191,49 +210,77 @@ netlist-check-ci:
 
 # the revision ties and spares of the stages that CI builds
 revision-check-ci:
-	$(MAKE) --no-print-directory revision-check REVISION_STAGES="2_1_floorplan 2_floorplan 3_3_place_gp" \
-	  REVISION_ECO_STAGES=
+	$(MAKE) --no-print-directory revision-check REVISION_STAGES="2_1_floorplan 2_floorplan 3_3_place_gp"
 
 spare-check-ci:
-	$(MAKE) --no-print-directory spare-check SPARE_STAGES=3_place SPARE_ECO_STAGES=
+	$(MAKE) --no-print-directory spare-check SPARE_STAGES=3_place
 
 # continuous integration
 CI_STEPS := lint model-test bench mutants coverage case-diff fourstate synth place-ci equivalence-layout early \
   floorplan-check netlist-check-ci revision-check-ci spare-check-ci
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	$(call run_steps,$(CI_STEPS),ci)
 
-# The ECO's report takes its figures from the frozen check of a sign-off run,
-# and is written even when that check fails, which then fails it.
-ECO_REPORT = $(ECO_REPORTS)/eco_report.txt
-eco_report = $(PYTHON) eco/report.py --base $(BASE_DEF) --eco $(ECO_DEF) --patch $(ECO_LISTING) \
-  --frozen $(1)/report.json --out $(ECO_REPORT).new && mv $(ECO_REPORT).new $(ECO_REPORT)
-
-# whole sign-off, outside CI, with SIGNOFF_FLAGS = --record after a change
-# that moves the figures and --release for a release. The base layout is
-# built from the committed netlist and the ECO variant from it, and sign-off
-# reads the ECO variant. The project's checks read sign-off's parasitics, so
-# they follow its run, and all of them run even when the first fails.
+# Whole sign-off, outside CI, with SIGNOFF_FLAGS = --record after a change
+# that moves the figures and --release for a release. The project's checks
+# read sign-off's parasitics, so they follow its run, and each ECO is built
+# and signed off after them.
 SIGNOFF_FLAGS ?=
 
-signoff: synth place $(BASE_DEF) eco-metal views
-	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=1; \
-	$(call eco_report,build/signoff/$(TOP)) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	exit $$status
+.PHONY: signoff signoff-run checks netlist-check-ci revision-check-ci spare-check-ci
 
-# the ECO's report alone, from a run of the frozen check
-ECO_FROZEN_DIR = build/signoff/eco_frozen
+signoff: synth place final gds
+	$(call run_steps,views signoff-run $(CHECKS) $(ECOS:%=eco-signoff-%),signoff)
 
-.PHONY: eco-report
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)
 
-eco-report: $(BASE_DEF) $(ECO_DEF) $(ECO_GDS) $(ECO_LISTING) eco/report.py $(SIGNOFF_INPUTS)
-	status=0; $(SIGNOFF_RUN) --only frozen --out $(ECO_FROZEN_DIR) || status=1; \
-	  $(call eco_report,$(ECO_FROZEN_DIR)) || status=1; \
-	  exit $$status
+# An ECO has its own sign-off configuration, signoff/garwolin_bmt_NAME.toml.
+# With an rtl.patch its design file is the copy's, written here with every
+# path leading into the copy, so that sign-off reads the patched RTL and
+# tests while the locked files are still compared in place.
+ECO_CONFIG ?= signoff/garwolin_bmt_$(ECO).toml
+ECO_SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_DIR = build/signoff/garwolin_bmt_$(ECO)
+ECO_DESIGN = $(if $(ECO_RTL_PATCH),$(ECO_BUILD)/design.json)
+ECO_STEPS := equivalence-eco eco-signoff-run eco-report eco-revision-check eco-spare-check
+
+.PHONY: equivalence-eco eco-signoff eco-signoff-run eco-report eco-revision-check eco-spare-check
+
+$(ECO_BUILD)/design.json: $(ECO_TREE)/applied eco/design.py
+	$(PYTHON) eco/design.py $(ECO_TREE) --out $@
+
+# the patch on the main layout's netlist, against the patched RTL
+equivalence-eco: eco-name $(ECO_NETLIST) $(ECO_SYNTH)
+ifneq ($(ECO_RTL_PATCH),)
+	$(eco_tree_make) equivalence EQUIVALENCE_NETLIST=$(abspath $(ECO_NETLIST)) EQUIVALENCE_NAME=eco$(ECO_CASE)
+else
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO_NETLIST) EQUIVALENCE_NAME=$(ECO_VARIANT)$(ECO_CASE)
+endif
+
+eco-signoff: eco
+	$(call run_steps,$(ECO_STEPS),eco $(ECO))
+
+eco-signoff-%:
+	$(MAKE) --no-print-directory eco-signoff ECO=$*
+
+eco-signoff-run: eco-name $(ECO_DEF) $(ECO_GDS) $(ECO_SYNTH) $(ECO_DESIGN) $(ECO_CONFIG)
+	signoff run $(ECO_CONFIG) -j 4 --out $(ECO_SIGNOFF_DIR) $(ECO_SIGNOFF_FLAGS)
+
+# The ECO's report takes its figures from the frozen check of the ECO's
+# sign-off run, and is written even when that check fails, which then fails it.
+ECO_REPORT = $(ECO_REPORTS)/eco_report.txt
+
+eco-report: eco-name $(FINAL_DEF) $(ECO_DEF) $(ECO_LISTING) eco/report.py
+	$(PYTHON) eco/report.py --base $(FINAL_DEF) --eco $(ECO_DEF) --patch $(ECO_LISTING) \
+	  --frozen $(ECO_SIGNOFF_DIR)/report.json --out $(ECO_REPORT).new
+	mv $(ECO_REPORT).new $(ECO_REPORT)
+
+eco-revision-check: eco-name
+	$(MAKE) --no-print-directory revision-check REVISION_STAGES= REVISION_ECO_STAGES=6_final \
+	  REVISION_CHECK_DIR=build/checks/revision_$(ECO_VARIANT)
+
+eco-spare-check: eco-name
+	$(MAKE) --no-print-directory spare-check SPARE_STAGES= SPARE_ECO_STAGES=6_final \
+	  SPARE_CHECK_DIR=build/checks/spares_$(ECO_VARIANT)

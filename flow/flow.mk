@@ -14,14 +14,7 @@ PYTHON ?= python3
 PNR_RESULTS = $(PNR_DIR)/results/asap7/garwolin_bmt/base
 PNR_REPORTS = $(PNR_DIR)/reports/asap7/garwolin_bmt/base
 
-# Release 1.3 is a metal-only ECO on the base layout of release 1.2, built as a
-# flow variant of its own. The delivered layout, its views and the checks are
-# the ECO variant's.
-ECO_RESULTS = $(PNR_DIR)/results/asap7/garwolin_bmt/eco
-ECO_REPORTS = $(PNR_DIR)/reports/asap7/garwolin_bmt/eco
-ECO_LOGS = $(PNR_DIR)/logs/asap7/garwolin_bmt/eco
-LAYOUT_RESULTS = $(ECO_RESULTS)
-ECO_LISTING = $(ECO_REPORTS)/eco_patch.txt
+LAYOUT_RESULTS = $(PNR_RESULTS)
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
 PNR_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -45,7 +38,7 @@ pnr_script = /usr/bin/time -a -o $(PNR_LOGS)/$(2).log \
   $(ORFS) run RUN_SCRIPT=$(abspath flow/$(1)) RUN_LOG_NAME_STEM=$(2)
 eco_script = /usr/bin/time -a -o $(ECO_LOGS)/$(2).log \
   -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.' \
-  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/$(1)) RUN_LOG_NAME_STEM=$(2)
+  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/$(1)) RUN_LOG_NAME_STEM=$(2)
 
 $(PNR_REPORTS)/%.rpt: export PNR_SLOW_LIBS = $(call corner_libs,SS)
 $(PNR_REPORTS)/%.rpt: export PNR_FAST_LIBS = $(call corner_libs,FF)
@@ -56,14 +49,12 @@ $(PNR_REPORTS)/%.rpt: export REPORTS_DIR = $(abspath $(PNR_REPORTS))
 PLACED_DEF = $(PNR_RESULTS)/3_3_place_gp.def
 FLOW_NETLIST = $(PNR_RESULTS)/3_3_place_gp.v
 FLOORPLAN_CHECK = $(MAKE) --no-print-directory check-floorplan
-BASE_DEF = $(PNR_RESULTS)/6_final.def
-BASE_GDS = $(PNR_RESULTS)/6_final.gds
 FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
 FINAL_GDS = $(LAYOUT_RESULTS)/6_final.gds
 FINAL_NETLIST = $(LAYOUT_RESULTS)/6_final.v
 VIEWS_DIR ?= build/views
 
-.PHONY: floorplan place place-ci place-picture check-floorplan pnr-tool cts grt route eco vt final gds \
+.PHONY: floorplan place place-ci place-picture check-floorplan pnr-tool cts grt route repair vt final gds \
   views route-picture pnr-times
 
 pnr-tool:
@@ -76,10 +67,10 @@ place-picture: runs/place.png
 cts: $(PNR_RESULTS)/4_cts.def $(PNR_REPORTS)/cts_timing.rpt
 grt: $(PNR_RESULTS)/5_1_grt.def $(PNR_REPORTS)/grt_timing.rpt
 route: $(PNR_RESULTS)/5_route.def $(PNR_REPORTS)/route_timing.rpt
-eco: $(PNR_RESULTS)/5_4_eco.def $(PNR_REPORTS)/eco_timing.rpt
+repair: $(PNR_RESULTS)/5_4_eco.def $(PNR_REPORTS)/eco_timing.rpt
 vt: $(PNR_RESULTS)/5_5_vt.def $(PNR_REPORTS)/vt_timing.rpt
-final: $(BASE_DEF) $(PNR_RESULTS)/6_final.v $(PNR_REPORTS)/final_timing.rpt
-gds: $(BASE_GDS)
+final: $(FINAL_DEF) $(FINAL_NETLIST) $(PNR_REPORTS)/final_timing.rpt
+gds: $(FINAL_GDS)
 route-picture: runs/route.png
 
 # netlist and constraints
@@ -159,7 +150,7 @@ $(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/5_5_vt.odb flow/final.tcl
 $(PNR_RESULTS)/6_final.sdc $(PNR_RESULTS)/6_final_slow.spef $(PNR_RESULTS)/6_final_fast.spef: \
   $(PNR_RESULTS)/6_final.odb ;
 
-$(BASE_GDS): $(BASE_DEF)
+$(FINAL_GDS): $(FINAL_DEF)
 	$(ORFS) do-gds
 
 # hand-off views, each mode and corner in a session of its own
@@ -209,7 +200,7 @@ VIEW_LIBS = $(VIEW_NAMES:%=$(LAYOUT_RESULTS)/garwolin_bmt_%.lib)
 
 $(VIEW_LIBS): $(LAYOUT_RESULTS)/garwolin_bmt_%.lib: $(LAYOUT_RESULTS)/6_final.odb $(HANDOFF_DIR)/%.model.sdc \
     flow/views.tcl
-	$(call eco_script,views.tcl,6_views_$*) CORNERS=$(call view_flow_corner,$*) VIEW_NAME=$* \
+	$(call pnr_script,views.tcl,6_views_$*) CORNERS=$(call view_flow_corner,$*) VIEW_NAME=$* \
 	  VIEW_SDC=$(abspath $(HANDOFF_DIR)/$*.model.sdc)
 
 $(LAYOUT_RESULTS)/garwolin_bmt.lef: $(LAYOUT_RESULTS)/garwolin_bmt_func_ss.lib ;
@@ -387,18 +378,19 @@ $(PNR_REPORTS)/final_timing.rpt: $(PNR_RESULTS)/6_final.odb flow/report_timing.t
 	mv $@.log $@
 
 # The revision bits' tie cells, in each stage's database from the floorplan
-# on, and the value that they give: the base's stages that of BASE_COMMIT's
-# RTL, the ECO variant's that of the current RTL. REVISION_EDIT names a Tcl
-# script that spoils each database first, to show that the check fails.
+# on, and the value that they give, which is the revision of the RTL that the
+# layout was built from. With ECO set, REVISION_ECO_STAGES are the ECO
+# variant's, against the revision of the patched RTL. REVISION_EDIT names a
+# Tcl script that spoils each database first, to show that the check fails.
 REVISION_STAGES ?= 2_1_floorplan 2_floorplan 3_3_place_gp 3_place 4_cts 5_route 5_4_eco 5_5_vt 6_final
-REVISION_ECO_STAGES ?= 6_final
+REVISION_ECO_STAGES ?=
 REVISION_EDIT ?=
 REVISION_CHECK_DIR = build/checks/revision$(if $(REVISION_EDIT),_$(basename $(notdir $(REVISION_EDIT))))
 revision_in = sed -n 's/.*ID_REVISION = 8.h\([0-9A-Fa-f]*\);.*/\1/p'
-BASE_REVISION = $(shell $(if $(BASE_COMMIT),git show $(BASE_COMMIT):rtl/bmt_pkg.sv,cat rtl/bmt_pkg.sv) | $(revision_in))
-ECO_REVISION = $(shell $(revision_in) rtl/bmt_pkg.sv)
-revision_databases = $(foreach stage,$(REVISION_STAGES),$(PNR_RESULTS)/$(stage).odb:$(stage):$(BASE_REVISION)) \
-  $(foreach stage,$(REVISION_ECO_STAGES),$(ECO_RESULTS)/$(stage).odb:eco_$(stage):$(ECO_REVISION))
+LAYOUT_REVISION = $(shell $(revision_in) rtl/bmt_pkg.sv)
+ECO_REVISION = $(shell $(revision_in) $(ECO_SOURCE)/rtl/bmt_pkg.sv)
+revision_databases = $(foreach stage,$(REVISION_STAGES),$(PNR_RESULTS)/$(stage).odb:$(stage):$(LAYOUT_REVISION)) \
+  $(foreach stage,$(REVISION_ECO_STAGES),$(ECO_RESULTS)/$(stage).odb:$(ECO_VARIANT)_$(stage):$(ECO_REVISION))
 
 .PHONY: revision-check
 
@@ -419,11 +411,11 @@ revision-check: $(REVISION_STAGES:%=$(PNR_RESULTS)/%.odb) $(REVISION_ECO_STAGES:
 # outputs alone. SPARE_EDIT names a Tcl script that spoils each database
 # first, to show that the check fails.
 SPARE_STAGES ?= 3_place 4_cts 5_route 5_4_eco 5_5_vt 6_final
-SPARE_ECO_STAGES ?= 6_final
+SPARE_ECO_STAGES ?=
 SPARE_EDIT ?=
 SPARE_CHECK_DIR = build/checks/spares$(if $(SPARE_EDIT),_$(basename $(notdir $(SPARE_EDIT))))
 spare_databases = $(foreach stage,$(SPARE_STAGES),$(PNR_RESULTS)/$(stage).odb:$(stage)) \
-  $(foreach stage,$(SPARE_ECO_STAGES),$(ECO_RESULTS)/$(stage).odb:eco_$(stage))
+  $(foreach stage,$(SPARE_ECO_STAGES),$(ECO_RESULTS)/$(stage).odb:$(ECO_VARIANT)_$(stage))
 
 .PHONY: spare-check
 
@@ -435,7 +427,7 @@ spare-check: $(SPARE_STAGES:%=$(PNR_RESULTS)/%.odb) $(SPARE_ECO_STAGES:%=$(ECO_R
 	  || { grep -E '^(FAULT|SPARES|Error)' $(SPARE_CHECK_DIR)/placed.rpt; exit 1; }
 	@status=0; for entry in $(spare_databases); do \
 	  database=$${entry%:*}; stage=$${entry##*:}; used=; \
-	  case $$stage in eco_*) used=$$(sed -n 's/^gate [^:]*: \(spare_[^ ]*\) .*/\1/p' $(ECO_LISTING));; esac; \
+	  case $$stage in $(ECO_VARIANT)_*) used=$$(sed -n 's/^gate [^:]*: \(spare_[^ ]*\) .*/\1/p' $(ECO_LISTING));; esac; \
 	  ODB_FILE=$$database OUTPUT=$(SPARE_CHECK_DIR)/$$stage.txt USED_SPARES="$$used" \
 	    $(if $(SPARE_EDIT),EDIT=$(abspath $(SPARE_EDIT))) \
 	    $(OPENROAD_EXE) -exit -no_init flow/check_spares.tcl > $(SPARE_CHECK_DIR)/$$stage.rpt 2>&1 || status=1; \
@@ -500,44 +492,81 @@ lef-pin-check: $(VIEWS_MANIFEST) $(PIN_TABLE) scripts/lef_pins.py $(LEF_PIN_EDIT
 	    > $(LEF_PIN_CHECK_DIR)/report.txt 2>&1; \
 	  status=$$?; cat $(LEF_PIN_CHECK_DIR)/report.txt; exit $$status
 
-# Metal-only ECO of release 1.3 on the base layout, whose gates eco/patch.tcl
-# gives. The patched netlist is the base netlist with those gates as new cells,
-# for the equivalence check before layout. ECO_PATCH_EDIT names a sed script
-# that spoils a copy of the patch first, to show that the check fails.
-ECO_PATCH = eco/patch.tcl
-ECO_NETS = eco/find_nets.txt
-ECO_PATCH_EDIT ?=
-ECO_CASE = $(if $(ECO_PATCH_EDIT),_$(basename $(notdir $(ECO_PATCH_EDIT))))
-ECO_NETLIST = build/eco/garwolin_bmt$(ECO_CASE).v
-
-# nets of the base netlist that carry the signals of the change, by simulation
-.PHONY: eco-nets
-
-eco-nets: $(ECO_NETS)
-
-$(ECO_NETS): $(SYNTH_NETLIST) eco/find_nets.py
-	$(PYTHON) eco/find_nets.py $(SYNTH_NETLIST) --liberty $(call corner_libs,SS) --out $@
-
-$(ECO_NETLIST): $(SYNTH_NETLIST) $(ECO_PATCH) flow/eco_procs.tcl flow/eco_netlist.tcl $(ECO_PATCH_EDIT) | pnr-tool
-	@mkdir -p $(@D)
-	patch=$(ECO_PATCH); \
-	  $(if $(ECO_PATCH_EDIT),sed -f $(ECO_PATCH_EDIT) $(ECO_PATCH) > $(@:.v=.patch.tcl) && patch=$(@:.v=.patch.tcl);) \
-	  LEFS="$(PNR_LEFS)" BASE_NETLIST=$(SYNTH_NETLIST) ECO_PATCH=$$patch NETLIST_FILE=$@ \
-	  $(PNR_RUN) flow/eco_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
-	grep -E '^(signal|move|gate|tie) ' $@.log
-
-# The ECO variant starts from a copy of the base's final database. Its last
-# stage is the final stage of the base, and the GDS rule is the base's too.
+# Metal-only ECOs on the main layout's routed database. ECO NAME is the
+# folder eco/NAME: patch.tcl gives its edits in the commands of
+# flow/eco_procs.tcl, and an optional rtl.patch changes the RTL and the tests
+# in a copy of the tree under build/eco/NAME, which is synthesized and held
+# to the ECO. Every folder with a patch.tcl is an ECO of make signoff.
+ECO ?=
+ECOS := $(patsubst eco/%/patch.tcl,%,$(wildcard eco/*/patch.tcl))
+ECO_DIR ?= eco/$(ECO)
+ECO_PATCH = $(ECO_DIR)/patch.tcl
+ECO_RTL_PATCH = $(if $(ECO),$(wildcard $(ECO_DIR)/rtl.patch))
+ECO_BUILD = build/eco/$(ECO)
+ECO_TREE = $(ECO_BUILD)/tree
+ECO_SOURCE = $(if $(ECO_RTL_PATCH),$(ECO_TREE),.)
+ECO_SYNTH = $(if $(ECO_RTL_PATCH),$(ECO_TREE)/build/synth/garwolin_bmt.v,build/synth/garwolin_bmt.v)
+ECO_VARIANT = eco_$(ECO)
+ECO_RESULTS = $(PNR_DIR)/results/asap7/garwolin_bmt/$(ECO_VARIANT)
+ECO_REPORTS = $(PNR_DIR)/reports/asap7/garwolin_bmt/$(ECO_VARIANT)
+ECO_LOGS = $(PNR_DIR)/logs/asap7/garwolin_bmt/$(ECO_VARIANT)
+ECO_LISTING = $(ECO_REPORTS)/eco_patch.txt
 ECO_DEF = $(ECO_RESULTS)/6_final.def
 ECO_GDS = $(ECO_RESULTS)/6_final.gds
 ECO_FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
 
-.PHONY: eco-metal eco-global-route
+# the tree's own make, which must not take this ECO for one of its own
+eco_tree_make = $(MAKE) --no-print-directory -C $(ECO_TREE) ECO= ECO_DIR= ECO_CONFIG=
 
-eco-metal: $(ECO_DEF) $(ECO_FINAL_NETLIST) $(ECO_GDS) $(ECO_REPORTS)/final_timing.rpt
+.PHONY: eco eco-name eco-tree eco-synth eco-netlist eco-global-route
 
+eco-name:
+	@test -n "$(ECO)" || { echo "ECO names no ECO; the ECOs are: $(or $(ECOS),none)"; exit 1; }
+	@test -f $(ECO_PATCH) || { echo "ECO $(ECO) has no $(ECO_PATCH)"; exit 1; }
+
+eco: eco-name $(ECO_DEF) $(ECO_FINAL_NETLIST) $(ECO_GDS) $(ECO_REPORTS)/final_timing.rpt
+
+# The copy holds the tracked files as they stand in the work tree, so that an
+# ECO can be tried before it is committed.
+ifneq ($(ECO_RTL_PATCH),)
+eco-tree: $(ECO_TREE)/applied
+eco-synth: $(ECO_SYNTH)
+
+$(ECO_TREE)/applied: $(ECO_RTL_PATCH) $(call stamp,eco_tree_$(ECO),$(shell git ls-files))
+	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
+	git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(ECO_TREE)
+	patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch < $(ECO_RTL_PATCH)
+	touch $@
+
+$(ECO_SYNTH): $(ECO_TREE)/applied
+	$(eco_tree_make) synth
+else
+eco-tree:
+eco-synth: $(ECO_SYNTH)
+endif
+
+# The patch on the main layout's netlist, with each gate as a new cell, for
+# the equivalence check before any wire changes. ECO_PATCH_EDIT names a sed
+# script that spoils a copy of the patch first, to show that the check fails.
+ECO_PATCH_EDIT ?=
+ECO_CASE = $(if $(ECO_PATCH_EDIT),_$(basename $(notdir $(ECO_PATCH_EDIT))))
+ECO_NETLIST = $(ECO_BUILD)/garwolin_bmt$(ECO_CASE).v
+
+eco-netlist: eco-name $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(FINAL_NETLIST) $(ECO_PATCH) flow/eco_procs.tcl flow/eco_netlist.tcl $(ECO_PATCH_EDIT) | pnr-tool
+	@mkdir -p $(@D)
+	patch=$(ECO_PATCH); \
+	  $(if $(ECO_PATCH_EDIT),sed -f $(ECO_PATCH_EDIT) $(ECO_PATCH) > $(@:.v=.patch.tcl) && patch=$(@:.v=.patch.tcl);) \
+	  LEFS="$(PNR_LEFS)" BASE_NETLIST=$(FINAL_NETLIST) ECO_PATCH=$$patch NETLIST_FILE=$@ \
+	  $(PNR_RUN) flow/eco_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep -E '^(signal|move|gate|tie) ' $@.log
+
+# The ECO variant starts from a copy of the main layout's final database. Its
+# last stage is the main layout's final stage, and the GDS rule is the main
+# layout's too.
 $(ECO_RESULTS)/6_0_base.odb $(ECO_RESULTS)/6_0_base.sdc: $(PNR_RESULTS)/6_final.odb $(PNR_RESULTS)/6_final.sdc
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	cp $(PNR_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
 	cp $(PNR_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc
 
@@ -546,10 +575,10 @@ $(ECO_RESULTS)/5_6_eco_metal.odb: $(ECO_RESULTS)/6_0_base.odb $(PNR_RESULTS)/6_f
 	$(call eco_script,eco_metal.tcl,5_6_eco_metal) BASE_RESULTS=$(abspath $(PNR_RESULTS)) \
 	  ECO_PATCH=$(abspath $(ECO_PATCH))
 
-$(ECO_RESULTS)/5_6_eco_metal.sdc $(ECO_REPORTS)/eco_patch.txt: $(ECO_RESULTS)/5_6_eco_metal.odb ;
+$(ECO_RESULTS)/5_6_eco_metal.sdc $(ECO_LISTING): $(ECO_RESULTS)/5_6_eco_metal.odb ;
 
 # the patch judged on global-route estimates alone, without detailed routing
-eco-global-route: $(ECO_RESULTS)/6_0_base.odb
+eco-global-route: eco-name $(ECO_RESULTS)/6_0_base.odb
 	$(call eco_script,eco_metal.tcl,5_6_eco_metal_grt) BASE_RESULTS=$(abspath $(PNR_RESULTS)) \
 	  ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_STOP=global_route
 
@@ -560,7 +589,7 @@ $(ECO_DEF) $(ECO_FINAL_NETLIST) $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_fina
   $(ECO_RESULTS)/6_final_fast.spef: $(ECO_RESULTS)/6_final.odb ;
 
 $(ECO_GDS): $(ECO_DEF)
-	$(ORFS) FLOW_VARIANT=eco do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 
 $(ECO_REPORTS)/final_timing.rpt: export PNR_SLOW_LIBS = $(call corner_libs,SS)
 $(ECO_REPORTS)/final_timing.rpt: export PNR_FAST_LIBS = $(call corner_libs,FF)

@@ -1,2 +1,0 @@
-/^move job_hold /d
-/^gate job_hold/d
