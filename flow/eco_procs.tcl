@@ -1,16 +1,22 @@
-# Commands of eco/patch.tcl, on the loaded block. With ::eco_spares set, each
+# Commands of an ECO's patch.tcl, on the loaded block. With ::eco_spares set, each
 # gate takes the nearest unused spare cell of its function; without, it is a
 # new cell, for the netlist that the equivalence check proves.
 
 set ::eco_block [ord::get_db_block]
 array set ::eco_net {}
 array set ::eco_undriven {}
+array set ::eco_found {}
 set ::eco_touched {}
 set ::eco_report {}
 set ::eco_taken {}
 
-# names in the netlist carry their brackets bare, the database escapes them
+# Names in the netlist carry their brackets bare, the database escapes them.
+# A patch must not name synthesis's numbered cells (_012345_), which a new
+# synthesis of the same RTL renumbers, so it reaches them with driver_of.
 proc eco_inst {name} {
+  if {[regexp {^_[0-9]+_$} $name] && ![info exists ::eco_found($name)]} {
+    error "eco: $name is a numbered cell of synthesis; name it by driver_of a named pin"
+  }
   set inst [$::eco_block findInst $name]
   if {$inst == "NULL"} {
     set inst [$::eco_block findInst [string map {[ \\[ ] \\]} $name]]
@@ -83,7 +89,29 @@ proc eco_net_name {net} {
   return [$net getName]
 }
 
-# a signal of the base netlist, by its driver
+# The driver of the net on a named pin, as inst/pin, to name a cut by the
+# register or gate that it feeds. The instance may be numbered here, since it
+# is found and not named.
+proc driver_of {pin} {
+  set net [[eco_iterm $pin] getNet]
+  if {$net == "NULL"} {
+    error "eco: $pin is on no net"
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[llength $drivers] != 1} {
+    error "eco: the net on $pin has [llength $drivers] drivers"
+  }
+  set driver [string map {\\ ""} [lindex $drivers 0]]
+  set ::eco_found([string range $driver 0 [expr {[string last / $driver] - 1}]]) 1
+  return $driver
+}
+
+# a signal of the main layout, by its driver
 proc signal {name driver} {
   set net [[eco_iterm $driver] getNet]
   if {$net == "NULL"} {
