@@ -339,10 +339,13 @@ with spares was built. Each row gives the run that covers it.
      - A metal-only change after a functional RTL change needs the base
        layers rebuilt, which a new synthesis of the changed RTL would not
        give.
-     - The layout is built from the committed netlist
-       ``eco/base/garwolin_bmt.v``; ``make base-netlist-check`` holds it to
-       a fresh synthesis in CI.
-     - CI, shown failing on ``tests/cases/base_netlist_resized_flop.sed``
+     - Up to release 1.3 the layout was built from a committed netlist held
+       to a fresh synthesis in CI. From release 2.0 on the main layout is
+       placed from ``rtl/``, and an ECO's RTL change is a patch that make
+       applies to a copy of the tree (:doc:`release`).
+     - CI at 319899f, shown failing there on
+       ``tests/cases/base_netlist_resized_flop.sed``; from 2.0 on
+       ``make equivalence-eco`` on the ECO's patched copy
    * - E6
      - On the first layout with spares, sign-off's equivalence failed on 16
        registers of one covariance accumulator and the workload failed on
@@ -363,7 +366,8 @@ The first metal-only change, release 1.3
 ----------------------------------------
 
 The change request of release 1.3 was read against release 1.2 before it was
-made. Each row gives the run that covers it.
+made. Each row gives the run that covers it. The patch and the bad inputs
+that the rows name are kept at release 1.3's build commit 319899f.
 
 .. list-table::
    :header-rows: 1

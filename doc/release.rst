@@ -25,7 +25,7 @@ documents to it, so a checkout of either builds the same views.
      - c272f1d
      - r19
    * - 1.3
-     - the commit that adds its section
+     - d165167
      - 319899f
      - r21
 
@@ -33,6 +33,96 @@ A release is rebuilt from a clean checkout of its build commit with
 ``make signoff SIGNOFF_FLAGS=--release``, and ``make views-manifest-check``
 then compares its views with the ``runs/views.manifest`` of that commit.
 The repository carries no tags, and nothing in the build depends on one.
+
+How release 1.3 was made
+------------------------
+
+Release 1.3 was made in metal alone on release 1.2's layout, but not in the
+form that a change asked for as an ECO now takes. Its RTL change went into
+``rtl/`` in place, and the bench and its vectors were changed in ``tb/`` and
+``tests/cases`` in place as well. Because the RTL no longer gave release
+1.2's netlist, release 1.2's layout was rebuilt from a committed copy of its
+synthesized netlist, ``eco/base/garwolin_bmt.v``, which ``make
+base-netlist-check`` held to a synthesis of the RTL of ``BASE_COMMIT``
+(c272f1d, release 1.2's build commit) in a copy of that commit's tree. The
+patch, ``eco/patch.tcl``, named its cuts by the numbered cells of that
+netlist, which ``eco/find_nets.py`` had found by simulation. The ECO variant
+was then built from the rebuilt layout's routed database, and
+``signoff/garwolin_bmt.toml`` itself became the ECO's configuration, with a
+``[frozen]`` table whose start was the rebuilt layout and with the ECO
+variant's DEF and GDS as the signed-off files.
+
+This differs from the ECO form in three ways. The frozen design's RTL and
+scripts did not stay as they were, so make could rebuild its database only
+through the committed netlist and the copy of the base commit. The RTL and
+test change was not a patch in ``eco/`` that make applies to a copy, and the
+main configuration served the ECO, so the block had no configuration of its
+own that signs off a layout without ``[frozen]``. All of this stays in the
+history at 319899f, from which release 1.3 is rebuilt.
+
+ECOs from release 2.0 on
+------------------------
+
+Release 2.0 is placed from a synthesis of ``rtl/``, and
+``signoff/garwolin_bmt.toml`` signs off the main layout without
+``[frozen]``. A change asked for as an ECO on a later layout leaves ``rtl/``,
+``tb/``, ``tests/cases`` and the flow's scripts as they are, so that ``make``
+rebuilds the main layout unchanged, and is made in a folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``eco/NAME/patch.tcl``
+     - the edits on the routed database, in the commands of
+       ``flow/eco_procs.tcl``: ``signal`` and ``move`` name a cut by its
+       driver pin, ``driver_of`` finds that pin from a named register or
+       gate, ``gate`` takes the nearest unused spare of a function, and
+       ``tie`` re-joins a revision bit
+   * - ``eco/NAME/rtl.patch``
+     - optional, the change to the RTL, the model and the vectors, for
+       ``patch -p1``
+   * - ``signoff/garwolin_bmt_NAME.toml``
+     - the ECO's own sign-off configuration: it includes the locked limits
+       and ``signoff/garwolin_bmt.common.toml``, names the patched copy's
+       design file and synthesis, and holds a ``[frozen]`` table whose start
+       is the main layout's ``6_final.def``, keeping ``base_layers``,
+       ``pins`` and ``outline``
+
+A patch never names a numbered cell of synthesis (``_012345_``), because a
+new synthesis of the same RTL renumbers them, and ``flow/eco_procs.tcl``
+refuses such a name unless ``driver_of`` found it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Does
+   * - ``make eco ECO=NAME``
+     - copies the main layout's final database into the variant
+       ``eco_NAME``, maps the patch onto spares, routes the changed nets and
+       writes the variant's final DEF, netlist, parasitics and GDS
+   * - ``make equivalence-eco ECO=NAME``
+     - applies ``rtl.patch`` to a copy of the tracked tree in
+       ``build/eco/NAME/tree``, synthesizes the copy, applies the patch to
+       the main layout's netlist with a new cell for each gate
+       (``build/eco/NAME/garwolin_bmt.v``) and proves that netlist against
+       the patched RTL
+   * - ``make eco-signoff ECO=NAME``
+     - the equivalence above, the sign-off command with the ECO's
+       configuration (``ECO_SIGNOFF_FLAGS`` passes on to it), the ECO's
+       report (``eco_report.txt``: spares, nets, layers and the frozen
+       figures) and the revision and spare checks of the variant, with a
+       line for each step
+
+``make signoff`` signs off the main layout and then runs ``make
+eco-signoff`` for every folder ``eco/NAME`` that holds a ``patch.tcl``. It
+builds no ECO while ``eco/`` holds none. ``tests/cases/eco_revision`` is a
+small ECO kept as a test of the machinery, which re-joins revision bit 0 to
+its tie-high cell, and it is run with ``ECO=revision
+ECO_DIR=tests/cases/eco_revision
+ECO_CONFIG=tests/cases/eco_revision/garwolin_bmt_revision.toml``.
 
 Release 1.3
 -----------
