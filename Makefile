@@ -21,7 +21,8 @@ include flow/flow.mk
 
 all: synth
 
-SIGNOFF_INPUTS := design.json $(SIGNOFF_CONFIG) signoff/$(TOP).limits.toml $(wildcard signoff/pending)
+SIGNOFF_INPUTS := design.json $(SIGNOFF_CONFIG) signoff/$(TOP).limits.toml signoff/$(TOP).common.toml \
+  $(wildcard signoff/pending)
 BENCH_INPUTS := $(RTL) $(SIGNOFF_INPUTS) $(wildcard macros/*.sv tb/*.sv tb/pending tests/cases/*)
 
 # lint

@@ -527,12 +527,13 @@ eco-name:
 eco: eco-name $(ECO_DEF) $(ECO_FINAL_NETLIST) $(ECO_GDS) $(ECO_REPORTS)/final_timing.rpt
 
 # The copy holds the tracked files as they stand in the work tree, so that an
-# ECO can be tried before it is committed.
+# ECO can be tried before it is committed. A change to the documents alone
+# does not renew it.
 ifneq ($(ECO_RTL_PATCH),)
 eco-tree: $(ECO_TREE)/applied
 eco-synth: $(ECO_SYNTH)
 
-$(ECO_TREE)/applied: $(ECO_RTL_PATCH) $(call stamp,eco_tree_$(ECO),$(shell git ls-files))
+$(ECO_TREE)/applied: $(ECO_RTL_PATCH) $(call stamp,eco_tree_$(ECO),$(filter-out doc/% runs/% %.rst,$(shell git ls-files)))
 	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
 	git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(ECO_TREE)
 	patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch < $(ECO_RTL_PATCH)
