@@ -107,9 +107,9 @@ def read_macro_power(path):
     with open(path, "rb") as stream:
         config = tomllib.load(stream)
     added = {}
-    include = config.get("include")
-    if include:
-        added.update(read_macro_power(Path(include)))
+    include = config.get("include", [])
+    for name in [include] if isinstance(include, str) else include:
+        added.update(read_macro_power(Path(name)))
     for cell, milliwatts in config.get("power", {}).get("macro_mw", {}).items():
         added[cell] = milliwatts / 1000.0
     return added
