@@ -270,7 +270,7 @@ eco-signoff-run: eco-name $(ECO_DEF) $(ECO_GDS) $(ECO_SYNTH) $(ECO_DESIGN) $(ECO
 	signoff run $(ECO_CONFIG) -j 4 --out $(ECO_SIGNOFF_DIR) $(ECO_SIGNOFF_FLAGS)
 
 # The ECO's report takes its figures from the frozen check of the ECO's
-# sign-off run, and is written even when that check fails, which then fails it.
+# sign-off run, and is written whatever that check gave.
 ECO_REPORT = $(ECO_REPORTS)/eco_report.txt
 
 eco-report: eco-name $(FINAL_DEF) $(ECO_DEF) $(ECO_LISTING) eco/report.py
@@ -278,7 +278,7 @@ eco-report: eco-name $(FINAL_DEF) $(ECO_DEF) $(ECO_LISTING) eco/report.py
 	  --frozen $(ECO_SIGNOFF_DIR)/report.json --out $(ECO_REPORT).new
 	mv $(ECO_REPORT).new $(ECO_REPORT)
 
-eco-revision-check: eco-name
+eco-revision-check: eco-name eco-tree
 	$(MAKE) --no-print-directory revision-check REVISION_STAGES= REVISION_ECO_STAGES=6_final \
 	  REVISION_CHECK_DIR=build/checks/revision_$(ECO_VARIANT)
 
