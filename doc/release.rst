@@ -92,7 +92,18 @@ rebuilds the main layout unchanged, and is made in a folder of its own.
 
 A patch never names a numbered cell of synthesis (``_012345_``), because a
 new synthesis of the same RTL renumbers them, and ``flow/eco_procs.tcl``
-refuses such a name unless ``driver_of`` found it.
+refuses such a name unless ``driver_of`` found it. The equivalence checker
+proves the netlist of detailed placement in minutes but gives no answer on
+the netlists after the clock tree, whose copies of the port clock gates it
+cannot pair. The patch is therefore proved on that netlist, where a cut
+named by a register pin or by ``driver_of`` gives the same function as on
+the routed database, and sign-off's ``equiv`` and ``rtl`` checks prove the
+routed netlist of the ECO against the patched synthesis and RTL.
+
+A re-tied revision bit, or any other constant that a patch changes, can
+open timing paths that the constant held false on the main layout, so
+setup and hold of the ECO must be read from its own sign-off run and not
+taken from the main layout's.
 
 .. list-table::
    :header-rows: 1
@@ -106,9 +117,9 @@ refuses such a name unless ``driver_of`` found it.
    * - ``make equivalence-eco ECO=NAME``
      - applies ``rtl.patch`` to a copy of the tracked tree in
        ``build/eco/NAME/tree``, synthesizes the copy, applies the patch to
-       the main layout's netlist with a new cell for each gate
-       (``build/eco/NAME/garwolin_bmt.v``) and proves that netlist against
-       the patched RTL
+       the main layout's netlist of detailed placement with a new cell for
+       each gate (``build/eco/NAME/garwolin_bmt.v``) and proves that netlist
+       against the patched RTL
    * - ``make eco-signoff ECO=NAME``
      - the equivalence above, the sign-off command with the ECO's
        configuration (``ECO_SIGNOFF_FLAGS`` passes on to it), the ECO's

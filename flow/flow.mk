@@ -546,20 +546,26 @@ eco-tree:
 eco-synth: $(ECO_SYNTH)
 endif
 
-# The patch on the main layout's netlist, with each gate as a new cell, for
-# the equivalence check before any wire changes. ECO_PATCH_EDIT names a sed
+# The patch on the main layout's netlist of detailed placement, with each
+# gate as a new cell, for the equivalence check before any wire changes. That
+# netlist holds the spares and is the last that the checker proves in
+# minutes, since the tree's copies of the port clock gates leave it without an
+# answer on later ones. A cut named by a register pin or by driver_of gives
+# the same function there as on the routed database, where sign-off's equiv
+# and rtl checks prove the ECO's own netlist. ECO_PATCH_EDIT names a sed
 # script that spoils a copy of the patch first, to show that the check fails.
 ECO_PATCH_EDIT ?=
 ECO_CASE = $(if $(ECO_PATCH_EDIT),_$(basename $(notdir $(ECO_PATCH_EDIT))))
 ECO_NETLIST = $(ECO_BUILD)/garwolin_bmt$(ECO_CASE).v
+ECO_LAYOUT_NETLIST ?= $(PNR_RESULTS)/3_place.v
 
 eco-netlist: eco-name $(ECO_NETLIST)
 
-$(ECO_NETLIST): $(FINAL_NETLIST) $(ECO_PATCH) flow/eco_procs.tcl flow/eco_netlist.tcl $(ECO_PATCH_EDIT) | pnr-tool
+$(ECO_NETLIST): $(ECO_LAYOUT_NETLIST) $(ECO_PATCH) flow/eco_procs.tcl flow/eco_netlist.tcl $(ECO_PATCH_EDIT) | pnr-tool
 	@mkdir -p $(@D)
 	patch=$(ECO_PATCH); \
 	  $(if $(ECO_PATCH_EDIT),sed -f $(ECO_PATCH_EDIT) $(ECO_PATCH) > $(@:.v=.patch.tcl) && patch=$(@:.v=.patch.tcl);) \
-	  LEFS="$(PNR_LEFS)" BASE_NETLIST=$(FINAL_NETLIST) ECO_PATCH=$$patch NETLIST_FILE=$@ \
+	  LEFS="$(PNR_LEFS)" BASE_NETLIST=$(ECO_LAYOUT_NETLIST) ECO_PATCH=$$patch NETLIST_FILE=$@ \
 	  $(PNR_RUN) flow/eco_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep -E '^(signal|move|gate|tie) ' $@.log
 
