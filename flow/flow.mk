@@ -15,6 +15,30 @@ PNR_RESULTS = $(PNR_DIR)/results/asap7/garwolin_bmt/base
 PNR_REPORTS = $(PNR_DIR)/reports/asap7/garwolin_bmt/base
 
 LAYOUT_RESULTS = $(PNR_RESULTS)
+
+# Metal-only ECOs on the main layout's routed database. ECO NAME is the
+# folder eco/NAME: patch.tcl gives its edits in the commands of
+# flow/eco_procs.tcl, and an optional rtl.patch changes the RTL and the tests
+# in a copy of the tree under build/eco/NAME, which is synthesized and held
+# to the ECO. Every folder with a patch.tcl is an ECO of make signoff.
+ECO ?=
+ECOS := $(patsubst eco/%/patch.tcl,%,$(wildcard eco/*/patch.tcl))
+ECO_DIR ?= eco/$(ECO)
+ECO_PATCH = $(ECO_DIR)/patch.tcl
+ECO_RTL_PATCH = $(if $(ECO),$(wildcard $(ECO_DIR)/rtl.patch))
+ECO_BUILD = build/eco/$(ECO)
+ECO_TREE = $(ECO_BUILD)/tree
+ECO_SOURCE = $(if $(ECO_RTL_PATCH),$(ECO_TREE),.)
+ECO_SYNTH = $(if $(ECO_RTL_PATCH),$(ECO_TREE)/build/synth/garwolin_bmt.v,build/synth/garwolin_bmt.v)
+ECO_VARIANT = eco_$(ECO)
+ECO_RESULTS = $(PNR_DIR)/results/asap7/garwolin_bmt/$(ECO_VARIANT)
+ECO_REPORTS = $(PNR_DIR)/reports/asap7/garwolin_bmt/$(ECO_VARIANT)
+ECO_LOGS = $(PNR_DIR)/logs/asap7/garwolin_bmt/$(ECO_VARIANT)
+ECO_LISTING = $(ECO_REPORTS)/eco_patch.txt
+ECO_DEF = $(ECO_RESULTS)/6_final.def
+ECO_GDS = $(ECO_RESULTS)/6_final.gds
+ECO_FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
+
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
 PNR_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -491,29 +515,6 @@ lef-pin-check: $(VIEWS_MANIFEST) $(PIN_TABLE) scripts/lef_pins.py $(LEF_PIN_EDIT
 	  $(PYTHON) scripts/lef_pins.py $$lef --out $(LEF_PIN_CHECK_DIR)/pins.txt --compare $(PIN_TABLE) \
 	    > $(LEF_PIN_CHECK_DIR)/report.txt 2>&1; \
 	  status=$$?; cat $(LEF_PIN_CHECK_DIR)/report.txt; exit $$status
-
-# Metal-only ECOs on the main layout's routed database. ECO NAME is the
-# folder eco/NAME: patch.tcl gives its edits in the commands of
-# flow/eco_procs.tcl, and an optional rtl.patch changes the RTL and the tests
-# in a copy of the tree under build/eco/NAME, which is synthesized and held
-# to the ECO. Every folder with a patch.tcl is an ECO of make signoff.
-ECO ?=
-ECOS := $(patsubst eco/%/patch.tcl,%,$(wildcard eco/*/patch.tcl))
-ECO_DIR ?= eco/$(ECO)
-ECO_PATCH = $(ECO_DIR)/patch.tcl
-ECO_RTL_PATCH = $(if $(ECO),$(wildcard $(ECO_DIR)/rtl.patch))
-ECO_BUILD = build/eco/$(ECO)
-ECO_TREE = $(ECO_BUILD)/tree
-ECO_SOURCE = $(if $(ECO_RTL_PATCH),$(ECO_TREE),.)
-ECO_SYNTH = $(if $(ECO_RTL_PATCH),$(ECO_TREE)/build/synth/garwolin_bmt.v,build/synth/garwolin_bmt.v)
-ECO_VARIANT = eco_$(ECO)
-ECO_RESULTS = $(PNR_DIR)/results/asap7/garwolin_bmt/$(ECO_VARIANT)
-ECO_REPORTS = $(PNR_DIR)/reports/asap7/garwolin_bmt/$(ECO_VARIANT)
-ECO_LOGS = $(PNR_DIR)/logs/asap7/garwolin_bmt/$(ECO_VARIANT)
-ECO_LISTING = $(ECO_REPORTS)/eco_patch.txt
-ECO_DEF = $(ECO_RESULTS)/6_final.def
-ECO_GDS = $(ECO_RESULTS)/6_final.gds
-ECO_FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
 
 # the tree's own make, which must not take this ECO for one of its own
 eco_tree_make = $(MAKE) --no-print-directory -C $(ECO_TREE) ECO= ECO_DIR= ECO_CONFIG=
