@@ -40,6 +40,14 @@ def main():
         if table.get(key):
             table[key] = moved(table[key])
 
+    # The testbench reads tests/cases/NAME from the project's root, so each
+    # run is led to the copy's vectors through its test name.
+    lead = os.path.relpath(os.path.join(args.tree, "tests", "cases"), os.path.join("tests", "cases"))
+    bench = design.get("bench", {})
+    bench["plusargs"] = [" ".join(f"+test={lead}/{word[len('+test='):]}" if word.startswith("+test=") else word
+                                  for word in plusarg.split())
+                         for plusarg in bench.get("plusargs", [])]
+
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")

@@ -5,3 +5,6 @@ design = "design.json"
 synth = "build/synth/garwolin_bmt.v"
 def = "build/pnr/results/asap7/garwolin_bmt/base/6_final.def"
 gds = "build/pnr/results/asap7/garwolin_bmt/base/6_final.gds"
+
+[power]
+workload = "test=workload"
