@@ -100,6 +100,12 @@ named by a register pin or by ``driver_of`` gives the same function as on
 the routed database, and sign-off's ``equiv`` and ``rtl`` checks prove the
 routed netlist of the ECO against the patched synthesis and RTL.
 
+Sign-off runs the testbench from the project's root, where it reads
+``tests/cases/NAME``. The ECO's design file, which make writes into
+``build/eco/NAME``, therefore names each run by a path into the copy's
+vectors, so that the bench checks the patched vectors while the locked files
+stay in place and unchanged.
+
 A re-tied revision bit, or any other constant that a patch changes, can
 open timing paths that the constant held false on the main layout, so
 setup and hold of the ECO must be read from its own sign-off run and not
