@@ -3,7 +3,7 @@ ifeq ($(filter %tools/tools.mk,$(MAKEFILE_LIST)),)
 endif
 
 PNR_DIR ?= build/pnr
-PNR_THREADS ?= 4
+PNR_THREADS ?= 8
 SYNTH_NETLIST ?= build/synth/garwolin_bmt.v
 PNR_SDC ?= $(if $(FLOW_SDC),$(FLOW_SDC),constraints/flow.sdc)
 FUNC_SDC ?= constraints/func.sdc
