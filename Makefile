@@ -111,6 +111,10 @@ SCAN_CHAINS ?= $(PNR_REPORTS)/scan_chains_cts.rpt
 SIGNOFF_PARASITICS ?= build/signoff/$(TOP)/parasitics
 SRAM_CLOCK_LEAD_FF := 45
 SETUP_SKEW_MAX_SS := 10
+# the clock plan holds each core gated tree and the core's ungated registers
+# to the gated mean within 15 ps at SS and 10 ps at FF
+CLOCK_PLAN_TOLERANCE_SS := 15
+CLOCK_PLAN_TOLERANCE_FF := 10
 CLOCK_GATED_SPREAD_MAX ?=
 TIMER ?= sta
 
@@ -143,7 +147,7 @@ $(CHECKS_DIR)/clocks_%.rpt: $(FINAL_NETLIST) $(FUNC_SDC) scripts/clock_report.tc
 	@mkdir -p $(@D)
 	NETLIST=$< SDC=$(FUNC_SDC) SPEF=$(SIGNOFF_PARASITICS)/$*.spef CORNER=$* LIBERTY="$(call corner_libs,$*)" \
 	  SRAM_LEAD=$(if $(filter FF,$*),$(SRAM_CLOCK_LEAD_FF)) SKEW_MAX=$(if $(filter SS,$*),$(SETUP_SKEW_MAX_SS)) \
-	  GATED_SPREAD_MAX=$(CLOCK_GATED_SPREAD_MAX) \
+	  GATED_SPREAD_MAX=$(CLOCK_GATED_SPREAD_MAX) PLAN_TOLERANCE=$(CLOCK_PLAN_TOLERANCE_$*) \
 	  $(TIMER) -no_init -exit scripts/clock_report.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
 	mv $@.log $@
 

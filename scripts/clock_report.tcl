@@ -288,6 +288,10 @@ proc gate_tree {gate} {
   list $registers $children $others
 }
 
+set plan_tolerance ""
+if {[info exists ::env(PLAN_TOLERANCE)] && $::env(PLAN_TOLERANCE) ne ""} {
+  set plan_tolerance $::env(PLAN_TOLERANCE)
+}
 set spread_limit ""
 if {[info exists ::env(GATED_SPREAD_MAX)] && $::env(GATED_SPREAD_MAX) ne ""} {
   set spread_limit $::env(GATED_SPREAD_MAX)
@@ -411,6 +415,75 @@ if {[info exists mean(clk)] && [llength $gates] > 0} {
   puts "ungated: the gate's mean register arrival less the ungated registers' mean; all: less the mean register"
   if {$worst ne ""} {
     puts "the worst setup path runs from the tree of [lindex $worst 2] to that of [lindex $worst 3]"
+  }
+
+  # branches of the clock plan: the port registers and their gate copies lead
+  # by plan, the capture gates behind a skew buffer lag by plan, and the
+  # other gated trees and the core's ungated registers are held to the mean
+  # of the core's gated registers
+  set port_patterns {u_capture.in_* u_capture.cap_* u_dlbus.*}
+  set core {}
+  set lagging {}
+  foreach row $rows {
+    set name [lindex $row 0]
+    if {[string match *_port $name]} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/CLK]] -filter "direction == output"]
+    if {$driver ne "" && [string match clock_skew* [get_full_name [$driver instance]]]} {
+      lappend lagging $row
+    } else {
+      lappend core $row
+    }
+  }
+  set core_total 0.0
+  set core_count 0
+  foreach row $core {
+    set core_total [expr {$core_total + [lindex $row 3] * [lindex $row 1]}]
+    incr core_count [lindex $row 1]
+  }
+  set free_total 0.0
+  set free_count 0
+  dict for {cell sides} $found(clk) {
+    if {[dict exists $gated $cell] || ![dict exists $sides early] || ![dict exists $sides late]
+        || [string match fakeram* [dict get $sides master]]} {
+      continue
+    }
+    set port 0
+    foreach pattern $port_patterns {
+      if {[string match $pattern $cell]} {
+        set port 1
+      }
+    }
+    if {!$port} {
+      set free_total [expr {$free_total + [midway $sides]}]
+      incr free_count
+    }
+  }
+  if {$core_count == 0 || $free_count == 0} {
+    lappend faults "the clock plan's core branches have no timed register"
+  } else {
+    set core_mean [expr {$core_total / $core_count}]
+    set free_mean [expr {$free_total / $free_count}]
+    set core_sorted [lsort -real -index 3 $core]
+    set low [expr {[lindex $core_sorted 0 3] - $core_mean}]
+    set high [expr {[lindex $core_sorted end 3] - $core_mean}]
+    puts ""
+    puts [format "clock plan: %d core gated trees, %d registers at mean %.1f ps, trees %+.1f to %+.1f ps" \
+      [llength $core] $core_count $core_mean $low $high]
+    puts [format "            %d ungated core registers at %+.1f ps, %d lagging capture gates at %s ps" $free_count \
+      [expr {$free_mean - $core_mean}] [llength $lagging] \
+      [join [lmap row $lagging {format %+.1f [expr {[lindex $row 3] - $core_mean}]}] " "]]
+    if {$plan_tolerance ne ""} {
+      if {max(-$low, $high) > $plan_tolerance} {
+        lappend faults [format "a core gated tree stands %.1f ps from the core mean, more than the plan's %s ps" \
+          [expr {max(-$low, $high)}] $plan_tolerance]
+      }
+      if {abs($free_mean - $core_mean) > $plan_tolerance} {
+        lappend faults [format "the ungated core registers stand %+.1f ps from the gated mean, more than the plan's %s ps" \
+          [expr {$free_mean - $core_mean}] $plan_tolerance]
+      }
+    }
   }
   if {$widest ne "" && $spread_limit ne "" && [lindex $widest 1] > $spread_limit} {
     lappend faults "the gated trees below [lindex $widest 0] spread [format %.1f [lindex $widest 1]] ps, more than\
