@@ -284,29 +284,72 @@ its drop to the block's, the 2% is the block's share and not the chip's.
 Clock tree
 ----------
 
-The core tree starts at the south-edge ``clk`` pin. The SRAM clock pins are
-placed at least 45 ps ahead of the mean register arrival at FF (about 75 ps at
-SS, since tree delays shrink at FF), so that the 63 ps of derated hold and
-uncertainty on each of the 864 SRAM inputs is met with few buffers. The
-registers that drive SRAM inputs are LVT and drive the pins directly. The
-five SRAM clock gates are taken off the register tree and fed by a branch of
-their own from a buffer at the ``clk`` pin, and delay buffers at the root of
-the register tree give the lead. The ring domain has a tree of its own from
-the south-edge ``ring_clk`` pin.
+The core tree starts at the south-edge ``clk`` pin, and the ring domain has a
+tree of its own from the south-edge ``ring_clk`` pin. The core tree has four
+kinds of branch, each with its own target insertion delay. The plan gives
+the targets as arrival at the register clock pins, taken midway between the
+early and late arrival, at SS and FF with sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Sinks
+     - Target at SS
+     - Target at FF
+   * - Core, gated trees
+     - registers behind the clock gates of the core
+     - each tree's mean within 15 ps of the mean of all gated registers
+     - within 10 ps
+   * - Core, ungated registers
+     - registers of the core tree without a gate
+     - within 15 ps of the gated registers' mean
+     - within 10 ps
+   * - Capture gates of the worst setup paths
+     - the trees of the gates that the skew step delays
+     - one delay buffer (about 12 ps) later than the gated mean, each
+     - about 7 ps later each
+   * - SRAM branch
+     - the clock pins of the five SRAMs, through their own gates
+     - as given by FF
+     - at least 45 ps ahead of the earliest register on each SRAM's inputs
+   * - Port branch
+     - the registers behind the input ports and the bus stages that follow
+       them (828)
+     - as given by FF
+     - first stages 34 ps ahead of the mean register, middle stage never
+       behind the first, last stage 15 ps ahead
+
+The SRAM leads give the 63 ps of derated hold and uncertainty on each of the
+864 SRAM inputs with few buffers. The registers that drive SRAM inputs are
+LVT and drive the pins directly. The five SRAM clock gates are taken off the
+register tree and fed by a branch of their own from a buffer at the ``clk``
+pin, and delay buffers at the root of the register tree give the lead.
 
 The port budgets' minimum input delay of 0 ps counts from the mean register
 arrival, so a register behind an input port misses hold by the tree's skew
 and derate. The registers behind the input ports, and the bus stages that
-follow them through buffers alone, therefore take a third branch from the
-``clk`` pin: the first stages and the bus's middle stage lead the mean
-register by about 34 ps at FF, and the bus's last stage, which drives
-``dlbus_out``, is delayed at its leaves to about 5 ps, for hold at the
-outputs. Sign-off lists these registers as a timing offset. A register
-clock gate of at most 20 registers within 30 um drives its registers
-directly; a larger or wider one has a tree of its own below it, where the
-clock runs only while the gate is open. Gates are not copied, because the
-tree above copies runs in every cycle, while most gates are open in under 4%
-of the cycles.
+follow them through buffers and inverters alone, therefore take the port
+branch from the ``clk`` pin. The last bus stage, which drives ``dlbus_out``,
+is delayed at its leaves for hold at the outputs. Sign-off lists these
+registers as a timing offset.
+
+A register clock gate of at most 20 registers within 30 um drives its
+registers directly; a larger or wider one has a tree of its own below it,
+where the clock runs only while the gate is open. Gates are not copied,
+because the tree above copies runs in every cycle, while most gates are open
+in under 4% of the cycles. The tree builder balances the gated trees against
+each other and against the ungated registers, and the flow then delays the
+capture gate of the worst setup path at SS, one buffer at a time, while that
+path is launched later than it is captured and the paths from the gate's
+registers keep 15 ps more slack. The worst path of ``clk`` at SS may lose at
+most 10 ps to skew after common-path pessimism removal.
+
+The clock report (``make clock-report``) gives each tree's arrival at SS and
+FF, the spread of the gated trees, the SRAM leads and the skew that the ten
+worst setup paths lose, and fails where a branch of the plan misses its
+target. It takes the port registers by the names of sign-off's timing offset
+and the lagging capture gates by the delay buffer in front of each.
 
 Timing budget
 -------------
