@@ -238,8 +238,8 @@ echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 endef
 
 # the project's checks of the final layout and its views
-CHECKS := fourstate fourstate-netlist netlist-check scan-shift loop-report clock-report handoff-sdc-check \
-  views-readback lef-pin-check views-manifest-check revision-check spare-check
+CHECKS := fourstate fourstate-netlist netlist-check scan-shift loop-report clock-report hold-report inverter-report \
+  handoff-sdc-check views-readback lef-pin-check views-manifest-check revision-check spare-check
 
 checks:
 	$(call run_steps,$(CHECKS),checks)
