@@ -259,3 +259,63 @@ is the standard-cell area without macros. Each row names its record.
      - 0
      - 9,141
      - :doc:`r21_release`
+   * - r22 release 2.0: hold repair without padding
+     - a46adf5
+     - flow to the routed layout on the 1.3 RTL, three layouts; sign-off not
+       run
+     - 59,216 to 56,792
+     - +27.4 to +22.1 (flow)
+     - 0
+     - +9.3 to +3.1 (flow)
+     - not counted
+     - 0
+     - not counted
+     - :doc:`r22_hold_repair`
+   * - r23 release 2.0: registers that store the complement
+     - 3a590e2 (RTL)
+     - synthesis; bench, mutants, coverage, equivalence; one layout (e3)
+       with sign-off's slack and power checks
+     - 54,850 (e3)
+     - +42.2
+     - 0
+     - +1.2
+     - not counted
+     - 0
+     - not counted
+     - :doc:`r23_complement_registers`
+   * - r24 release 2.0: clock structure
+     - 53653b0
+     - 22 layouts, seven stopped early; sign-off's slack and power checks on
+       eight, clock and hold reports on the kept one (e18)
+     - 55,032 (e18)
+     - +41.4 (e18)
+     - 0
+     - +1.6 (e18)
+     - 8 edges at global route (e18)
+     - 0
+     - 8,973
+     - :doc:`r24_clock_structure`
+   * - r25 release 2.0: power
+     - 53653b0
+     - the layouts of r24 with sign-off's power check
+     - 55,032 (e18)
+     - +41.4 (e18)
+     - 0
+     - +1.6 (e18)
+     - 8 edges at global route (e18)
+     - 0
+     - 8,973
+     - :doc:`r25_power`
+   * - r26 release 2.0: record run
+     - c79bb1a
+     - synthesis, layout, GDS, views, whole sign-off with ``--record``, own
+       checks; SIGNOFF PASS, own clock report failed on the skew lost, view
+       manifest failed against release 1.3's
+     - 55,027
+     - +41.4
+     - 0
+     - +1.6
+     - 8 edges at global route
+     - 0
+     - 8,973
+     - :doc:`r26_record`

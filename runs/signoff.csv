@@ -3,16 +3,16 @@ garwolin_bmt,bench_cycles,9294
 garwolin_bmt,bench_stream_end_ns,5308.5
 garwolin_bmt,bench_stream_start_ns,1671.2
 garwolin_bmt,bench_subcarriers_per_cycle,1
-garwolin_bmt,cell_area_um2,9141.37
+garwolin_bmt,cell_area_um2,8972.59
 garwolin_bmt,core_area_um2,24646.3
 garwolin_bmt,die_area_um2,24646.3
 garwolin_bmt,excepted_endpoints,2800
 garwolin_bmt,exceptions,30
-garwolin_bmt,hold_slack_ns,0.006897
+garwolin_bmt,hold_slack_ns,0.001555
 garwolin_bmt,max_delays_ns,0.888888
 garwolin_bmt,period_ns,0.888888
-garwolin_bmt,power_mw,22.5034
-garwolin_bmt,setup_slack_ns,0.037043
-garwolin_bmt,synth_cells,51398
+garwolin_bmt,power_mw,22.1555
+garwolin_bmt,setup_slack_ns,0.04138
+garwolin_bmt,synth_cells,48901
 garwolin_bmt,timed_endpoints,46690
-garwolin_bmt,wire_length_um,466056
+garwolin_bmt,wire_length_um,453728
