@@ -408,3 +408,56 @@ that the rows name are kept at release 1.3's build commit 319899f.
        the change.
      - ``make revision-check`` checks each value.
      - shown failing on ``tests/cases/revision_bit_0_swapped.tcl``; r21
+
+A new base, release 2.0
+-----------------------
+
+A reading of release 1.3 before release 2.0 found the points below. Each row
+gives the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - Id
+     - Point
+     - Change
+     - Covered by
+   * - N1
+     - The project's clock report failed in releases 1.2 and 1.3: two SRAMs
+       led the earliest register on their inputs by 44.0 and 44.4 ps at FF,
+       against 45 ps.
+     - The flow takes the SRAM lead over the earliest register on each
+       SRAM's inputs, as the report does.
+     - clock report at FF, 51.8 ps and more; r24, r26, r27
+   * - N2
+     - ``tb/pending`` lacked the misses of release 1.2, and its rows used
+       keys with a colon.
+     - Every miss of 2.0 stands in ``tb/pending`` with its figure, under a
+       key without a colon; the rows of 1.1 whose targets 2.0 meets are
+       gone.
+     - ``tb/pending``; r26
+   * - N3
+     - Release 1.3 was not made in the ECO form of the requirements.
+     - ``doc/release.rst`` says how it was made; the ECO stage takes a patch
+       in ``eco/NAME``, a patch netlist and a configuration of its own.
+     - ``tests/cases/eco_revision`` built and signed off in part (lock,
+       design, bench, frozen); r26
+   * - N4
+     - The worst setup path at SS lost 44.7 ps to the skew between two
+       gated trees, half of it returned by CRPR, and the same coarse balance
+       caused most hold cells.
+     - A clock plan with a target for each branch; the capture gate of the
+       worst setup path is delayed; hold is no longer padded.
+     - clock report (plan, lost skew) and hold report; 12.1 ps lost against
+       10 ps, listed in ``tb/pending``; r24, r27
+   * - N5
+     - ``make signoff`` stopped at the first own check that failed.
+     - Every own check runs whatever another's verdict, and the run ends with
+       a line for each and the overall result.
+     - ``make checks`` with a spoiled spare (``tests/cases/spare_moved.tcl``)
+       ran all twelve checks; r26, r27
+   * - N6
+     - 6,409 inverters stood behind the QN-only flip-flops.
+     - Pipeline registers store the complement in alternate stages.
+     - ``make inverter-report``: 2,573 behind flip-flops; r23

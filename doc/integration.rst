@@ -4,12 +4,11 @@ Integration notes
 garwolin_bmt is delivered as a hard macro for the radio-unit top, which places
 two identical instances, one per antenna panel. No strap or parameter tells
 the instances apart: the control ring addresses a node by its hop count, which
-each node decrements. Figures below are those of release 1.2, from its
-release run r19 (``runs/``), unless a row names another source. Release 1.3
-changes metal alone. Its clock figures are these, and its slack is the same
-but for setup in shift at SS, +45.7 ps on a ring crossing through the
-re-joined revision bit 1 (r20, r21). Release 1.1's
-figures stand in run r17 and release 1.0's in run r10.
+each node decrements. Figures below are those of release 2.0, from its
+release run r27 and record run r26 (``runs/``), unless a row names another
+source. Every layer and view of release 2.0 is new. Release 1.3's figures
+stand in runs r20 and r21, release 1.2's in r19, release 1.1's in r17 and
+release 1.0's in r10.
 
 Views
 -----
@@ -74,7 +73,8 @@ functional mode times alike with both libraries.
 libraries, in one session, and the committed SDC in another. It fails where
 the two disagree at any endpoint, where any setup or hold slack is negative
 with either file, or where a port other than a clock or a constant starts or
-ends no timed path. On the views of release 1.1, with the flow's parasitics:
+ends no timed path. On the views of release 2.0, with the flow's parasitics
+(r26):
 
 .. list-table::
    :header-rows: 1
@@ -84,20 +84,20 @@ ends no timed path. On the views of release 1.1, with the flow's parasitics:
      - Worst hold slack
      - Endpoints
    * - func, SS
-     - +25.0 ps
-     - +22.9 ps
+     - +33.7 ps
+     - +12.0 ps
      - 46,688
    * - func, FF
-     - +255.9 ps
-     - +7.3 ps
+     - +254.9 ps
+     - +2.2 ps
      - 46,688
    * - shift, SS
-     - +93.4 ps
-     - +22.9 ps
+     - +68.9 ps
+     - +12.0 ps
      - 46,688
    * - shift, FF
-     - +494.7 ps
-     - +7.3 ps
+     - +469.7 ps
+     - +2.2 ps
      - 46,688
 
 The worst setup path in shift is the bounded crossing from the ring node's
@@ -106,7 +106,7 @@ four models, the netlist and both parasitics files back with the kit's
 libraries, as the chip top does.
 
 Since release 1.1 the netlist holds the kit's RVT cells besides LVT and SLVT
-(57.1%, 39.3% and 3.6% of the cells), so a top that times the block flat, or
+(53.5%, 43.0% and 3.5% of the cells in release 2.0), so a top that times the block flat, or
 reads its netlist, loads the RVT libraries of each corner too, as
 ``make views-readback`` does.
 
@@ -161,27 +161,32 @@ clock report of the release run on sign-off's parasitics.
      - Earliest to latest register
    * - ``clk``
      - SS
-     - 248.1 ps
-     - 130.9 to 288.7 ps
+     - 281.6 ps
+     - 157.6 to 344.0 ps
    * - ``clk``
      - FF
-     - 149.5 ps
-     - 80.5 to 173.9 ps
+     - 169.2 ps
+     - 98.5 to 203.9 ps
    * - ``ring_clk``
      - SS
-     - 119.5 ps
-     - 104.7 to 133.2 ps
+     - 108.7 ps
+     - 97.0 to 120.8 ps
    * - ``ring_clk``
      - FF
-     - 75.6 ps
-     - 67.1 to 84.3 ps
+     - 64.2 ps
+     - 57.2 to 72.1 ps
 
-The SRAM clocks lead the earliest register that drives their inputs by 44.0
-to 51.3 ps at FF, and the mean register by 46.2 to 48.3 ps. The plan asks
-for 45 ps over the earliest register, which ``u_ram_r0`` and ``u_ram_r1``
-miss by 1.0 and 0.6 ps (r18); sign-off's hold at FF on their inputs passes.
+The earliest registers are the port registers, whose branch leads by plan
+(the specification's clock section), and the latest are those of the
+capture gates that lag by plan. The core's gated trees stand within -9.1 and
++12.1 ps of their mean at SS and within -5.2 and +6.7 ps at FF, and its
+ungated registers 1.7 ps ahead of it at SS and 0.4 ps behind at FF.
 
-Hold inside the block is met by 6.9 ps at FF.
+The SRAM clocks lead the earliest register that drives their inputs by 51.8
+to 57.9 ps at FF, against the plan's 45 ps, and the mean register by 55.7 to
+56.9 ps.
+
+Hold inside the block is met by 1.6 ps at FF.
 
 Setup skew and gated trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -209,26 +214,41 @@ wider spread.
 .. list-table::
    :header-rows: 1
 
-   * - Release 1.3
-     - SS
-     - FF
+   * - Figure
+     - 1.3, SS
+     - 1.3, FF
+     - 2.0, SS
+     - 2.0, FF
    * - Skew of the worst setup path
      - 49.1 ps
      - -31.4 ps
+     - 36.4 ps
+     - -38.3 ps
    * - CRPR credit
      - 20.3 ps
+     - 0.0 ps
+     - 24.3 ps
      - 0.0 ps
    * - Lost skew
      - 28.8 ps
      - -31.4 ps
+     - 12.1 ps
+     - -38.3 ps
    * - Spread of the 144 gated trees with registers
      - 84.8 ps
      - 45.7 ps
+     - 100.7 ps
+     - 49.4 ps
 
-At SS the worst path runs from the tree of ``u_update.u_pre.u_gate_1`` to that
-of ``u_update.u_pre.u_gate_2``, the two stage gates of the metric precompute,
-so release 1.3 misses the 10 ps target. At FF the worst such path is a read of
-``u_ram_pwr``, whose clock leads the registers by plan, so it gains from skew.
+In release 1.3 the worst path at SS ran from the tree of
+``u_update.u_pre.u_gate_1`` to that of ``u_update.u_pre.u_gate_2``, the two
+stage gates of the metric precompute. In release 2.0 it runs from the tree
+of ``u_regs.u_gain_rate_gate`` to that of
+``u_update.u_tracker.u_product_gate``, whose tree already lags by one delay
+buffer, and loses 12.1 ps against the 10 ps target. The spread counts the
+port branch's gate copies, which lead by plan, and the lagging capture
+gates. At FF the worst such path is a read of ``u_ram_pwr``, whose clock
+leads the registers by plan, so it gains from skew.
 
 Hold cells by cause
 ~~~~~~~~~~~~~~~~~~~
@@ -248,43 +268,50 @@ gated-tree skew when the two registers stand under different clock gates or
 only one of them is gated. Every other path counts as other. A cell that
 serves several classes is counted once, under the first of them in that
 order. The report fails when a path table cannot be read or when its total
-differs from the number of ``hold*`` instances. On release 1.3's layout, with
-sign-off's FF parasitics, it gave these counts.
+differs from the number of ``hold*`` instances. With sign-off's FF
+parasitics it gave these counts.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Hold cells
+     - Release 1.3
+     - Release 2.0
    * - Bus stages
      - 505
+     - 120
    * - Scan
      - 369
+     - 147
    * - Port registers
      - 480
+     - 255
    * - Gated-tree skew
      - 1,253
+     - 481
    * - Other
      - 186
+     - 0
    * - Total
      - 2,793
+     - 1,003
 
-Of the other cells, 184 serve register inputs whose capture clock is at most
-10 ps late and 2 serve registers under the same gates. 13 cells serve
+In release 1.3, 184 of the other cells served register inputs whose capture
+clock is at most 10 ps late and 2 served registers under the same gates. 13 cells served
 endpoints of more than one class. The split between gated-tree skew and other
-depends on the bound, because most of those paths are captured 10 to 20 ps
-late. A bound of 5 ps puts 1,384 cells under gated-tree skew, and 15 ps puts
+depends on the bound, because most of those paths were captured 10 to 20 ps
+late. A bound of 5 ps put 1,384 cells under gated-tree skew, and 15 ps put
 706 there.
 
 Port registers
 ~~~~~~~~~~~~~~
 
 Since release 1.1 the registers behind the input ports, and the bus stages
-that follow them through buffers alone, are clocked apart from the mean
+that follow them through buffers and inverters alone, are clocked apart from the mean
 register, so that their hold from the ports, whose minimum input delay of
 0 ps counts from the mean register arrival, needs no hold cells. Sign-off
-lists them as a timing offset (``signoff/garwolin_bmt.toml``). At FF, on the
-global-route parasitics of the flow:
+lists them as a timing offset (``signoff/garwolin_bmt.common.toml``). At FF,
+on the global-route parasitics of the flow (r26):
 
 .. list-table::
    :header-rows: 1
@@ -295,18 +322,19 @@ global-route parasitics of the flow:
    * - Capture registers behind the SRS inputs, and the bus's first stage
        (``u_capture.in_*``, ``u_dlbus.stage1_n``) and other first stages
      - 557
-     - about 31 ps
+     - about 34 ps
    * - The bus's middle stage (``u_dlbus.stage2``) and other middle stages
-     - 272
-     - about 41 ps
+     - 271
+     - about 39 ps
    * - The bus's last stage (``u_dlbus.stage3_n``), which drives ``dlbus_out``
-     - 274
-     - about 0 ps
+     - 275
+     - about 16 ps
 
 The port budgets themselves did not change, and the timing models carry the
-new clock-to-output and setup arcs. The skew among the port registers of one
-kind, which sign-off's port skew check measures, is 7.8 ps at SS (13.1 ps in
-release 1.0). ``build/pnr/reports/.../port_registers.rpt`` lists every port
+new clock-to-output and setup arcs. Sign-off's port skew check, which sets
+every register on a path from or to a port against the mean register, reads
+34.7 ps at SS against its bound of 44.4 ps, on registers of the metric
+precompute whose capture gate lags by plan. ``build/pnr/reports/.../port_registers.rpt`` lists every port
 register by kind.
 
 Resets
@@ -354,11 +382,11 @@ crosses.
    * - Figure
      - Value
    * - Power at the workload, TT
-     - 22.3 mW (23.6 mW in release 1.0)
+     - 22.2 mW (22.5 mW in release 1.3, 23.6 mW in release 1.0)
    * - of it SRAMs, with the allowance below
      - 10.0 mW
    * - of it the clock network
-     - 2.7 mW
+     - 2.6 mW
    * - of it leakage
      - 0.7 mW, 0.6 mW of it in the SRAMs
    * - SRAM allowance on top of their Liberty power
@@ -383,7 +411,7 @@ Scan
      - Ports
    * - 0 to 14
      - ``clk``
-     - 701 to 739 each
+     - 708 to 744 each
      - ``scan_in[0]`` to ``scan_in[14]``, ``scan_out[0]`` to ``scan_out[14]``
    * - 15
      - ``ring_clk``
@@ -400,7 +428,7 @@ Spare cells and revision
 
 Since release 1.2 the block carries spare cells, so that a fault or a change
 request after tape-out can be mended by a change of metal alone. The GDS and
-the routed netlist hold 62 groups of 14 RVT cells (868 cells), each with its
+the routed netlist hold 65 groups of 14 RVT cells (910 cells), each with its
 own tie cells, named ``spare_*``. Their inputs are tied, their outputs are
 open and the spare flip-flops' clocks are tied low, so the spares carry no
 activity and leak 0.12 uW at TT. They are not on the scan chains and have no
@@ -426,3 +454,6 @@ metal-only revision reads a new value.
    * - 1.3
      - 0xB302
      - M1 to M7 and their vias
+   * - 2.0
+     - 0xB302
+     - all, with the function of 1.3

@@ -141,6 +141,124 @@ its tie-high cell, and it is run with ``ECO=revision
 ECO_DIR=tests/cases/eco_revision
 ECO_CONFIG=tests/cases/eco_revision/garwolin_bmt_revision.toml``.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new base of the block, of the same function, register
+interface, ports, modes, constraints, outline and pins as release 1.3. It is
+built by ``make signoff`` from ``rtl/`` and the flow's scripts in a clean
+checkout, with a new synthesis, placement, clock tree and routing, and
+``signoff/garwolin_bmt.toml`` signs off its layout without ``[frozen]``.
+``ID`` still reads 0xB302, since the revision names the register interface,
+which 2.0 does not change. The testbench and its vectors are release 1.3's,
+and the lock holds them.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Figure
+     - Record
+   * - Pipeline registers store the complement in alternate stages, so that
+       each QN-only flip-flop drives the next stage, a port or an SRAM input
+       directly
+     - inverters behind flip-flops 6,216 to 2,573; synthesis 51,403 to
+       48,906 cells
+     - r23
+   * - Hold is repaired where it misses and never padded
+     - hold cells 2,793 to 1,003
+     - r22, r24
+   * - The SRAM lead is taken over the earliest register on each SRAM's
+       inputs; the capture gate of the worst setup path is delayed while that
+       path is launched later than captured
+     - SRAM lead at FF 44.0 to 51.8 ps; skew lost by the worst setup path
+       28.8 to 12.1 ps
+     - r22, r24
+   * - ``make signoff`` builds from ``rtl/`` and runs every own check whatever
+       another's verdict, ending with a line for each
+     - 
+     - r26
+   * - The ECO stage takes a patch, a patch netlist and a configuration of
+       the ECO's own (above)
+     - 
+     - r26
+
+Targets
+~~~~~~~
+
+Figures of the record run r26, which built the layout of the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure
+     - Verdict
+   * - SIGNOFF PASS at the release bars and every own check passing
+     - SIGNOFF PASS; the clock report fails at SS on the skew below
+     - missed in the clock report
+   * - Setup at SS, at least +25 ps in func and in shift
+     - +41.4 and +82.9 ps
+     - met
+   * - Hold at FF
+     - +1.6 ps
+     - met
+   * - Skew that the worst func setup path at SS loses after CRPR, at most
+       10 ps
+     - 12.1 ps
+     - missed
+   * - SRAM lead at FF over the earliest register on each SRAM's inputs, at
+       least 45 ps
+     - 51.8 ps
+     - met
+   * - Hold cells, at most 1,500
+     - 1,003
+     - met
+   * - Placed cells without the spares, at most 56,000
+     - 54,117
+     - met
+   * - Power at the workload at TT, spares included, at most 22.0 mW
+     - 22.156 mW
+     - missed
+   * - Global route with no overflow, detailed routing clean
+     - 8 gcell edges one track over; detailed routing clean
+     - missed
+   * - Outline and pins equal to release 1.0's; ports, modes, constraints and
+       locked limits unchanged; 16 scan chains of at most 800
+     - ``make lef-pin-check`` passes; 16 chains of 708 to 744 flops and 76
+     - met
+
+Each miss stands in ``tb/pending`` with its figure and cause, and the
+attempts behind it are in r24 and r25. No other figure is worse than
+release 1.3's without its reason in a run record: hold at FF fell from
++6.9 ps to +1.6 ps, since hold is no longer padded (r22), and the port
+register skew rose from 16.5 to 34.7 ps at SS on the registers of a capture
+gate that lags by plan (r26).
+
+What the chip top takes again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every layer of the GDS and every view changes: the LEF's obstructions, the
+routed netlist, both SPEFs, the Liberty models of both modes at SS and FF,
+and the hand-off SDCs. The outline and every pin are release 1.0's, as
+``make lef-pin-check`` shows, and the supply pins and the power grid keep
+their plan. The revision is unchanged because the function is, so software
+cannot tell release 2.0 from release 1.3 by ``ID``; the views' manifest
+(``runs/views.manifest``) tells them apart.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Three targets are missed: power 22.156 mW against 22.0 mW, the skew that
+  the worst setup path loses, 12.1 ps against 10 ps, and eight gcell edges
+  one track over at global route.
+- One mutant survives the locked testbench (r23).
+- The counting edges that the interface gives for each event were read from
+  the RTL when release 1.3's bench was extended, not planned ahead of it.
+
 Release 1.3
 -----------
 
