@@ -28,6 +28,10 @@ documents to it, so a checkout of either builds the same views.
      - d165167
      - 319899f
      - r21
+   * - 2.0
+     - the commit that adds this row
+     - f2e5919
+     - r27
 
 A release is rebuilt from a clean checkout of its build commit with
 ``make signoff SIGNOFF_FLAGS=--release``, and ``make views-manifest-check``
@@ -151,7 +155,11 @@ checkout, with a new synthesis, placement, clock tree and routing, and
 ``signoff/garwolin_bmt.toml`` signs off its layout without ``[frozen]``.
 ``ID`` still reads 0xB302, since the revision names the register interface,
 which 2.0 does not change. The testbench and its vectors are release 1.3's,
-and the lock holds them.
+and the lock holds them. The release run r27 of the sign-off command with
+``--release``, in a clean checkout of f2e5919, gave SIGNOFF PASS, 29 checks
+passing, and the project's own checks passed but for the clock report, which
+fails at SS on the skew below. The release commit adds this note and the
+run's records to f2e5919.
 
 What changed
 ~~~~~~~~~~~~
@@ -189,7 +197,8 @@ What changed
 Targets
 ~~~~~~~
 
-Figures of the record run r26, which built the layout of the release run.
+Figures of the record run r26, which built the layout of the release run
+r27 byte for byte.
 
 .. list-table::
    :header-rows: 1

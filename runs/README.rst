@@ -319,3 +319,15 @@ is the standard-cell area without macros. Each row names its record.
      - 0
      - 8,973
      - :doc:`r26_record`
+   * - r27 release 2.0: release run
+     - f2e5919
+     - synthesis, layout, GDS, views, whole sign-off with ``--release``, own
+       checks; SIGNOFF PASS, own clock report failed on the skew lost
+     - 55,027
+     - +41.4
+     - 0
+     - +1.6
+     - 8 edges at global route
+     - 0
+     - 8,973
+     - :doc:`r27_release`

@@ -33,9 +33,14 @@ The own checks, one line each as ``make signoff`` ends::
     12 passed, 2 failed
 
 The clock report failed at SS on the skew that the worst setup path loses
-(12.1 ps against 10 ps), the miss that ``tb/pending`` lists; at FF it passed,
-with every SRAM at least 51.8 ps ahead of the registers on its inputs, and
-the clock plan held at both corners. The manifest check failed because the
+(12.1 ps against 10 ps), the miss that ``tb/pending`` lists, and make then
+left its FF half unrun. The FF report on the same layout and parasitics (e18
+of r24, and the release run r27 afterwards) passed, with every SRAM at least
+51.8 ps ahead of the registers on its inputs, and the clock plan held at
+both corners. With the plan's bound at FF set to
+5 ps on make's command line (``CLOCK_PLAN_TOLERANCE_FF=5``) the same report
+failed, as it must: "a core gated tree stands 6.7 ps from the core mean,
+more than the plan's 5 ps". The manifest check failed because the
 committed manifest was still release 1.3's; the build commit carries this
 run's. The hold and inverter reports were not yet among the checks of
 ``make signoff`` in this commit; they were run afterwards in the same clone
