@@ -29,7 +29,7 @@ documents to it, so a checkout of either builds the same views.
      - 319899f
      - r21
    * - 2.0
-     - the commit that adds this row
+     - fbd84a0
      - f2e5919
      - r27
 
