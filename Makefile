@@ -222,12 +222,14 @@ case-diff:
 	    > $(CASE_DIFF_DIR)/report.txt 2>&1; \
 	  status=$$?; cat $(CASE_DIFF_DIR)/report.txt; exit $$status
 
-# Each step runs whatever the others gave, and the run ends with a line for
-# each step and one for the whole.
+# Each step runs whatever the others gave, and every part of a step runs
+# whatever its other parts gave (the clock report's FF half after a failing
+# SS half, as in r26 and r27). The run ends with a line for each step and one
+# for the whole.
 define run_steps
 @passed=0; failed=0; summary=; \
 for step in $(1); do \
-  if $(MAKE) --no-print-directory $$step; then result=PASS; passed=$$((passed + 1)); \
+  if $(MAKE) -k --no-print-directory $$step; then result=PASS; passed=$$((passed + 1)); \
   else result=FAIL; failed=$$((failed + 1)); fi; \
   summary="$$summary $$step=$$result"; \
 done; \
