@@ -106,9 +106,8 @@ early-synth: build/synth/$(TOP).v
 
 # project checks beside sign-off
 CHECKS_DIR := build/checks
-FINAL_NETLIST ?= $(PNR_RESULTS)/6_final.v
-SCAN_CHAINS ?= $(PNR_REPORTS)/scan_chains_cts.rpt
-SIGNOFF_PARASITICS ?= build/signoff/$(TOP)/parasitics
+SCAN_CHAINS ?= $(if $(RELEASE_ECO),$(LAYOUT_REPORTS)/scan_chains_eco.rpt,$(PNR_REPORTS)/scan_chains_cts.rpt)
+SIGNOFF_PARASITICS ?= build/signoff/$(TOP)$(if $(RELEASE_ECO),_$(RELEASE_ECO))/parasitics
 SRAM_CLOCK_LEAD_FF := 45
 SETUP_SKEW_MAX_SS := 10
 # the clock plan holds each core gated tree and the core's ungated registers
@@ -240,11 +239,33 @@ echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 endef
 
 # the project's checks of the final layout and its views
-CHECKS := fourstate fourstate-netlist netlist-check scan-shift loop-report clock-report hold-report inverter-report \
+CHECKS := base-layout-check fourstate fourstate-netlist netlist-check scan-shift loop-report clock-report hold-report inverter-report \
   handoff-sdc-check views-readback lef-pin-check views-manifest-check revision-check spare-check
 
 checks:
 	$(call run_steps,$(CHECKS),checks)
+
+# The main layout must stay the layout that the shipped ECO was made on, so
+# its DEF is hashed and compared with the committed digest. BASE_LAYOUT_EDIT
+# names a sed script that spoils a copy of the DEF first, to show that the
+# check fails.
+BASE_LAYOUT_DIGEST := runs/base_layout.md5
+BASE_LAYOUT_EDIT ?=
+BASE_LAYOUT_CHECK_DIR = $(CHECKS_DIR)/base_layout$(if $(BASE_LAYOUT_EDIT),_$(basename $(notdir $(BASE_LAYOUT_EDIT))))
+
+.PHONY: base-layout-check
+
+base-layout-check: $(PNR_RESULTS)/6_final.def $(BASE_LAYOUT_DIGEST) $(BASE_LAYOUT_EDIT)
+	@mkdir -p $(BASE_LAYOUT_CHECK_DIR)
+	@def=$(PNR_RESULTS)/6_final.def; \
+	  if [ -n "$(BASE_LAYOUT_EDIT)" ]; then \
+	    def=$(BASE_LAYOUT_CHECK_DIR)/6_final.def; sed -f $(BASE_LAYOUT_EDIT) $(PNR_RESULTS)/6_final.def > $$def || exit 1; \
+	  fi; \
+	  built=$$(md5sum < $$def | cut -d' ' -f1); \
+	  committed=$$(sed -n 's/^\([0-9a-f]\{32\}\) .*/\1/p' $(BASE_LAYOUT_DIGEST)); \
+	  if [ -z "$$committed" ]; then echo "BASE LAYOUT FAIL: no digest in $(BASE_LAYOUT_DIGEST)"; exit 1; fi; \
+	  if [ "$$built" = "$$committed" ]; then echo "BASE LAYOUT PASS: $$def is $$built"; \
+	  else echo "BASE LAYOUT FAIL: $$def is $$built, $(BASE_LAYOUT_DIGEST) gives $$committed"; exit 1; fi
 
 # checks of the placed netlist in CI
 netlist-check-ci:
@@ -266,15 +287,17 @@ ci:
 	$(call run_steps,$(CI_STEPS),ci)
 
 # Whole sign-off, outside CI, with SIGNOFF_FLAGS = --record after a change
-# that moves the figures and --release for a release. The project's checks
-# read sign-off's parasitics, so they follow its run, and each ECO is built
-# and signed off after them.
+# that moves the figures and --release for a release. The main layout is
+# signed off first, then each ECO is built on it and signed off in its own
+# configuration. The views come from the shipped layout, and the project's
+# checks read the parasitics of its sign-off run, so they come last.
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 .PHONY: signoff signoff-run checks netlist-check-ci revision-check-ci spare-check-ci
 
 signoff: synth place final gds
-	$(call run_steps,views signoff-run $(CHECKS) $(ECOS:%=eco-signoff-%),signoff)
+	$(call run_steps,signoff-run $(ECOS:%=eco-signoff-%) views $(CHECKS),signoff)
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)
@@ -284,7 +307,6 @@ signoff-run:
 # path leading into the copy, so that sign-off reads the patched RTL and
 # tests while the locked files are still compared in place.
 ECO_CONFIG ?= signoff/garwolin_bmt_$(ECO).toml
-ECO_SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_DIR = build/signoff/garwolin_bmt_$(ECO)
 ECO_DESIGN = $(if $(ECO_RTL_PATCH),$(ECO_BUILD)/design.json)
 ECO_STEPS := equivalence-eco eco-signoff-run eco-report eco-revision-check eco-spare-check
@@ -315,8 +337,8 @@ eco-signoff-run: eco-name $(ECO_DEF) $(ECO_GDS) $(ECO_SYNTH) $(ECO_DESIGN) $(ECO
 # sign-off run, and is written whatever that check gave.
 ECO_REPORT = $(ECO_REPORTS)/eco_report.txt
 
-eco-report: eco-name $(FINAL_DEF) $(ECO_DEF) $(ECO_LISTING) eco/report.py
-	$(PYTHON) eco/report.py --base $(FINAL_DEF) --eco $(ECO_DEF) --patch $(ECO_LISTING) \
+eco-report: eco-name $(PNR_RESULTS)/6_final.def $(ECO_DEF) $(ECO_LISTING) eco/report.py
+	$(PYTHON) eco/report.py --base $(PNR_RESULTS)/6_final.def --eco $(ECO_DEF) --patch $(ECO_LISTING) \
 	  --frozen $(ECO_SIGNOFF_DIR)/report.json --out $(ECO_REPORT).new
 	mv $(ECO_REPORT).new $(ECO_REPORT)
 

@@ -14,14 +14,21 @@ PYTHON ?= python3
 PNR_RESULTS = $(PNR_DIR)/results/asap7/garwolin_bmt/base
 PNR_REPORTS = $(PNR_DIR)/reports/asap7/garwolin_bmt/base
 
-LAYOUT_RESULTS = $(PNR_RESULTS)
+# The shipped layout, whose views are handed off and which the project's
+# checks judge: the metal-only ECO that RELEASE_ECO names, on the main layout,
+# or the main layout itself where RELEASE_ECO is empty.
+RELEASE_ECO ?= full
+LAYOUT_VARIANT = $(if $(RELEASE_ECO),eco_$(RELEASE_ECO),base)
+LAYOUT_RESULTS = $(PNR_DIR)/results/asap7/garwolin_bmt/$(LAYOUT_VARIANT)
+LAYOUT_REPORTS = $(PNR_DIR)/reports/asap7/garwolin_bmt/$(LAYOUT_VARIANT)
+LAYOUT_LOGS = $(PNR_DIR)/logs/asap7/garwolin_bmt/$(LAYOUT_VARIANT)
 
 # Metal-only ECOs on the main layout's routed database. ECO NAME is the
 # folder eco/NAME: patch.tcl gives its edits in the commands of
 # flow/eco_procs.tcl, and an optional rtl.patch changes the RTL and the tests
 # in a copy of the tree under build/eco/NAME, which is synthesized and held
 # to the ECO. Every folder with a patch.tcl is an ECO of make signoff.
-ECO ?=
+ECO ?= $(RELEASE_ECO)
 ECOS := $(patsubst eco/%/patch.tcl,%,$(wildcard eco/*/patch.tcl))
 ECO_DIR ?= eco/$(ECO)
 ECO_PATCH = $(ECO_DIR)/patch.tcl
@@ -63,6 +70,9 @@ pnr_script = /usr/bin/time -a -o $(PNR_LOGS)/$(2).log \
 eco_script = /usr/bin/time -a -o $(ECO_LOGS)/$(2).log \
   -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.' \
   $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/$(1)) RUN_LOG_NAME_STEM=$(2)
+layout_script = /usr/bin/time -a -o $(LAYOUT_LOGS)/$(2).log \
+  -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.' \
+  $(ORFS) FLOW_VARIANT=$(LAYOUT_VARIANT) run RUN_SCRIPT=$(abspath flow/$(1)) RUN_LOG_NAME_STEM=$(2)
 
 $(PNR_REPORTS)/%.rpt: export PNR_SLOW_LIBS = $(call corner_libs,SS)
 $(PNR_REPORTS)/%.rpt: export PNR_FAST_LIBS = $(call corner_libs,FF)
@@ -93,8 +103,8 @@ grt: $(PNR_RESULTS)/5_1_grt.def $(PNR_REPORTS)/grt_timing.rpt
 route: $(PNR_RESULTS)/5_route.def $(PNR_REPORTS)/route_timing.rpt
 repair: $(PNR_RESULTS)/5_4_eco.def $(PNR_REPORTS)/eco_timing.rpt
 vt: $(PNR_RESULTS)/5_5_vt.def $(PNR_REPORTS)/vt_timing.rpt
-final: $(FINAL_DEF) $(FINAL_NETLIST) $(PNR_REPORTS)/final_timing.rpt
-gds: $(FINAL_GDS)
+final: $(PNR_RESULTS)/6_final.def $(PNR_RESULTS)/6_final.v $(PNR_REPORTS)/final_timing.rpt
+gds: $(PNR_RESULTS)/6_final.gds
 route-picture: runs/route.png
 
 # netlist and constraints
@@ -174,7 +184,7 @@ $(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/5_5_vt.odb flow/final.tcl
 $(PNR_RESULTS)/6_final.sdc $(PNR_RESULTS)/6_final_slow.spef $(PNR_RESULTS)/6_final_fast.spef: \
   $(PNR_RESULTS)/6_final.odb ;
 
-$(FINAL_GDS): $(FINAL_DEF)
+$(PNR_RESULTS)/6_final.gds: $(PNR_RESULTS)/6_final.def
 	$(ORFS) do-gds
 
 # hand-off views, each mode and corner in a session of its own
@@ -224,7 +234,7 @@ VIEW_LIBS = $(VIEW_NAMES:%=$(LAYOUT_RESULTS)/garwolin_bmt_%.lib)
 
 $(VIEW_LIBS): $(LAYOUT_RESULTS)/garwolin_bmt_%.lib: $(LAYOUT_RESULTS)/6_final.odb $(HANDOFF_DIR)/%.model.sdc \
     flow/views.tcl
-	$(call pnr_script,views.tcl,6_views_$*) CORNERS=$(call view_flow_corner,$*) VIEW_NAME=$* \
+	$(call layout_script,views.tcl,6_views_$*) CORNERS=$(call view_flow_corner,$*) VIEW_NAME=$* \
 	  VIEW_SDC=$(abspath $(HANDOFF_DIR)/$*.model.sdc)
 
 $(LAYOUT_RESULTS)/garwolin_bmt.lef: $(LAYOUT_RESULTS)/garwolin_bmt_func_ss.lib ;
@@ -517,7 +527,7 @@ lef-pin-check: $(VIEWS_MANIFEST) $(PIN_TABLE) scripts/lef_pins.py $(LEF_PIN_EDIT
 	  status=$$?; cat $(LEF_PIN_CHECK_DIR)/report.txt; exit $$status
 
 # the tree's own make, which must not take this ECO for one of its own
-eco_tree_make = $(MAKE) --no-print-directory -C $(ECO_TREE) ECO= ECO_DIR= ECO_CONFIG=
+eco_tree_make = $(MAKE) --no-print-directory -C $(ECO_TREE) ECO= ECO_DIR= ECO_CONFIG= RELEASE_ECO=
 
 .PHONY: eco eco-name eco-tree eco-synth eco-netlist eco-global-route
 
