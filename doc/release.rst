@@ -38,6 +38,31 @@ A release is rebuilt from a clean checkout of its build commit with
 then compares its views with the ``runs/views.manifest`` of that commit.
 The repository carries no tags, and nothing in the build depends on one.
 
+The hand-off views are built by ``make views`` into ``build/views`` and are
+not committed, because the GDS is 88 MB and each SPEF about 73 MB. Sign-off's
+``rebuilt`` check, which compares committed views with rebuilt ones, is
+therefore not applicable. These targets compare a build with a release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Does
+   * - ``make views-manifest-check``
+     - compares the size and SHA-256 of every view in ``build/views``, taken
+       again from the files, with ``runs/views.manifest``, all but the line
+       that names the commit
+   * - ``make lef-pin-check``
+     - compares the outline and every pin's direction, use, layer and shapes
+       in the LEF of ``build/views`` with ``runs/pins_1.0.txt``, which
+       ``scripts/lef_pins.py`` wrote from the LEF of release 1.0
+   * - ``make release-manifest``
+     - copies the manifest of ``build/views`` to ``runs/views.manifest``, and
+       is run only when a release is recorded
+   * - ``make case-diff``
+     - lists every changed row of the testbench vectors against those of
+       ``CASE_DIFF_BASE`` (release 1.3's 319899f by default), classified
+
 How release 1.3 was made
 ------------------------
 
@@ -62,7 +87,9 @@ through the committed netlist and the copy of the base commit. The RTL and
 test change was not a patch in ``eco/`` that make applies to a copy, and the
 main configuration served the ECO, so the block had no configuration of its
 own that signs off a layout without ``[frozen]``. All of this stays in the
-history at 319899f, from which release 1.3 is rebuilt.
+history at 319899f, from which release 1.3 is rebuilt. The files that this
+section names under ``eco/`` are in the tree of that commit and no longer in
+the current one.
 
 ECOs from release 2.0 on
 ------------------------
@@ -179,12 +206,18 @@ What changed
    * - Hold is repaired where it misses and never padded
      - hold cells 2,793 to 1,003
      - r22, r24
-   * - The SRAM lead is taken over the earliest register on each SRAM's
-       inputs; the capture gate of the worst setup path is delayed while that
+   * - The clock tree follows a plan with a target for each branch. The
+       SRAM lead is taken over the earliest register on each SRAM's inputs,
+       and the capture gate of the worst setup path is delayed while that
        path is launched later than captured
      - SRAM lead at FF 44.0 to 51.8 ps; skew lost by the worst setup path
        28.8 to 12.1 ps
      - r22, r24
+   * - The spare cells and revision ties are placed again on the new layout
+       and checked as before
+     - 910 spares in 65 groups, every row site within 14.5 um of a group
+       (release 1.3: 868 in 62 groups, 14.8 um)
+     - r26
    * - ``make signoff`` builds from ``rtl/`` and runs every own check whatever
        another's verdict, ending with a line for each
      - 
@@ -197,47 +230,58 @@ What changed
 Targets
 ~~~~~~~
 
-Figures of the record run r26, which built the layout of the release run
-r27 byte for byte.
+Release 2.0's figures are those of the record run r26, which built the
+layout of the release run r27 byte for byte. Release 1.3's are those of r21.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
-     - Figure
+     - Release 1.3
+     - Release 2.0
      - Verdict
    * - SIGNOFF PASS at the release bars and every own check passing
-     - SIGNOFF PASS; the clock report fails at SS on the skew below
+     - SIGNOFF PASS
+     - SIGNOFF PASS, the clock report fails at SS on the skew below
      - missed in the clock report
    * - Setup at SS, at least +25 ps in func and in shift
+     - +37.0 and +45.7 ps
      - +41.4 and +82.9 ps
      - met
    * - Hold at FF
+     - +6.9 ps
      - +1.6 ps
      - met
    * - Skew that the worst func setup path at SS loses after CRPR, at most
        10 ps
+     - 28.8 ps
      - 12.1 ps
      - missed
    * - SRAM lead at FF over the earliest register on each SRAM's inputs, at
        least 45 ps
+     - 44.0 ps
      - 51.8 ps
      - met
    * - Hold cells, at most 1,500
+     - 2,793
      - 1,003
      - met
    * - Placed cells without the spares, at most 56,000
+     - 58,217
      - 54,117
      - met
    * - Power at the workload at TT, spares included, at most 22.0 mW
+     - 22.503 mW
      - 22.156 mW
      - missed
    * - Global route with no overflow, detailed routing clean
-     - 8 gcell edges one track over; detailed routing clean
+     - 3 gcell edges one track over, detailed routing clean
+     - 8 gcell edges one track over, detailed routing clean
      - missed
-   * - Outline and pins equal to release 1.0's; ports, modes, constraints and
-       locked limits unchanged; 16 scan chains of at most 800
-     - ``make lef-pin-check`` passes; 16 chains of 708 to 744 flops and 76
+   * - Outline and pins equal to release 1.0's, ports, modes, constraints
+       and locked limits unchanged, 16 scan chains of at most 800
+     - equal, 16 chains
+     - ``make lef-pin-check`` passes, 16 chains of 708 to 744 flops and 76
      - met
 
 Each miss stands in ``tb/pending`` with its figure and cause, and the
@@ -261,25 +305,45 @@ cannot tell release 2.0 from release 1.3 by ``ID``; the views' manifest
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-- Three targets are missed: power 22.156 mW against 22.0 mW, the skew that
-  the worst setup path loses, 12.1 ps against 10 ps, and eight gcell edges
-  one track over at global route.
-- One mutant survives the locked testbench (r23).
+- Three targets are missed. Power at the workload is 22.156 mW against
+  22.0 mW after five attempts (r25). The worst setup path at SS loses
+  12.1 ps to skew against 10 ps after four (r24). Eight gcell edges are one
+  track over at global route, against none, after two (r24). They stand in
+  ``tb/pending``, and the project's clock report fails at SS on the skew.
+- In r26 and r27 make stopped the clock report after its SS half failed, so
+  its FF half ran only afterwards, alone, and passed. ``make signoff`` and
+  ``make checks`` have since been changed to run every part of each step.
+- Hold at FF is met by 1.6 ps in sign-off. The routed repair aims at 2 ps on
+  the flow's own extraction, and sign-off's differs from it by a fraction of
+  a picosecond.
+- One mutant survives the locked testbench: ``countdown_n[241]`` stuck at 0
+  in ``rtl/bmt_sched.sv`` (r23). It is a bit of user 60's sweep countdown,
+  whose choice between sweep and bisection no run checks.
+- The leakage recovery once stopped on its setup guard on a trial layout,
+  after a path without a swapped cell had lost 2 to 8 ps. The cause was not
+  found (r24).
+- The placed count of 55,027 is above the estimate of about 52,000.
+  ``LANES`` = 2 is the smallest value built (r01), and the extra cells are
+  the clock tree, the 1,003 hold cells, the 910 spares and the 2,573
+  inverters left behind the QN-only scan flops.
 - The counting edges that the interface gives for each event were read from
   the RTL when release 1.3's bench was extended, not planned ahead of it.
+- Release 1.0's limitations on the extraction, the SRAM views and the timing
+  models still hold.
 
 Release 1.3
 -----------
 
 Release 1.3 is the first change to the block in metal alone. A write to
 ``STATUS`` with bit 15 set clears ``DROP_COUNT``, ``SHORT_COUNT``,
-``FRAMING_COUNT`` and ``JOB_COUNT`` in the same core cycle, and ``ID`` reads
-0xB302. Ten spare gates of release 1.2 carry the change, and revision bits 0
-and 1 are joined to their other tie cells. Its views are built from commit
-319899f by ``make signoff``, which rebuilds release 1.2's layout from the
-committed netlist and runs the ECO stage on it, and the release run r21 of
-the sign-off command with ``--release`` gave SIGNOFF PASS, with ``frozen``
-passing. The release commit adds this note and the run's records and documents to
+``FRAMING_COUNT`` and ``JOB_COUNT`` in the same core cycle, so that software
+reads them as one interval, and ``ID`` reads 0xB302. Ten spare gates of
+release 1.2 carry the change, and revision bits 0 and 1 are joined to their
+other tie cells. Its views are built from commit 319899f by ``make
+signoff``, which rebuilds release 1.2's layout from the committed netlist
+and runs the ECO stage on it, and the release run r21 of the sign-off
+command with ``--release`` gave SIGNOFF PASS, with ``frozen`` passing. The
+release commit adds this note and the run's records and documents to
 319899f.
 
 What changed
@@ -306,6 +370,29 @@ What changed
        ``registers`` case tests it
      - 140 earlier rows changed, all reads of ``ID``; 1,178 rows added
      - r20
+
+Main figures
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Setup slack at SS, func and shift
+     - +37.0 ps, +99.6 ps
+     - +37.0 ps, +45.7 ps
+   * - Hold slack at FF
+     - +6.9 ps
+     - +6.9 ps
+   * - Power at the workload, TT
+     - 22.503 mW
+     - 22.503 mW
+
+Setup in shift at SS falls on a ring crossing through revision bit 1. The
+bench reaches 97.8% of lines and 95.7% of branches, and every mutant is
+caught (r20).
 
 What the chip top takes again
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -358,7 +445,8 @@ What changed
      - ``ID`` reads 0xB301 as before
      - r18
    * - The layout is built from the committed netlist
-       ``eco/base/garwolin_bmt.v``, held to a fresh synthesis in CI
+       ``eco/base/garwolin_bmt.v`` (in c272f1d), held to a fresh synthesis in
+       CI, so that its base layers can be rebuilt after a change to the RTL
      - -
      - r18
    * - The bus's middle stage never trails the first, and its last stage
@@ -384,16 +472,19 @@ Main figures
      - Release 1.2
    * - Setup slack at SS, func and shift
      - +30.0 ps, +104.8 ps
-     - +37.0 ps, +99.6 ps
+     - +37.0 ps (target at least +25 ps, met), +99.6 ps
    * - Hold slack at FF
      - +7.2 ps
      - +6.9 ps
+   * - Hold cells
+     - 3,077
+     - 2,793 (target at most 3,077, met)
    * - Placed cells, with and without spares
      - 58,237
      - 59,085 and 58,217
    * - Power at the workload, TT
      - 22.349 mW
-     - 22.503 mW (target 22.4 mW, missed)
+     - 22.503 mW (target 22.4 mW, missed after three attempts, r18)
 
 What the chip top takes again
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -420,11 +511,11 @@ Release 1.1
 -----------
 
 Release 1.1 recovers area and power on release 1.0's outline, pins, ports,
-modes and constraints. Its views are built from commit 8da1367 by
-``make signoff``, and the release run r17 of the sign-off command with
-``--release`` gave SIGNOFF PASS. Its release commit 7977880 adds this note
-and the run's records and documents to 8da1367, and changes nothing that
-the build reads.
+modes, constraints and locked limits. Its views are built from commit
+8da1367 by ``make signoff``, and the release run r17 of the sign-off command
+with ``--release`` gave SIGNOFF PASS. Its release commit 7977880 adds this
+note and the run's records and documents to 8da1367, and changes nothing
+that the build reads.
 
 What changed
 ~~~~~~~~~~~~
@@ -476,7 +567,7 @@ Main figures
      - Release 1.1
    * - Setup slack at SS, func and shift
      - +51.5 ps, +157.5 ps
-     - +30.0 ps, +104.8 ps
+     - +30.0 ps (target at least +25 ps, met), +104.8 ps
    * - Hold slack at FF
      - +5.8 ps
      - +7.2 ps
@@ -487,11 +578,14 @@ Main figures
      - 60,199, 10,987
      - 58,237, 10,979
    * - Power at the workload, TT
-     - 23.6 mW
-     - 22.3 mW (22.349)
+     - 23.636 mW
+     - 22.349 mW (target at most 22.4 mW, met)
    * - Static IR drop, worst rail
      - 0.29%
      - 0.29%
+
+The worst setup path loses 44.7 ps to the skew between the trees below two
+clock gates of the precompute unit.
 
 What the chip top takes again
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -514,7 +608,7 @@ What stays open
 ~~~~~~~~~~~~~~~
 
 Three targets of release 1.1 are missed, and ``tb/pending`` lists them with
-their figures (run record r17):
+their figures. The attempts behind each are in r16 and r17.
 
 - 3,077 hold cells against at most 1,500. The trees below the clock gates
   are balanced against each other only coarsely; copying the gates down to
@@ -610,9 +704,9 @@ Known limitations
 Open points
 ~~~~~~~~~~~
 
-The README lists the open points, which fail no check. In short: the placed
-count of 60,199 cells is above the estimate of about 52,000 because of the
-clock tree and hold buffers, eleven global-route edges end one track over
-their adjusted capacity while detailed routing is clean, eight registers add
-nothing for ``LANES`` = 2, and the ECO stage has had nothing to change on the
-production layout.
+These points fail no check and are left open. The placed count of 60,199
+cells is above the estimate of about 52,000 because of the clock tree and
+hold buffers. Eleven global-route edges end one track over their adjusted
+capacity, while detailed routing is clean. Eight registers add nothing for
+``LANES`` = 2, and the ECO stage has had nothing to change on the production
+layout.
