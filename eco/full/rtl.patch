@@ -12,7 +12,7 @@ index 2a6efe6..1f1e55b 100644
    localparam logic [15:0] ADDR_CONTROL = 16'h0001;
    localparam logic [15:0] ADDR_GAIN_ANGLE = 16'h0002;
 diff --git a/rtl/bmt_record.sv b/rtl/bmt_record.sv
-index c8f948a..66add3c 100644
+index c8f948a..cb20ed5 100644
 --- a/rtl/bmt_record.sv
 +++ b/rtl/bmt_record.sv
 @@ -9,7 +9,8 @@ module bmt_record
@@ -33,15 +33,16 @@ index c8f948a..66add3c 100644
    logic [COUNT_BITS-1:0] kept;
    logic                  pop;
    logic                  accept;
-@@ -25,15 +27,19 @@ module bmt_record
+@@ -25,15 +27,20 @@ module bmt_record
    assign pop = beam_valid & beam_ready;
    assign kept = count - COUNT_BITS'(pop);
    assign accept = push && kept != COUNT_BITS'(QUEUE_DEPTH);
 +  assign count_next = kept + COUNT_BITS'(accept);
    assign beam_record = entry[0];
  
-+  // the queue becomes full at this edge
-+  assign ev_full = count_next == COUNT_BITS'(QUEUE_DEPTH) && count != COUNT_BITS'(QUEUE_DEPTH);
++  // The queue becomes full at this edge. The count never passes eight, so
++  // its top bit alone marks a full queue.
++  assign ev_full = count_next[COUNT_BITS-1] && !count[COUNT_BITS-1];
 +
    always_ff @(posedge clk) begin
      if (rst) begin
