@@ -111,6 +111,63 @@ proc driver_of {pin} {
   return $driver
 }
 
+# another pin of the instance that a driver or load belongs to
+proc pin_of {path pin} {
+  return "[string range $path 0 [string last / $path]]$pin"
+}
+
+proc eco_sequential {inst} {
+  return [regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]]
+}
+
+# The driver of the one net that every combinational reader of the given
+# pins also reads, such as the select that a read multiplexer shares among
+# the bits of a register.
+proc shared_input {args} {
+  set shared ""
+  foreach path $args {
+    set net [[eco_iterm $path] getNet]
+    if {$net == "NULL"} {
+      error "eco: $path is on no net"
+    }
+    set inputs {}
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load isOutputSignal] || [eco_sequential $inst]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] != "NULL" && [$iterm getNet] != $net} {
+          lappend inputs [[$iterm getNet] getName]
+        }
+      }
+    }
+    if {$path eq [lindex $args 0]} {
+      set shared [lsort -unique $inputs]
+      continue
+    }
+    set kept {}
+    foreach name $shared {
+      if {$name in $inputs} {
+        lappend kept $name
+      }
+    }
+    set shared $kept
+  }
+  if {[llength $shared] != 1} {
+    error "eco: the readers of [join $args {, }] share [llength $shared] inputs, not one"
+  }
+  set net [$::eco_block findNet [lindex $shared 0]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set ::eco_found([string range $driver 0 [expr {[string last / $driver] - 1}]]) 1
+      return $driver
+    }
+  }
+  error "eco: the shared input [$net getName] has no driving cell"
+}
+
 # a signal of the main layout, by its driver
 proc signal {name driver} {
   set net [[eco_iterm $driver] getNet]
@@ -209,7 +266,7 @@ proc eco_spare {function target} {
 
 # The narrowest LVT master of a function, for the netlist alone. The spares
 # are RVT, but the equivalence check reads only the LVT and SLVT libraries.
-proc eco_new_cell {function name} {
+proc eco_new_cell {function name {instance ""}} {
   set best "NULL"
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -222,7 +279,10 @@ proc eco_new_cell {function name} {
   if {$best == "NULL"} {
     error "eco: no master for $function"
   }
-  return [odb::dbInst_create $::eco_block $best eco_$name]
+  if {$instance eq ""} {
+    set instance eco_$name
+  }
+  return [odb::dbInst_create $::eco_block $best [string map {[ \\[ ] \\]} $instance]]
 }
 
 # A gate of the patch, with its inputs as pin and signal pairs. Its output is
@@ -266,6 +326,215 @@ proc gate {name function args} {
   eco_rewire $iterm $output
   lappend joined "[[$iterm getMTerm] getName] [$output getName]"
   lappend ::eco_report "gate $name $function: [$inst getName] [[$inst getMaster] getName]$place; [join $joined {, }]"
+}
+
+# clock port behind the tree's buffers, inverters and clock gates
+proc eco_clock_root {net} {
+  for {set depth 0} {$depth < 64 && $net != "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] == "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set inst [eco_driver $net]
+    if {$inst == "NULL"} {
+      return ""
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc eco_scan_flop {inst} {
+  expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}
+}
+
+proc eco_repeater {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+# the flop whose scan output reaches a net, back through repeaters
+proc eco_scan_source {net} {
+  for {set depth 0} {$depth < 16 && $net != "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[eco_scan_flop $inst] && [[$driver getMTerm] getName] eq "QN"} {
+      return $inst
+    }
+    if {![eco_repeater $inst]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# the next flop of a chain after a flop, forward through repeaters
+proc eco_scan_next {flop} {
+  set found {}
+  set frontier [list [[$flop findITerm QN] getNet]]
+  for {set depth 0} {$depth < 16 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[eco_scan_flop $inst] && $pin eq "SI"} {
+          lappend found $inst
+        } elseif {[eco_repeater $inst] && [$iterm isInputSignal]} {
+          lappend next [[eco_output $inst] getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {[llength $found] != 1} {
+    error "eco: the scan output of [$flop getName] reaches [llength $found] scan inputs, not one"
+  }
+  return [lindex $found 0]
+}
+
+proc eco_distance {first second} {
+  lassign [eco_centre $first] x0 y0
+  lassign [eco_centre $second] x1 y1
+  expr {abs($x0 - $x1) + abs($y0 - $y1)}
+}
+
+# A flop of the patch, whose QN drives the new signal name. Its D is the
+# signal data, which a later gate may drive, since a register's next state
+# usually reads the register. The clock is the leaf net nearest to the flop
+# among those that clock the registers matching a pattern of clock_from, and
+# the flop is spliced into a scan chain ahead of the flop that followed
+# -after FLOP, or into the nearest hop between two flops of that clock. SE is
+# taken from the flop behind the splice. Without spares the new cell is named
+# -register NAME, as synthesis names the register.
+proc flop {name data clock_from args} {
+  array set option {-after "" -register ""}
+  foreach {key value} $args {
+    if {![info exists option($key)]} {
+      error "eco: flop $name has no option $key"
+    }
+    set option($key) $value
+  }
+
+  if {![info exists ::eco_net($data)]} {
+    set ::eco_net($data) [eco_new_net $data]
+    set ::eco_undriven($data) 1
+  }
+  set output [eco_new_net $name]
+  set ::eco_net($name) $output
+
+  # registers of the named tree, with * the only wildcard
+  set pattern [string map {[ \\[ ] \\]} $clock_from]
+  set registers {}
+  foreach inst [$::eco_block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]
+        && [string match $pattern [string map {\\ ""} [$inst getName]]]} {
+      lappend registers $inst
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "eco: no register matches $clock_from"
+  }
+
+  if {[info exists ::eco_spares]} {
+    set x 0
+    set y 0
+    foreach register $registers {
+      lassign [eco_centre $register] px py
+      incr x $px
+      incr y $py
+    }
+    set count [llength $registers]
+    set inst [eco_spare SDFH [list [expr {$x / $count}] [expr {$y / $count}]]]
+  } else {
+    set inst [eco_new_cell SDFH $name $option(-register)]
+  }
+
+  # nearest leaf of the tree, by the place of its driver
+  set clock "NULL"
+  foreach register [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers] {
+    set net [[$register findITerm CLK] getNet]
+    set driver [eco_driver $net]
+    if {$clock == "NULL" || ($driver != "NULL" && [eco_distance $driver $inst] < $clock_distance)} {
+      set clock $net
+      set clock_distance [expr {$driver == "NULL" ? 0 : [eco_distance $driver $inst]}]
+    }
+  }
+  set root [eco_clock_root $clock]
+  if {$root eq ""} {
+    error "eco: the clock net [$clock getName] of $clock_from reaches no clock port"
+  }
+
+  # the hop to splice
+  if {$option(-after) ne ""} {
+    set before [eco_inst $option(-after)]
+    set after [eco_scan_next $before]
+  } else {
+    set after "NULL"
+    foreach candidate [$::eco_block getInsts] {
+      if {![eco_scan_flop $candidate] || [[$candidate findITerm SI] getNet] == "NULL"} {
+        continue
+      }
+      set source [eco_scan_source [[$candidate findITerm SI] getNet]]
+      if {$source eq "" || [eco_clock_root [[$candidate findITerm CLK] getNet]] ne $root
+          || [eco_clock_root [[$source findITerm CLK] getNet]] ne $root} {
+        continue
+      }
+      set distance [expr {[eco_distance $candidate $inst] + [eco_distance $source $inst]}]
+      if {$after == "NULL" || $distance < $best_distance} {
+        set after $candidate
+        set before $source
+        set best_distance $distance
+      }
+    }
+    if {$after == "NULL"} {
+      error "eco: no scan hop between two flops of $root"
+    }
+  }
+  set scan_in [[$after findITerm SI] getNet]
+  set scan_enable [[$after findITerm SE] getNet]
+
+  eco_rewire [$inst findITerm D] $::eco_net($data)
+  eco_rewire [$inst findITerm CLK] $clock
+  eco_rewire [$inst findITerm SE] $scan_enable
+  eco_rewire [$inst findITerm SI] $scan_in
+  eco_rewire [$inst findITerm QN] $output
+  eco_rewire [$after findITerm SI] $output
+
+  set place ""
+  if {[info exists ::eco_spares]} {
+    lassign [eco_centre $inst] x y
+    set place [format " at (%.3f, %.3f) um" [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
+  lappend ::eco_report "flop $name SDFH: [$inst getName] [[$inst getMaster] getName]$place;\
+ D [$::eco_net($data) getName], CLK [$clock getName], SE [$scan_enable getName], SI [$scan_in getName],\
+ QN [$output getName]; scan [$before getName] -> [$inst getName] -> [$after getName]"
+  set ::eco_flop($name) $inst
 }
 
 # A revision bit is re-joined to the tie cell of value, and the other cell
