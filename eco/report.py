@@ -84,7 +84,16 @@ def main():
     lines = [f"Metal-only ECO on {args.base}", ""]
     listing = [line.rstrip() for line in open(args.patch) if line.strip()]
     gates = [line for line in listing if line.startswith("gate ")]
-    lines.append(f"Spares used: {len(gates)}")
+    flops = [line for line in listing if line.startswith("flop ")]
+    lines.append(f"Spares used: {len(gates) + len(flops)}")
+    for line in flops:
+        match = re.match(r"flop (\S+) (\S+): (\S+) (\S+) at (\(.*?\)) um; (.*); scan (.*)", line)
+        if not match:
+            sys.exit(f"unread line of {args.patch}: {line}")
+        name, function, spare, master, place, nets, scan = match.groups()
+        lines.append(f"  {name:22} {function:6} {spare} ({master}) at {place} um")
+        lines.append(f"  {'':22} joins {nets}")
+        lines.append(f"  {'':22} scan {scan}")
     for line in gates:
         match = re.match(r"gate (\S+) (\S+): (\S+) (\S+) at (\(.*?\)) um; (.*)", line)
         if not match:

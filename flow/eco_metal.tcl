@@ -30,6 +30,72 @@ puts $listing [join $::eco_report \n]
 close $listing
 puts [join $::eco_report \n]
 
+# Scan chains of the patched layout, traced from each scan input through
+# repeaters, in the form of the stitching report. Every flop but the unused
+# spares must stand on a chain.
+proc chain_step {net} {
+  set found {}
+  set frontier [list $net]
+  for {set depth 0} {$depth < 16 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          lappend found $bterm
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+          lappend found $inst
+        } elseif {[eco_repeater $inst] && [$iterm isInputSignal]} {
+          lappend next [[eco_output $inst] getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {[llength $found] != 1} {
+    error "eco: scan net [$net getName] reaches [llength $found] scan inputs or outputs, not one"
+  }
+  return [lindex $found 0]
+}
+
+set chained 0
+set report [open $::env(REPORTS_DIR)/scan_chains_eco.rpt w]
+puts $report [format "%-6s %-9s %7s  %s" chain clock flops "last flop"]
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] != "NULL"} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while {1} {
+    set step [chain_step $net]
+    if {[$step getObjectType] eq "dbBTerm"} {
+      break
+    }
+    lappend flops $step
+    set net [[$step findITerm QN] getNet]
+  }
+  if {[$step getName] ne "scan_out\[$chain\]"} {
+    error "eco: scan chain $chain ends at [$step getName]"
+  }
+  set clock [eco_clock_root [[[lindex $flops 0] findITerm CLK] getNet]]
+  puts $report [format "%-6d %-9s %7d  %s" $chain $clock [llength $flops] \
+    [string map {\\ ""} [[lindex $flops end] getName]]]
+  incr chained [llength $flops]
+}
+close $report
+set flop_count 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]
+      && ([eco_scan_flop $inst] || [lsearch -exact $::eco_taken [$inst getName]] >= 0)} {
+    incr flop_count
+  }
+}
+puts "eco: $chained of $flop_count flops on $chain scan chains"
+if {$chained != $flop_count} {
+  error "eco: [expr {$flop_count - $chained}] flops are on no scan chain"
+}
+
 # only the nets whose pins changed lose their wires
 set rerouted {}
 foreach net [lsort -unique $::eco_touched] {
@@ -39,6 +105,30 @@ foreach net [lsort -unique $::eco_touched] {
   lappend rerouted [$net getName]
 }
 puts "eco: [llength $rerouted] nets to route: [join [lsort $rerouted] { }]"
+
+# the timing items of the change, for the slack report of the final layout
+set items [open $::env(REPORTS_DIR)/eco_items.txt w]
+foreach name [array names ::eco_flop] {
+  set flop $::eco_flop($name)
+  puts $items "flop [$flop getName]"
+  puts $items "hop [$flop getName]/SI"
+  foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      puts $items "hop [[$iterm getInst] getName]/SI"
+    }
+  }
+}
+foreach name [lsort $rerouted] {
+  set kind net
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+        && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      set kind clock
+    }
+  }
+  puts $items "$kind $name"
+}
+close $items
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_slack "patched, global route"
@@ -53,6 +143,17 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) == "global_route"} {
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_metal_drc.rpt -verbose 1
 global_connect
+
+# The router's report lists the violations left at its end, so an empty
+# report is a clean route.
+set drc_report $::env(REPORTS_DIR)/5_6_eco_metal_drc.rpt
+if {![file exists $drc_report]} {
+  error "eco: the router wrote no violation report"
+}
+if {[file size $drc_report] > 0} {
+  error "eco: detailed routing left violations, listed in $drc_report"
+}
+puts "eco: detailed routing clean"
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
