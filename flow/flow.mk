@@ -35,6 +35,11 @@ ECO_RESULTS = $(PNR_DIR)/results/asap7/garwolin_bmt/$(ECO_VARIANT)
 ECO_REPORTS = $(PNR_DIR)/reports/asap7/garwolin_bmt/$(ECO_VARIANT)
 ECO_LOGS = $(PNR_DIR)/logs/asap7/garwolin_bmt/$(ECO_VARIANT)
 ECO_LISTING = $(ECO_REPORTS)/eco_patch.txt
+ECO_ITEMS = $(ECO_REPORTS)/eco_items.txt
+ECO_SCAN_CHAINS = $(ECO_REPORTS)/scan_chains_eco.rpt
+ECO_SLACK_EDIT ?=
+ECO_SLACK_CASE = $(if $(ECO_SLACK_EDIT),_$(basename $(notdir $(ECO_SLACK_EDIT))))
+ECO_SLACK = $(ECO_REPORTS)/eco_slack$(ECO_SLACK_CASE).rpt
 ECO_DEF = $(ECO_RESULTS)/6_final.def
 ECO_GDS = $(ECO_RESULTS)/6_final.gds
 ECO_FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
@@ -451,7 +456,7 @@ spare-check: $(SPARE_STAGES:%=$(PNR_RESULTS)/%.odb) $(SPARE_ECO_STAGES:%=$(ECO_R
 	  || { grep -E '^(FAULT|SPARES|Error)' $(SPARE_CHECK_DIR)/placed.rpt; exit 1; }
 	@status=0; for entry in $(spare_databases); do \
 	  database=$${entry%:*}; stage=$${entry##*:}; used=; \
-	  case $$stage in $(ECO_VARIANT)_*) used=$$(sed -n 's/^gate [^:]*: \(spare_[^ ]*\) .*/\1/p' $(ECO_LISTING));; esac; \
+	  case $$stage in $(ECO_VARIANT)_*) used=$$(sed -n 's/^\(gate\|flop\) [^:]*: \(spare_[^ ]*\) .*/\2/p' $(ECO_LISTING));; esac; \
 	  ODB_FILE=$$database OUTPUT=$(SPARE_CHECK_DIR)/$$stage.txt USED_SPARES="$$used" \
 	    $(if $(SPARE_EDIT),EDIT=$(abspath $(SPARE_EDIT))) \
 	    $(OPENROAD_EXE) -exit -no_init flow/check_spares.tcl > $(SPARE_CHECK_DIR)/$$stage.rpt 2>&1 || status=1; \
@@ -525,7 +530,7 @@ eco-name:
 	@test -n "$(ECO)" || { echo "ECO names no ECO; the ECOs are: $(or $(ECOS),none)"; exit 1; }
 	@test -f $(ECO_PATCH) || { echo "ECO $(ECO) has no $(ECO_PATCH)"; exit 1; }
 
-eco: eco-name $(ECO_DEF) $(ECO_FINAL_NETLIST) $(ECO_GDS) $(ECO_REPORTS)/final_timing.rpt
+eco: eco-name $(ECO_DEF) $(ECO_FINAL_NETLIST) $(ECO_GDS) $(ECO_REPORTS)/final_timing.rpt $(ECO_SLACK)
 
 # The copy holds the tracked files as they stand in the work tree, so that an
 # ECO can be tried before it is committed. A change to the documents alone
@@ -568,7 +573,7 @@ $(ECO_NETLIST): $(ECO_LAYOUT_NETLIST) $(ECO_PATCH) flow/eco_procs.tcl flow/eco_n
 	  $(if $(ECO_PATCH_EDIT),sed -f $(ECO_PATCH_EDIT) $(ECO_PATCH) > $(@:.v=.patch.tcl) && patch=$(@:.v=.patch.tcl);) \
 	  LEFS="$(PNR_LEFS)" BASE_NETLIST=$(ECO_LAYOUT_NETLIST) ECO_PATCH=$$patch NETLIST_FILE=$@ \
 	  $(PNR_RUN) flow/eco_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
-	grep -E '^(signal|move|gate|tie) ' $@.log
+	grep -E '^(signal|move|gate|flop|tie) ' $@.log
 
 # The ECO variant starts from a copy of the main layout's final database. Its
 # last stage is the main layout's final stage, and the GDS rule is the main
@@ -583,7 +588,7 @@ $(ECO_RESULTS)/5_6_eco_metal.odb: $(ECO_RESULTS)/6_0_base.odb $(PNR_RESULTS)/6_f
 	$(call eco_script,eco_metal.tcl,5_6_eco_metal) BASE_RESULTS=$(abspath $(PNR_RESULTS)) \
 	  ECO_PATCH=$(abspath $(ECO_PATCH))
 
-$(ECO_RESULTS)/5_6_eco_metal.sdc $(ECO_LISTING): $(ECO_RESULTS)/5_6_eco_metal.odb ;
+$(ECO_RESULTS)/5_6_eco_metal.sdc $(ECO_LISTING) $(ECO_ITEMS) $(ECO_SCAN_CHAINS): $(ECO_RESULTS)/5_6_eco_metal.odb ;
 
 # the patch judged on global-route estimates alone, without detailed routing
 eco-global-route: eco-name $(ECO_RESULTS)/6_0_base.odb
@@ -610,3 +615,32 @@ $(ECO_REPORTS)/final_timing.rpt: $(ECO_RESULTS)/6_final.odb flow/report_timing.t
 	  PARASITICS="slow $(ECO_RESULTS)/6_final_slow.spef fast $(ECO_RESULTS)/6_final_fast.spef" \
 	  $(PNR_RUN) flow/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	mv $@.log $@
+
+# Setup at SS and hold at FF, in func and shift, of the new flops, their scan
+# hops and every rerouted net, each table in a session of its own. All four
+# read the shift views' sequential libraries, whose clock gates pass the
+# clock with scan_en held high. ECO_SLACK_EDIT names a sed script that spoils
+# the setup table in func first, to show that the report fails.
+.PHONY: eco-slack
+
+eco-slack: eco-name $(ECO_SLACK)
+
+eco_slack_check = $(firstword $(subst _, ,$(1)))
+eco_slack_corner = $(if $(filter setup,$(call eco_slack_check,$(1))),SS,FF)
+eco_slack_spef = $(ECO_RESULTS)/6_final_$(if $(filter SS,$(call eco_slack_corner,$(1))),slow,fast).spef
+
+$(ECO_REPORTS)/eco_slack_%.tsv: $(ECO_FINAL_NETLIST) $(ECO_RESULTS)/6_final_slow.spef $(ECO_RESULTS)/6_final_fast.spef \
+    $(ECO_ITEMS) constraints/func.sdc constraints/shift.sdc flow/eco_slack.tcl scripts/timing_setup.tcl $(HANDOFF_SEQ_LIBS)
+	NETLIST=$(ECO_FINAL_NETLIST) SDC=constraints/$(lastword $(subst _, ,$*)).sdc SPEF=$(call eco_slack_spef,$*) \
+	  CORNER=$(call eco_slack_corner,$*) LIBERTY="$(call handoff_libs,shift_$(if $(filter SS,$(call eco_slack_corner,$*)),ss,ff))" \
+	  DELAY=$(if $(filter setup,$(call eco_slack_check,$*)),max,min) ITEMS=$(ECO_ITEMS) OUTPUT=$@.new \
+	  $(TIMER) -no_init -exit flow/eco_slack.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.new $@
+
+$(ECO_SLACK): $(foreach table,setup_func setup_shift hold_func hold_shift,$(ECO_REPORTS)/eco_slack_$(table).tsv) \
+    eco/slack.py $(ECO_SLACK_EDIT)
+	$(if $(ECO_SLACK_EDIT),sed -f $(ECO_SLACK_EDIT) $(ECO_REPORTS)/eco_slack_setup_func.tsv > $(@:.rpt=.tsv))
+	$(PYTHON) eco/slack.py --out $@ \
+	  --setup-func $(if $(ECO_SLACK_EDIT),$(@:.rpt=.tsv),$(ECO_REPORTS)/eco_slack_setup_func.tsv) \
+	  --setup-shift $(ECO_REPORTS)/eco_slack_setup_shift.tsv \
+	  --hold-func $(ECO_REPORTS)/eco_slack_hold_func.tsv --hold-shift $(ECO_REPORTS)/eco_slack_hold_shift.tsv
