@@ -199,23 +199,33 @@ proc eco_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# mean place of the cells that a gate's nets already join
+# Mean place of the nets that a gate joins, each net at the mean of its
+# pins, so that a net with many loads does not pull the gate away from the
+# others.
 proc eco_target {nets} {
-  set x 0
-  set y 0
+  set x 0.0
+  set y 0.0
   set count 0
   foreach net $nets {
-    foreach iterm [$net getITerms] {
-      lassign [eco_centre [$iterm getInst]] px py
-      set x [expr {$x + $px}]
-      set y [expr {$y + $py}]
-      incr count
+    set pins [$net getITerms]
+    if {[llength $pins] == 0} {
+      continue
     }
+    set net_x 0.0
+    set net_y 0.0
+    foreach iterm $pins {
+      lassign [eco_centre [$iterm getInst]] px py
+      set net_x [expr {$net_x + $px}]
+      set net_y [expr {$net_y + $py}]
+    }
+    set x [expr {$x + $net_x / [llength $pins]}]
+    set y [expr {$y + $net_y / [llength $pins]}]
+    incr count
   }
   if {$count == 0} {
     error "eco: no placed pin on the nets of a gate"
   }
-  return [list [expr {$x / $count}] [expr {$y / $count}]]
+  return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
 }
 
 proc eco_function {master function} {
@@ -285,9 +295,23 @@ proc eco_new_cell {function name {instance ""}} {
   return [odb::dbInst_create $::eco_block $best [string map {[ \\[ ] \\]} $instance]]
 }
 
+proc eco_point {near} {
+  if {[llength $near] != 2 || ![string is double [lindex $near 0]] || ![string is double [lindex $near 1]]} {
+    error "eco: -near takes a point in um, not $near"
+  }
+  lmap value $near {expr {round($value * [$::eco_block getDbUnitsPerMicron])}}
+}
+
 # A gate of the patch, with its inputs as pin and signal pairs. Its output is
-# a new net, or the old net of a moved driver of the same name.
+# a new net, or the old net of a moved driver of the same name. -near {x y}
+# in um takes the spare nearest that point in place of the one nearest the
+# gate's nets, to keep a critical wire short.
 proc gate {name function args} {
+  set near ""
+  if {[lindex $args end-1] eq "-near"} {
+    set near [lindex $args end]
+    set args [lrange $args 0 end-2]
+  }
   set nets {}
   foreach {pin input} $args {
     if {![info exists ::eco_net($input)]} {
@@ -305,7 +329,8 @@ proc gate {name function args} {
   }
 
   if {[info exists ::eco_spares]} {
-    set inst [eco_spare $function [eco_target $nets]]
+    set target [expr {$near eq "" ? [eco_target $nets] : [eco_point $near]}]
+    set inst [eco_spare $function $target]
     lassign [eco_centre $inst] x y
     set place [format " at (%.3f, %.3f) um" [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   } else {
@@ -430,10 +455,11 @@ proc eco_distance {first second} {
 # among those that clock the registers matching a pattern of clock_from, and
 # the flop is spliced into a scan chain ahead of the flop that followed
 # -after FLOP, or into the nearest hop between two flops of that clock. SE is
-# taken from the flop behind the splice. Without spares the new cell is named
+# taken from the flop behind the splice. The spare is the one nearest those
+# registers, or -near {x y} in um. Without spares the new cell is named
 # -register NAME, as synthesis names the register.
 proc flop {name data clock_from args} {
-  array set option {-after "" -register ""}
+  array set option {-after "" -register "" -near ""}
   foreach {key value} $args {
     if {![info exists option($key)]} {
       error "eco: flop $name has no option $key"
@@ -470,7 +496,11 @@ proc flop {name data clock_from args} {
       incr y $py
     }
     set count [llength $registers]
-    set inst [eco_spare SDFH [list [expr {$x / $count}] [expr {$y / $count}]]]
+    set target [list [expr {$x / $count}] [expr {$y / $count}]]
+    if {$option(-near) ne ""} {
+      set target [eco_point $option(-near)]
+    }
+    set inst [eco_spare SDFH $target]
   } else {
     set inst [eco_new_cell SDFH $name $option(-register)]
   }
