@@ -41,13 +41,13 @@ proc chain_step {net} {
     foreach net $frontier {
       foreach bterm [$net getBTerms] {
         if {[string match scan_out* [$bterm getName]]} {
-          lappend found $bterm
+          lappend found [list port $bterm]
         }
       }
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
-          lappend found $inst
+          lappend found [list flop $inst]
         } elseif {[eco_repeater $inst] && [$iterm isInputSignal]} {
           lappend next [[eco_output $inst] getNet]
         }
@@ -68,8 +68,8 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] != "NULL"} {incr chain
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set flops {}
   while {1} {
-    set step [chain_step $net]
-    if {[$step getObjectType] eq "dbBTerm"} {
+    lassign [chain_step $net] kind step
+    if {$kind eq "port"} {
       break
     }
     lappend flops $step
@@ -120,6 +120,10 @@ foreach name [array names ::eco_flop] {
 }
 foreach name [lsort $rerouted] {
   set kind net
+  if {[eco_clock_root [$block findNet $name]] eq ""} {
+    puts $items "$kind $name"
+    continue
+  }
   foreach iterm [[$block findNet $name] getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
         && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
@@ -136,6 +140,8 @@ report_checks -path_delay max -through [get_pins -of_objects [get_nets $rerouted
   -format end
 report_checks -path_delay min -through [get_pins -of_objects [get_nets $rerouted]] -group_path_count 3 \
   -format end
+
+report_checks -path_delay max -through [get_pins -of_objects [get_nets $rerouted]] -fields {capacitance slew}
 
 if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) == "global_route"} {
   exit
