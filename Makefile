@@ -287,9 +287,9 @@ ECO_CONFIG ?= signoff/garwolin_bmt_$(ECO).toml
 ECO_SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_DIR = build/signoff/garwolin_bmt_$(ECO)
 ECO_DESIGN = $(if $(ECO_RTL_PATCH),$(ECO_BUILD)/design.json)
-ECO_STEPS := equivalence-eco eco-signoff-run eco-report eco-revision-check eco-spare-check
+ECO_STEPS := equivalence-eco eco-signoff-run eco-report eco-revision-check eco-spare-check eco-scan-shift
 
-.PHONY: equivalence-eco eco-signoff eco-signoff-run eco-report eco-revision-check eco-spare-check
+.PHONY: equivalence-eco eco-signoff eco-signoff-run eco-report eco-revision-check eco-spare-check eco-scan-shift
 
 $(ECO_BUILD)/design.json: $(ECO_TREE)/applied eco/design.py
 	$(PYTHON) eco/design.py $(ECO_TREE) --out $@
@@ -327,3 +327,8 @@ eco-revision-check: eco-name eco-tree
 eco-spare-check: eco-name
 	$(MAKE) --no-print-directory spare-check SPARE_STAGES= SPARE_ECO_STAGES=6_final \
 	  SPARE_CHECK_DIR=build/checks/spares_$(ECO_VARIANT)
+
+# every chain of the ECO layout, as its metal stage traced them
+eco-scan-shift: eco-name $(ECO_FINAL_NETLIST) $(ECO_SCAN_CHAINS)
+	$(MAKE) --no-print-directory scan-shift FINAL_NETLIST=$(ECO_FINAL_NETLIST) SCAN_CHAINS=$(ECO_SCAN_CHAINS) \
+	  CHECKS_DIR=build/checks/$(ECO_VARIANT)
