@@ -65,6 +65,7 @@
       "+test=framing",
       "+test=metric",
       "+test=conflict",
+      "+test=sweep_choice",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",

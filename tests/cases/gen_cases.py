@@ -1457,6 +1457,37 @@ def conflict_sweep(case):
     case.drain()
 
 
+def every_user_once(case, users, passes):
+    for _ in range(passes):
+        for user in case.rng.sample(users, len(users)):
+            case.run(user)
+
+
+def sweep_choice(case):
+    users = list(range(bm.USERS))
+    small_users(case, users)
+    case.idle(64)
+    case.ready(75)
+
+    # each countdown runs 4, 3, 2, 1, 0 and is then reloaded with 8, so every bit is 1 at some job and
+    # must clear for the sweep at the reload (a bit stuck at 0 sweeps early, one stuck at 1 never sweeps)
+    for period, passes in ((5, 5), (9, 2)):
+        case.write(bm.ADDR_CONTROL, period)
+        case.wait_ring()
+        every_user_once(case, users, passes)
+        case.idle(JOB_LATENCY)
+    case.drain()
+
+    # a core reset with every countdown at 7, then a sweep at every job
+    case.core_reset()
+    case.idle(CORE_RESET_CYCLES + RESET_TRAIL)
+    case.write(bm.ADDR_CONTROL, 0)
+    case.wait_ring()
+    every_user_once(case, users, 2)
+    case.idle(20)
+    case.drain()
+
+
 def metric(case):
     rng = case.rng
     case.idle(64)
@@ -1805,6 +1836,7 @@ CASES = {
     "registers": (registers, 3),
     "framing": (framing, 4),
     "conflict": (conflict, 5),
+    "sweep_choice": (sweep_choice, 10),
     "metric": (metric, 6),
     "reset_core": (reset_core, 7),
     "reset_ring": (reset_ring, 8),
