@@ -522,8 +522,9 @@ software can start one interval for all of them. Bit 15 reads as 0.
    * - 0x0000
      - ``ID``
      - RO
-     - 0xB302
-     - bits 15:8 block identifier 0xB3, bits 7:0 revision (0x02)
+     - 0xB302, 0xB303
+     - bits 15:8 block identifier 0xB3, bits 7:0 revision (0x02 in release
+       2.0, 0x03 with ``FULL``)
    * - 0x0001
      - ``CONTROL``
      - RW
@@ -543,8 +544,8 @@ software can start one interval for all of them. Bit 15 reads as 0.
      - ``STATUS``
      - W1C
      - 0
-     - bit 0 ``DROP``, 1 ``SHORT``, 2 ``FRAMING``, 3 ``RSAT``, 15
-       ``CLEAR_COUNTERS`` (write only)
+     - bit 0 ``DROP``, 1 ``SHORT``, 2 ``FRAMING``, 3 ``RSAT``, 4 ``FULL``
+       (revision 0x03), 15 ``CLEAR_COUNTERS`` (write only)
    * - 0x0005
      - ``DROP_COUNT``
      - RO, write clears
@@ -589,9 +590,18 @@ software can start one interval for all of them. Bit 15 reads as 0.
 ``SHORT``, ``FRAMING`` and ``RSAT`` are set when their event occurs, as
 ``DROP`` is. Unused bits read as 0 and ignore writes.
 
+``FULL`` is set at the edge at which the occupancy of the record queue goes
+from below eight to eight, whether or not a record is dropped later. It has no
+counter, and bit 15 of a ``STATUS`` write leaves it as it is. A full queue
+whose head leaves at the edge at which a record arrives stays at eight and
+does not set ``FULL`` again. Revision 0x02 (release 2.0) has no ``FULL`` and
+reads bit 4 as 0.
+
 The revision in ``ID`` counts changes to the block after release. Each of its
 bits is driven by a tie cell that a change in metal alone can exchange for the
-other value, so a metal-only revision reads a new value.
+other value, so a metal-only revision reads a new value. Release 2.0 reads
+0xB302. Revision 0x03, a metal-only change that adds ``STATUS.FULL``, reads
+0xB303.
 
 Counting
 ~~~~~~~~
@@ -599,7 +609,8 @@ Counting
 A register write takes effect at the third ``clk`` edge after the end of
 ``ring_clk`` cycle 0, with the synchronizers counted as in the reply timing.
 An event is counted, and sets its ``STATUS`` bit, at a fixed ``clk`` edge after
-the edge that samples the subcarrier behind it at the ports:
+the edge that samples the subcarrier behind it at the ports. A full queue has
+no counter and only sets ``FULL``:
 
 .. list-table::
    :header-rows: 1
@@ -616,6 +627,9 @@ the edge that samples the subcarrier behind it at the ports:
    * - job
      - the run's last
      - 11
+   * - queue full (revision 0x03)
+     - the last of the run whose record is the eighth in the queue
+     - 35
    * - dropped record
      - the last of the record's run
      - 36
