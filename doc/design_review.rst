@@ -461,3 +461,52 @@ gives the run that covers it.
      - 6,409 inverters stood behind the QN-only flip-flops.
      - Pipeline registers store the complement in alternate stages.
      - ``make inverter-report``: 2,573 behind flip-flops; r23
+
+Release 2.1, an ECO on release 2.0
+----------------------------------
+
+A reading of release 2.0 before the change request STATUS.FULL found the
+points below. Each row gives the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - Id
+     - Point
+     - Change
+     - Covered by
+   * - F1
+     - The README had 413 lines and four release sections, where a short
+       README is asked for.
+     - The README keeps the design, one picture, the table of targets, what
+       is open and the commit of its figures, in at most 150 lines. The
+       release histories moved to ``doc/release.rst``.
+     - README, 150 lines
+   * - F2
+     - A mutant survived the locked bench: ``countdown_n[241]`` stuck at 0
+       in ``rtl/bmt_sched.sv``.
+     - The case ``sweep_choice`` checks the choice between sweep and
+       bisection for all 64 users at ``SWEEP_PERIOD`` 5, 9 and 0.
+     - mutants 30 of 30 in the main and the ECO configuration; r28
+   * - F3
+     - No ECO had been signed off in full on a 2.0 layout, and the patch
+       was proved only on the netlist of detailed placement.
+     - The ECO ``eco/full`` has its own configuration,
+       ``signoff/garwolin_bmt_full.toml``, whose ``equiv`` and ``rtl``
+       checks prove its routed netlist against the patched synthesis and
+       RTL, with ``frozen`` on the main layout's routed DEF.
+     - ECO sign-off; r29
+   * - F4
+     - Hold at FF was +1.6 ps, so a patch could make it negative.
+     - The ECO stage reports setup at SS and hold at FF, in func and in
+       shift, of the new flip-flop, its scan hops and every rerouted net,
+       and fails below the block's targets.
+     - ``eco_slack`` report; r29
+   * - F5
+     - The clock report fails at SS on the skew lost by the worst setup
+       path (12.1 ps against 10 ps).
+     - It stays listed in ``tb/pending``. The ECO joins the new flip-flop to
+       an existing leaf net of the register block's tree and moves no
+       clock cell.
+     - clock report on the ECO's layout; r29
