@@ -127,6 +127,13 @@ def compare(base, cases, verbose):
         old_text = {suffix: git_show(base, f"tests/cases/{name}{suffix}") for suffix in SUFFIXES}
         new_path = {suffix: cases / f"{name}{suffix}" for suffix in SUFFIXES}
         missing = [name + suffix for suffix in SUFFIXES if old_text[suffix] is None or not new_path[suffix].exists()]
+        # a case that the previous release did not have changes none of its rows
+        if all(old_text[suffix] is None and new_path[suffix].exists() for suffix in SUFFIXES):
+            rows = {suffix: len(parse(new_path[suffix].read_text(), name + suffix)) for suffix in SUFFIXES}
+            print(f"{name}: new case, " + ", ".join(f"{rows[suffix]} {suffix} rows" for suffix in SUFFIXES)
+                  + " added")
+            kinds["added"] += sum(rows.values())
+            continue
         if missing:
             print(f"{', '.join(missing)}: not in both the previous release and {cases}: {OTHER}")
             kinds[OTHER] += len(missing)
