@@ -199,10 +199,10 @@ inverter-report: $(INVERTER_NETLIST)
 	$(PYTHON) scripts/flop_inverters.py $< --out $(INVERTER_REPORT)
 
 # testbench vectors against those of the previous release, whose build commit
-# CASE_DIFF_BASE names: release 1.3, built from 319899f. CASE_DIFF_EDIT names a
+# CASE_DIFF_BASE names: release 2.0, built from f2e5919. CASE_DIFF_EDIT names a
 # sed script that spoils a copy of CASE_DIFF_FILE first, to show that the
 # comparison fails.
-CASE_DIFF_BASE ?= 319899f
+CASE_DIFF_BASE ?= f2e5919
 CASE_DIFF_EDIT ?=
 CASE_DIFF_FILE ?= smoke.rec
 CASE_DIFF_DIR = $(CHECKS_DIR)/case_diff$(if $(CASE_DIFF_EDIT),_$(basename $(notdir $(CASE_DIFF_EDIT))))
