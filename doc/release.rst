@@ -61,7 +61,7 @@ therefore not applicable. These targets compare a build with a release:
        is run only when a release is recorded
    * - ``make case-diff``
      - lists every changed row of the testbench vectors against those of
-       ``CASE_DIFF_BASE`` (release 1.3's 319899f by default), classified
+       ``CASE_DIFF_BASE`` (release 2.0's f2e5919 by default), classified
 
 How release 1.3 was made
 ------------------------
