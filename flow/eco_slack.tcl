@@ -1,14 +1,15 @@
 source [file join [file dirname [info script]] .. scripts timing_setup.tcl]
 
-foreach name {ITEMS DELAY OUTPUT} {
-  require $name
-}
-set delay $::env(DELAY)
-if {$delay ni {max min}} {
+require ITEMS
+if {![info exists ::env(DELAY)] || $::env(DELAY) ni {max min}} {
   error "DELAY must be max or min"
 }
+set delay $::env(DELAY)
+if {![info exists ::env(OUTPUT)] || $::env(OUTPUT) eq ""} {
+  error "OUTPUT is not set"
+}
 
-# worst slack of the paths that the options select, or none
+# worst slack in ps of the paths that the options select, or none
 proc worst {args} {
   set worst none
   foreach path [find_timing_paths -path_delay $::delay {*}$args -group_path_count 1 -endpoint_path_count 1] {
@@ -17,7 +18,7 @@ proc worst {args} {
       set worst $slack
     }
   }
-  expr {$worst eq "none" ? "none" : [ps $worst]}
+  expr {$worst eq "none" ? "none" : [format %.1f $worst]}
 }
 
 proc register_pins {net} {
