@@ -172,6 +172,63 @@ its tie-high cell, and it is run with ``ECO=revision
 ECO_DIR=tests/cases/eco_revision
 ECO_CONFIG=tests/cases/eco_revision/garwolin_bmt_revision.toml``.
 
+Release 2.1 (in preparation)
+----------------------------
+
+Release 2.1 adds ``STATUS.FULL`` (bit 4) and reads ``ID`` as 0xB303. It is
+made as an ECO in metal alone on release 2.0's routed layout, in the form
+above: ``eco/full/rtl.patch`` changes the RTL, the model, the generator and
+the vectors in the copy, ``eco/full/patch.tcl`` takes eight spare cells and
+the revision's tie-high cell, and ``signoff/garwolin_bmt_full.toml`` signs
+off the patched layout against release 2.0's routed DEF with ``[frozen]``
+(base layers, pins and outline) and the goals of no cell added, removed or
+moved. ``rtl/``, ``macros/``, ``constraints/`` and ``tb/`` are release
+2.0's, and ``make signoff`` rebuilds release 2.0's layout, which
+``make base-layout-check`` holds to its DEF digest. The views of 2.1 come
+from the ECO's layout (``RELEASE_ECO = full``).
+
+The ECO's configuration passed every check but ``record`` in r29, at
+commit 20a19fd, and the bench gained the case ``sweep_choice`` (r28), so
+every mutant is caught in both configurations. Neither the record run nor
+the release run of ``make signoff`` has been made, so 2.1 has no release
+commit yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 2.0 (r26)
+     - Release 2.1 (r29)
+   * - Setup at SS, func and shift (at least +25 ps)
+     - +41.4 and +82.9 ps
+     - +41.1 and +44.4 ps
+   * - Hold at FF, both modes (at least 0)
+     - +1.6 ps
+     - +1.6 ps; the ECO's own items at least +6.2 ps
+   * - Power at the workload (at most 22.2 mW)
+     - 22.156 mW
+     - 22.158 mW
+   * - Spare cells used (at most 20)
+     - none
+     - 8
+   * - Cells added, removed, moved
+     - 
+     - 0, 0, 0
+   * - Scan
+     - 16 chains, 708 to 744 and 76
+     - 16 chains, 708 to 744 and 76, the FULL flop in chain 4
+   * - Mutants
+     - 29 of 30, 20 of 20
+     - 30 of 30, 20 of 20 in both configurations
+
+Setup in shift falls by 38.5 ps, on the new read path from the ring node's
+address register through two RVT spare gates to ``rdata[4]``.
+
+The chip top takes again the GDS (metal and via layers only), the routed
+netlist, both SPEFs and the four Liberty models. The LEF does not change:
+its digest equals release 2.0's in the views' manifest, and
+``make lef-pin-check`` holds its pins to release 1.0's.
+
 Release 2.0
 -----------
 

@@ -331,3 +331,25 @@ is the standard-cell area without macros. Each row names its record.
      - 0
      - 8,973
      - :doc:`r27_release`
+   * - r28 the ``sweep_choice`` case, mutants and coverage
+     - 4f18e0d
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`r28_sweep_choice`
+   * - r29 the STATUS.FULL ECO on release 2.0's layout, its sign-off
+     - 20a19fd
+     - ECO routed, signed off but ``record``
+     - 55,027
+     - +41.1
+     - 0
+     - +1.6
+     - not read
+     - 0
+     - 8,973
+     - :doc:`r29_eco_full`
