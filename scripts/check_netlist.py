@@ -65,7 +65,9 @@ def check_pass_through(design, width, stages):
 
 def check_chains(design, chains, longest, ring_chain):
     flops = {name for name, master in design.masters.items() if structure.FLOP.match(master)}
-    spares = {name for name in flops if name.startswith(SPARE)}
+    # a spare that an ECO took has its data input off the spare ties and must be chained
+    spares = {name for name in flops
+              if name.startswith(SPARE) and str(design.pins[name].get("D", SPARE)).startswith(SPARE)}
     flops -= spares
     chained = {}
     faults = []
