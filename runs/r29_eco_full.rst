@@ -124,6 +124,47 @@ to ``u_regs.rdata[4]``, which is still above the +25 ps target. The worst
 func path is the main layout's, 0.3 ps slower from the added loads on
 its nets.
 
+Project checks
+--------------
+
+``make checks`` on the ECO's layout, its views (``make views``) and the
+ECO sign-off's parasitics::
+
+    base-layout-check            PASS
+    fourstate                    PASS
+    fourstate-netlist            PASS
+    netlist-check                FAIL
+    scan-shift                   PASS
+    loop-report                  PASS
+    clock-report                 FAIL
+    hold-report                  PASS
+    inverter-report              PASS
+    handoff-sdc-check            PASS
+    views-readback               PASS
+    lef-pin-check                PASS
+    views-manifest-check         PASS
+    revision-check               PASS
+    spare-check                  PASS
+    checks                       FAIL
+    13 passed, 2 failed
+
+The netlist check took every flop named ``spare_*`` for an unused spare, so
+it failed where chain 4 runs through the FULL flip-flop::
+
+    chain 4 runs into the spare flop spare_20_flop_0
+
+It now counts a spare whose data input is off the spare ties as a working
+flop, which must stand on a chain, and passes on the ECO's netlist (10,980
+flops, chain 4 of 709). ``tests/cases/netlist_spare_unchained.sed`` takes
+the FULL flop off its chain and fails it. The views' manifest was renewed
+from these views before the check, so ``views-manifest-check`` passing
+shows only that ``make views`` repeats. ``revision-check`` and
+``spare-check`` judge the main layout's stages here, and the ECO's steps
+(``eco-revision-check``, ``eco-spare-check``) judge the ECO's::
+
+    REVISION TIES PASS: build/pnr/results/asap7/garwolin_bmt/eco_full/6_final.odb, revision 0x03, 0 faults
+    SPARES PASS: build/pnr/results/asap7/garwolin_bmt/eco_full/6_final.odb, 65 groups, 910 cells, 8 used, 0 faults
+
 Clock report and skew
 ---------------------
 
