@@ -187,7 +187,7 @@ moved. ``rtl/``, ``macros/``, ``constraints/`` and ``tb/`` are release
 ``make base-layout-check`` holds to its DEF digest. The views of 2.1 come
 from the ECO's layout (``RELEASE_ECO = full``).
 
-The ECO's configuration passed every check but ``record`` in r29, at
+The ECO's configuration gave SIGNOFF PASS with ``--record`` in r29, at
 commit 20a19fd, and the bench gained the case ``sweep_choice`` (r28), so
 every mutant is caught in both configurations. Neither the record run nor
 the release run of ``make signoff`` has been made, so 2.1 has no release

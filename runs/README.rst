@@ -344,7 +344,7 @@ is the standard-cell area without macros. Each row names its record.
      - :doc:`r28_sweep_choice`
    * - r29 the STATUS.FULL ECO on release 2.0's layout, its sign-off
      - 20a19fd
-     - ECO routed, signed off but ``record``
+     - ECO routed, SIGNOFF PASS with ``--record``
      - 55,027
      - +41.1
      - 0

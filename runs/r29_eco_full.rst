@@ -88,7 +88,11 @@ the patched synthesis, the spare flip-flop among them, and ``rtl`` proves
 10,492 against the patched RTL, with no difference in 64 random runs of
 20,000 cycles. ``record`` fails because ``runs/signoff.csv`` has no rows
 of this configuration yet. They come from the configuration's run with
-``--record``.
+``--record``, which ran next on the same layout (``signoff run
+signoff/garwolin_bmt_full.toml -j 4 --record``, 36 minutes beside a CI run)
+and wrote the configuration's rows into ``runs/signoff.csv``::
+
+    SIGNOFF PASS garwolin_bmt-full: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -218,4 +222,6 @@ on the netlist of detailed placement, equal to the patched RTL (EQUIVALENT,
 exit 0).
 
 Not run: ``make signoff`` as one run (neither ``--record`` nor
-``--release``), and the main configuration's layout checks.
+``--release``), and the main configuration's layout checks. CI
+(``.ci/run`` in a clean clone with an empty HOME, ``PNR_THREADS=4``) passed
+15 of 15 steps at dc428fc and at 6bc1c7d.
