@@ -33,34 +33,6 @@ puts [join $::eco_report \n]
 # Scan chains of the patched layout, traced from each scan input through
 # repeaters, in the form of the stitching report. Every flop but the unused
 # spares must stand on a chain.
-proc chain_step {net} {
-  set found {}
-  set frontier [list $net]
-  for {set depth 0} {$depth < 16 && [llength $frontier] > 0} {incr depth} {
-    set next {}
-    foreach net $frontier {
-      foreach bterm [$net getBTerms] {
-        if {[string match scan_out* [$bterm getName]]} {
-          lappend found [list port $bterm]
-        }
-      }
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
-          lappend found [list flop $inst]
-        } elseif {[eco_repeater $inst] && [$iterm isInputSignal]} {
-          lappend next [[eco_output $inst] getNet]
-        }
-      }
-    }
-    set frontier $next
-  }
-  if {[llength $found] != 1} {
-    error "eco: scan net [$net getName] reaches [llength $found] scan inputs or outputs, not one"
-  }
-  return [lindex $found 0]
-}
-
 set chained 0
 set report [open $::env(REPORTS_DIR)/scan_chains_eco.rpt w]
 puts $report [format "%-6s %-9s %7s  %s" chain clock flops "last flop"]
@@ -68,7 +40,7 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] != "NULL"} {incr chain
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set flops {}
   while {1} {
-    lassign [chain_step $net] kind step
+    lassign [eco_scan_step $net] kind step
     if {$kind eq "port"} {
       break
     }

@@ -419,17 +419,25 @@ proc eco_scan_source {net} {
 }
 
 # the next flop of a chain after a flop, forward through repeaters
-proc eco_scan_next {flop} {
+# What a scan net reaches through repeaters: {flop INST} for the scan input
+# of a flip-flop, spares included, or {port BTERM} for a scan output port.
+# It must reach exactly one of them.
+proc eco_scan_step {net} {
+  set start [$net getName]
   set found {}
-  set frontier [list [[$flop findITerm QN] getNet]]
+  set frontier [list $net]
   for {set depth 0} {$depth < 16 && [llength $frontier] > 0} {incr depth} {
     set next {}
     foreach net $frontier {
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          lappend found [list port $bterm]
+        }
+      }
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {[eco_scan_flop $inst] && $pin eq "SI"} {
-          lappend found $inst
+        if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+          lappend found [list flop $inst]
         } elseif {[eco_repeater $inst] && [$iterm isInputSignal]} {
           lappend next [[eco_output $inst] getNet]
         }
@@ -438,9 +446,18 @@ proc eco_scan_next {flop} {
     set frontier $next
   }
   if {[llength $found] != 1} {
-    error "eco: the scan output of [$flop getName] reaches [llength $found] scan inputs, not one"
+    error "eco: scan net $start reaches [llength $found] scan inputs or outputs, not one"
   }
   return [lindex $found 0]
+}
+
+# the flop that follows a flop on its scan chain
+proc eco_scan_next {flop} {
+  lassign [eco_scan_step [[$flop findITerm QN] getNet]] kind next
+  if {$kind ne "flop"} {
+    error "eco: [$flop getName] is the last flop of its chain"
+  }
+  return $next
 }
 
 proc eco_distance {first second} {
