@@ -11,7 +11,10 @@ signal clear_full_n {u_ring_node.wdata[4]$_DFF_P_/QN}
 # Status bit 4, set as the queue fills and kept through a clearing write.
 # The fill term arrives late from beam_ready through the queue count, so the
 # flop and the NAND stand on the way from the count to the status registers.
-flop full_n full_next {u_regs.status[*]$_SDFF_PP0_} -register {u_regs.status[4]$_SDFF_PP0_} -near {37.5 144.0}
+# Its clock is the leaf of status[1] and [3]: the leaf of status[0] and [2]
+# hangs below the branch that also clocks the launch gate of the worst setup
+# path, whose lost skew a load there raises.
+flop full_n full_next {u_regs.status[1]$_SDFF_PP0_} -register {u_regs.status[4]$_SDFF_PP0_} -near {37.5 144.0}
 gate full INV A full_n
 gate fill_n NAND2 A queue_next_full B queue_not_full -near {31.0 156.0}
 gate keep_n OAI21 A1 clear_full_n A2 status_write_n B full
