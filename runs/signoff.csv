@@ -28,8 +28,8 @@ garwolin_bmt-full,exceptions,30
 garwolin_bmt-full,hold_slack_ns,0.001555
 garwolin_bmt-full,max_delays_ns,0.888888
 garwolin_bmt-full,period_ns,0.888888
-garwolin_bmt-full,power_mw,22.1579
-garwolin_bmt-full,setup_slack_ns,0.041107
+garwolin_bmt-full,power_mw,22.1581
+garwolin_bmt-full,setup_slack_ns,0.041365
 garwolin_bmt-full,synth_cells,48743
 garwolin_bmt-full,timed_endpoints,46694
-garwolin_bmt-full,wire_length_um,454017
+garwolin_bmt-full,wire_length_um,454024
