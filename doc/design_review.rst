@@ -496,17 +496,18 @@ points below. Each row gives the run that covers it.
        ``signoff/garwolin_bmt_full.toml``, whose ``equiv`` and ``rtl``
        checks prove its routed netlist against the patched synthesis and
        RTL, with ``frozen`` on the main layout's routed DEF.
-     - ECO sign-off; r29
+     - ECO sign-off; r29, r30, r31
    * - F4
      - Hold at FF was +1.6 ps, so a patch could make it negative.
      - The ECO stage reports setup at SS and hold at FF, in func and in
        shift, of the new flip-flop, its scan hops and every rerouted net,
        and fails below the block's targets.
-     - ``eco_slack`` report; r29
+     - ``eco_slack`` report; r29, r30
    * - F5
      - The clock report fails at SS on the skew lost by the worst setup
        path (12.1 ps against 10 ps).
      - It stays listed in ``tb/pending``. The ECO joins the new flip-flop to
        an existing leaf net of the register block's tree and moves no
-       clock cell.
-     - clock report on the ECO's layout; r29
+       clock cell. On the leaf of status[0] the loss grew to 12.3 ps (r29);
+       on the leaf of status[1] it is 12.1 ps, release 2.0's value (r30).
+     - clock report on the ECO's layout; r29, r30

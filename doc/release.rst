@@ -32,6 +32,10 @@ documents to it, so a checkout of either builds the same views.
      - fbd84a0
      - f2e5919
      - r27
+   * - 2.1
+     - the commit that adds r31
+     - 8d7c8ff
+     - r31
 
 A release is rebuilt from a clean checkout of its build commit with
 ``make signoff SIGNOFF_FLAGS=--release``, and ``make views-manifest-check``
@@ -172,8 +176,8 @@ its tie-high cell, and it is run with ``ECO=revision
 ECO_DIR=tests/cases/eco_revision
 ECO_CONFIG=tests/cases/eco_revision/garwolin_bmt_revision.toml``.
 
-Release 2.1 (in preparation)
-----------------------------
+Release 2.1
+-----------
 
 Release 2.1 adds ``STATUS.FULL`` (bit 4) and reads ``ID`` as 0xB303. It is
 made as an ECO in metal alone on release 2.0's routed layout, in the form
@@ -187,24 +191,25 @@ moved. ``rtl/``, ``macros/``, ``constraints/`` and ``tb/`` are release
 ``make base-layout-check`` holds to its DEF digest. The views of 2.1 come
 from the ECO's layout (``RELEASE_ECO = full``).
 
-The ECO's configuration gave SIGNOFF PASS with ``--record`` in r29, at
-commit 20a19fd, and the bench gained the case ``sweep_choice`` (r28), so
-every mutant is caught in both configurations. Neither the record run nor
-the release run of ``make signoff`` has been made, so 2.1 has no release
-commit yet.
+The bench gained the case ``sweep_choice`` (r28), so every mutant is caught
+in both configurations. The ECO was first signed off with its flip-flop on
+the leaf of status[0] (r29), which raised the skew lost by the worst setup
+path to 12.3 ps; on the leaf of status[1] it is release 2.0's 12.1 ps
+(r30). The record run r30 and the release run r31 of ``make signoff``
+gave SIGNOFF PASS for both configurations.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Release 2.0 (r26)
-     - Release 2.1 (r29)
+     - Release 2.1 (r30, r31)
    * - Setup at SS, func and shift (at least +25 ps)
      - +41.4 and +82.9 ps
-     - +41.1 and +44.4 ps
+     - +41.4 and +44.5 ps
    * - Hold at FF, both modes (at least 0)
      - +1.6 ps
-     - +1.6 ps; the ECO's own items at least +6.2 ps
+     - +1.6 ps; the ECO's own items at least +3.1 ps
    * - Power at the workload (at most 22.2 mW)
      - 22.156 mW
      - 22.158 mW
@@ -217,17 +222,31 @@ commit yet.
    * - Scan
      - 16 chains, 708 to 744 and 76
      - 16 chains, 708 to 744 and 76, the FULL flop in chain 4
+   * - Skew lost by the worst setup path at SS (at most 10 ps)
+     - 12.1 ps, missed
+     - 12.1 ps, missed
    * - Mutants
      - 29 of 30, 20 of 20
      - 30 of 30, 20 of 20 in both configurations
 
-Setup in shift falls by 38.5 ps, on the new read path from the ring node's
+Setup in shift falls by 38.4 ps, on the new read path from the ring node's
 address register through two RVT spare gates to ``rdata[4]``.
 
 The chip top takes again the GDS (metal and via layers only), the routed
-netlist, both SPEFs and the four Liberty models. The LEF does not change:
-its digest equals release 2.0's in the views' manifest, and
-``make lef-pin-check`` holds its pins to release 1.0's.
+netlist, both SPEFs, the four Liberty models and the two FF hand-off SDCs,
+whose reference register for the port budgets (the one nearest the mean
+clock arrival) changed. The LEF does not change: its digest equals release
+2.0's in the views' manifest, and ``make lef-pin-check`` holds its pins to
+release 1.0's.
+
+Known limitations: the three targets that release 2.0 missed stay missed
+and listed in ``tb/pending`` (power against 22.0 mW, lost skew, global
+route overflow); 493 compare points of sign-off's ``rtl`` check rest on
+random cycles rather than proof; the ``-near`` points of
+``eco/full/patch.tcl`` are coordinates of release 2.0's placement; the
+patched vectors' STATUS reads in random-ready stretches accept FULL as 0 or
+1, so only the cases ``full``, ``framing`` and ``registers`` check it
+exactly.
 
 Release 2.0
 -----------

@@ -353,3 +353,25 @@ is the standard-cell area without macros. Each row names its record.
      - 0
      - 8,973
      - :doc:`r29_eco_full`
+   * - r30 the FULL flip-flop on the leaf of status[1], the 2.1 record run
+     - 3faa944
+     - main and ECO routed, SIGNOFF PASS for both with ``--record``
+     - 55,027
+     - +41.4
+     - 0
+     - +1.6
+     - not read
+     - 0
+     - 8,973
+     - :doc:`r30_record`
+   * - r31 release 2.1, release run
+     - 8d7c8ff
+     - main and ECO routed, SIGNOFF PASS for both with ``--release``
+     - 55,027
+     - +41.4
+     - 0
+     - +1.6
+     - not read
+     - 0
+     - 8,973
+     - :doc:`r31_release`
