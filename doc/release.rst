@@ -33,7 +33,7 @@ documents to it, so a checkout of either builds the same views.
      - f2e5919
      - r27
    * - 2.1
-     - the commit that adds r31
+     - aee347e
      - 8d7c8ff
      - r31
 
