@@ -229,6 +229,13 @@ gave SIGNOFF PASS for both configurations.
      - 29 of 30, 20 of 20
      - 30 of 30, 20 of 20 in both configurations
 
+.. figure:: ../runs/eco_full.png
+   :width: 320
+
+   The ECO's eight spare cells (green) and the 25 nets that it rerouted
+   (yellow), around the status registers, on the layout of r30 (made by
+   ``make eco-picture ECO=full``).
+
 Setup in shift falls by 38.4 ps, on the new read path from the ring node's
 address register through two RVT spare gates to ``rdata[4]``.
 

@@ -653,3 +653,13 @@ $(ECO_SLACK): $(foreach table,setup_func setup_shift hold_func hold_shift,$(ECO_
 	  --setup-func $(if $(ECO_SLACK_EDIT),$(@:.rpt=.tsv),$(ECO_REPORTS)/eco_slack_setup_func.tsv) \
 	  --setup-shift $(ECO_REPORTS)/eco_slack_setup_shift.tsv \
 	  --hold-func $(ECO_REPORTS)/eco_slack_hold_func.tsv --hold-shift $(ECO_REPORTS)/eco_slack_hold_shift.tsv
+
+# the ECO's spare cells (green) and the nets it rerouted (yellow), near the spares
+.PHONY: eco-picture
+eco-picture: runs/$(ECO_VARIANT).png
+
+runs/$(ECO_VARIANT).png: $(ECO_DEF) $(ECO_LISTING) $(ECO_ITEMS) flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen LEFS="$(PNR_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=480 \
+	  ECO_SPARES="$$(sed -n 's/^\(gate\|flop\) [^:]*: \(spare_[^ ]*\) .*/\2/p' $(ECO_LISTING) | tr '\n' ' ')" \
+	  ECO_NETS="$$(sed -n 's/^\(net\|clock\) //p' $(ECO_ITEMS) | tr '\n' ' ')" \
+	  $(PICTURE_EXE) -no_init -exit flow/picture.tcl

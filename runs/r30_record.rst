@@ -150,6 +150,10 @@ the LEF does not.
 
 The scan chains are 708 to 744 flip-flops and the ring chain 76.
 
+``runs/eco_full.png``, drawn afterwards by ``make eco-picture ECO=full``
+from the same ECO DEF (MD5 3b08eebc...), shows the eight spares and the 25
+rerouted nets around the status registers.
+
 Not run here: the main configuration's own layout checks (its layout is
 release 2.0's, which r26 and r27 checked). CI (``.ci/run`` in a clean clone
 of 3faa944 with an empty HOME, ``PNR_THREADS=4``) passed 15 of 15 steps.
