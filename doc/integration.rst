@@ -8,7 +8,11 @@ each node decrements. Figures below are those of release 2.0, from its
 release run r27 and record run r26 (``runs/``), unless a row names another
 source. Every layer and view of release 2.0 is new. Release 1.3's figures
 stand in runs r20 and r21, release 1.2's in r19, release 1.1's in r17 and
-release 1.0's in r10.
+release 1.0's in r10. Release 2.1 changes release 2.0's routing alone
+(``STATUS.FULL`` and revision 0x03, ``doc/release.rst``): its placement,
+clock tree, pins and LEF are 2.0's, and the chip top takes again its GDS,
+netlist, SPEFs, Liberty models and FF hand-off SDCs, whose figures stand in
+its record run r30 and release run r31.
 
 Views
 -----
@@ -457,3 +461,6 @@ metal-only revision reads a new value.
    * - 2.0
      - 0xB302
      - all, with the function of 1.3
+   * - 2.1
+     - 0xB303
+     - routing layers and vias only, with ``STATUS.FULL`` added
