@@ -199,10 +199,12 @@ inverter-report: $(INVERTER_NETLIST)
 	$(PYTHON) scripts/flop_inverters.py $< --out $(INVERTER_REPORT)
 
 # testbench vectors against those of the previous release, whose build commit
-# CASE_DIFF_BASE names: release 2.0, built from f2e5919. CASE_DIFF_EDIT names a
-# sed script that spoils a copy of CASE_DIFF_FILE first, to show that the
-# comparison fails.
-CASE_DIFF_BASE ?= f2e5919
+# CASE_DIFF_BASE names: release 2.1, built from 8d7c8ff, a metal-only ECO whose
+# vectors are its rtl.patch, CASE_DIFF_BASE_PATCH, applied to that commit's.
+# CASE_DIFF_EDIT names a sed script that spoils a copy of CASE_DIFF_FILE
+# first, to show that the comparison fails.
+CASE_DIFF_BASE ?= 8d7c8ff
+CASE_DIFF_BASE_PATCH ?= eco/full/rtl.patch
 CASE_DIFF_EDIT ?=
 CASE_DIFF_FILE ?= smoke.rec
 CASE_DIFF_DIR = $(CHECKS_DIR)/case_diff$(if $(CASE_DIFF_EDIT),_$(basename $(notdir $(CASE_DIFF_EDIT))))
@@ -217,7 +219,8 @@ case-diff:
 	    cp tests/cases/*.cmd tests/cases/*.rec tests/cases/*.cand $$cases/ || exit 1; \
 	    sed -f $(CASE_DIFF_EDIT) tests/cases/$(CASE_DIFF_FILE) > $$cases/$(CASE_DIFF_FILE) || exit 1; \
 	  fi; \
-	  $(PYTHON) scripts/case_diff.py --base $(CASE_DIFF_BASE) --cases $$cases \
+	  $(PYTHON) scripts/case_diff.py --base $(CASE_DIFF_BASE) \
+	    $(if $(CASE_DIFF_BASE_PATCH),--base-patch $(CASE_DIFF_BASE_PATCH)) --cases $$cases \
 	    > $(CASE_DIFF_DIR)/report.txt 2>&1; \
 	  status=$$?; cat $(CASE_DIFF_DIR)/report.txt; exit $$status
 
@@ -239,14 +242,14 @@ echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 endef
 
 # the project's checks of the final layout and its views
-CHECKS := base-layout-check fourstate fourstate-netlist netlist-check scan-shift loop-report clock-report hold-report inverter-report \
+CHECKS := $(if $(RELEASE_ECO),base-layout-check) fourstate fourstate-netlist netlist-check scan-shift loop-report clock-report hold-report inverter-report \
   handoff-sdc-check views-readback lef-pin-check views-manifest-check revision-check spare-check
 
 checks:
 	$(call run_steps,$(CHECKS),checks)
 
-# The main layout must stay the layout that the shipped ECO was made on, so
-# its DEF is hashed and compared with the committed digest. BASE_LAYOUT_EDIT
+# Where an ECO is shipped, the main layout must stay the layout that the ECO
+# was made on, so its DEF is hashed and compared with the committed digest. BASE_LAYOUT_EDIT
 # names a sed script that spoils a copy of the DEF first, to show that the
 # check fails.
 BASE_LAYOUT_DIGEST := runs/base_layout.md5

@@ -69,7 +69,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=workload"
+      "+test=workload",
+      "+test=full"
     ]
   },
   "spec": "doc/specification.rst",

@@ -295,23 +295,11 @@ proc eco_new_cell {function name {instance ""}} {
   return [odb::dbInst_create $::eco_block $best [string map {[ \\[ ] \\]} $instance]]
 }
 
-proc eco_point {near} {
-  if {[llength $near] != 2 || ![string is double [lindex $near 0]] || ![string is double [lindex $near 1]]} {
-    error "eco: -near takes a point in um, not $near"
-  }
-  lmap value $near {expr {round($value * [$::eco_block getDbUnitsPerMicron])}}
-}
-
 # A gate of the patch, with its inputs as pin and signal pairs. Its output is
-# a new net, or the old net of a moved driver of the same name. -near {x y}
-# in um takes the spare nearest that point in place of the one nearest the
-# gate's nets, to keep a critical wire short.
+# a new net, or the old net of a moved driver of the same name. The spare is
+# the one nearest the nets that the gate joins, so that a patch names no
+# place of a particular layout.
 proc gate {name function args} {
-  set near ""
-  if {[lindex $args end-1] eq "-near"} {
-    set near [lindex $args end]
-    set args [lrange $args 0 end-2]
-  }
   set nets {}
   foreach {pin input} $args {
     if {![info exists ::eco_net($input)]} {
@@ -329,7 +317,7 @@ proc gate {name function args} {
   }
 
   if {[info exists ::eco_spares]} {
-    set target [expr {$near eq "" ? [eco_target $nets] : [eco_point $near]}]
+    set target [eco_target $nets]
     set inst [eco_spare $function $target]
     lassign [eco_centre $inst] x y
     set place [format " at (%.3f, %.3f) um" [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
@@ -451,15 +439,6 @@ proc eco_scan_step {net} {
   return [lindex $found 0]
 }
 
-# the flop that follows a flop on its scan chain
-proc eco_scan_next {flop} {
-  lassign [eco_scan_step [[$flop findITerm QN] getNet]] kind next
-  if {$kind ne "flop"} {
-    error "eco: [$flop getName] is the last flop of its chain"
-  }
-  return $next
-}
-
 proc eco_distance {first second} {
   lassign [eco_centre $first] x0 y0
   lassign [eco_centre $second] x1 y1
@@ -470,13 +449,13 @@ proc eco_distance {first second} {
 # signal data, which a later gate may drive, since a register's next state
 # usually reads the register. The clock is the leaf net nearest to the flop
 # among those that clock the registers matching a pattern of clock_from, and
-# the flop is spliced into a scan chain ahead of the flop that followed
-# -after FLOP, or into the nearest hop between two flops of that clock. SE is
-# taken from the flop behind the splice. The spare is the one nearest those
-# registers, or -near {x y} in um. Without spares the new cell is named
-# -register NAME, as synthesis names the register.
+# the flop is spliced into the nearest hop between two flops of that clock.
+# SE is taken from the flop behind the splice. The spare is the one nearest
+# those registers, found by the pattern rather than by a place of a
+# particular layout. Without spares the new cell is named -register NAME, as
+# synthesis names the register.
 proc flop {name data clock_from args} {
-  array set option {-after "" -register "" -near ""}
+  array set option {-register ""}
   foreach {key value} $args {
     if {![info exists option($key)]} {
       error "eco: flop $name has no option $key"
@@ -514,9 +493,6 @@ proc flop {name data clock_from args} {
     }
     set count [llength $registers]
     set target [list [expr {$x / $count}] [expr {$y / $count}]]
-    if {$option(-near) ne ""} {
-      set target [eco_point $option(-near)]
-    }
     set inst [eco_spare SDFH $target]
   } else {
     set inst [eco_new_cell SDFH $name $option(-register)]
@@ -538,30 +514,25 @@ proc flop {name data clock_from args} {
   }
 
   # the hop to splice
-  if {$option(-after) ne ""} {
-    set before [eco_inst $option(-after)]
-    set after [eco_scan_next $before]
-  } else {
-    set after "NULL"
-    foreach candidate [$::eco_block getInsts] {
-      if {![eco_scan_flop $candidate] || [[$candidate findITerm SI] getNet] == "NULL"} {
-        continue
-      }
-      set source [eco_scan_source [[$candidate findITerm SI] getNet]]
-      if {$source eq "" || [eco_clock_root [[$candidate findITerm CLK] getNet]] ne $root
-          || [eco_clock_root [[$source findITerm CLK] getNet]] ne $root} {
-        continue
-      }
-      set distance [expr {[eco_distance $candidate $inst] + [eco_distance $source $inst]}]
-      if {$after == "NULL" || $distance < $best_distance} {
-        set after $candidate
-        set before $source
-        set best_distance $distance
-      }
+  set after "NULL"
+  foreach candidate [$::eco_block getInsts] {
+    if {![eco_scan_flop $candidate] || [[$candidate findITerm SI] getNet] == "NULL"} {
+      continue
     }
-    if {$after == "NULL"} {
-      error "eco: no scan hop between two flops of $root"
+    set source [eco_scan_source [[$candidate findITerm SI] getNet]]
+    if {$source eq "" || [eco_clock_root [[$candidate findITerm CLK] getNet]] ne $root
+        || [eco_clock_root [[$source findITerm CLK] getNet]] ne $root} {
+      continue
     }
+    set distance [expr {[eco_distance $candidate $inst] + [eco_distance $source $inst]}]
+    if {$after == "NULL" || $distance < $best_distance} {
+      set after $candidate
+      set before $source
+      set best_distance $distance
+    }
+  }
+  if {$after == "NULL"} {
+    error "eco: no scan hop between two flops of $root"
   }
   set scan_in [[$after findITerm SI] getNet]
   set scan_enable [[$after findITerm SE] getNet]

@@ -16,8 +16,9 @@ PNR_REPORTS = $(PNR_DIR)/reports/asap7/garwolin_bmt/base
 
 # The shipped layout, whose views are handed off and which the project's
 # checks judge: the metal-only ECO that RELEASE_ECO names, on the main layout,
-# or the main layout itself where RELEASE_ECO is empty.
-RELEASE_ECO ?= full
+# or the main layout itself where RELEASE_ECO is empty, as it is while no ECO
+# is made on the main layout.
+RELEASE_ECO ?=
 LAYOUT_VARIANT = $(if $(RELEASE_ECO),eco_$(RELEASE_ECO),base)
 LAYOUT_RESULTS = $(PNR_DIR)/results/asap7/garwolin_bmt/$(LAYOUT_VARIANT)
 LAYOUT_REPORTS = $(PNR_DIR)/reports/asap7/garwolin_bmt/$(LAYOUT_VARIANT)

@@ -1,7 +1,8 @@
 from collections import namedtuple
 
-ID_VALUE = 0xB302
+ID_VALUE = 0xB303
 MIN_RUN = 16
+QUEUE_DEPTH = 8
 USERS = 64
 ENTRIES = 16
 WIDE_BEAMS = 16
@@ -25,6 +26,8 @@ STATUS_DROP = 1
 STATUS_SHORT = 2
 STATUS_FRAMING = 4
 STATUS_RSAT = 8
+STATUS_FULL = 0x10
+STATUS_BITS = 0x1F
 STATUS_CLEAR_COUNTERS = 0x8000
 
 INT32_MAX = (1 << 31) - 1
@@ -37,7 +40,17 @@ REGISTER_ANSWER_CYCLE = 3
 SETTLE_CYCLES = 3
 
 # clk edges from the edge that samples a subcarrier to the edge that counts its event
-COUNT_EDGE = {"framing": 2, "short": 2, "job": 11, "drop": 36}
+# FULL rises with the queue's count, one edge before a dropped record reaches STATUS
+COUNT_EDGE = {"framing": 2, "short": 2, "job": 11, "full": 35, "drop": 36}
+
+
+def queue_step(count, push, pop):
+    # one clk edge of the record queue: the head leaves first, so a record that
+    # arrives as it leaves is kept, and only a rise to the depth sets FULL
+    kept = count - int(pop and count > 0)
+    accepted = push and kept < QUEUE_DEPTH
+    new = kept + int(accepted)
+    return new, push and not accepted, count < QUEUE_DEPTH and new == QUEUE_DEPTH
 
 
 def to_signed(value, bits):
@@ -211,6 +224,7 @@ class BmtModel:
         self.gain_angle = 0x4000
         self.gain_rate = 0x1000
         self.status = 0
+        self.queued = 0
         self.drop_count = 0
         self.short_count = 0
         self.framing_count = 0
@@ -278,6 +292,19 @@ class BmtModel:
         if count > 0:
             self.drop_count = min(0xFFFF, self.drop_count + count)
             self.status |= STATUS_DROP
+
+    def note_full(self):
+        self.status |= STATUS_FULL
+
+    # record queue
+
+    def queue_edge(self, push=False, pop=False):
+        self.queued, dropped, full = queue_step(self.queued, push, pop)
+        if dropped:
+            self.note_drop()
+        if full:
+            self.note_full()
+        return not dropped
 
     # update job
 
@@ -441,7 +468,7 @@ class BmtModel:
         elif addr == ADDR_GAIN_RATE:
             self.gain_rate = data
         elif addr == ADDR_STATUS:
-            self.status &= ~data & 0xF
+            self.status &= ~data & STATUS_BITS
             if data & STATUS_CLEAR_COUNTERS:
                 self.drop_count = 0
                 self.short_count = 0

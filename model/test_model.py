@@ -2,8 +2,8 @@ import pytest
 
 from bmt_model import (
     BmtModel, Track, bisect, chan_est, codeword, ltu, metric, pack_record,
-    performed_before_ring_reset, power16, register_reply, reply_timing, sweep,
-    tracker, unpack_record,
+    performed_before_ring_reset, power16, queue_step, register_reply, reply_timing,
+    sweep, tracker, unpack_record,
 )
 
 INT32_MAX = 2147483647
@@ -427,7 +427,7 @@ def test_run_of_one():
 def test_register_reset_values():
     model = BmtModel()
     expected = {
-        0x0000: 0xB302, 0x0001: 0x0004, 0x0002: 0x4000, 0x0003: 0x1000,
+        0x0000: 0xB303, 0x0001: 0x0004, 0x0002: 0x4000, 0x0003: 0x1000,
         0x0004: 0, 0x0005: 0, 0x0006: 0, 0x0007: 0, 0x0008: 0,
         0x0080: 0, 0x00BF: 0,
     }
@@ -449,13 +449,13 @@ def test_register_write_and_unused_bits():
 def test_id_is_read_only():
     model = BmtModel()
     assert model.ring_write(0x0000, 0x1234) is True
-    assert read(model, 0x0000) == 0xB302
+    assert read(model, 0x0000) == 0xB303
 
 
 def test_id_holds_block_and_revision():
     value = read(BmtModel(), 0x0000)
     assert value >> 8 == 0xB3
-    assert value & 0xFF == 0x02
+    assert value & 0xFF == 0x03
 
 
 @pytest.mark.parametrize("addr", [0x0009, 0x007F, 0x00C0, 0x0FFF, 0x1900, 0x1BFF, 0x2000, 0xFFFF])
@@ -563,6 +563,91 @@ def test_counters_saturate_and_job_count_wraps():
     model.job_count = 0xFFFF
     feed(model, 1, 16)
     assert read(model, 0x0008) == 0
+
+
+# record queue and FULL
+
+def fill(model, count):
+    for _ in range(count):
+        assert model.queue_edge(push=True)
+
+
+@pytest.mark.parametrize("count, push, pop, expected", [
+    (0, False, True, (0, False, False)),
+    (0, True, True, (1, False, False)),
+    (6, True, False, (7, False, False)),
+    (7, True, False, (8, False, True)),
+    (7, True, True, (7, False, False)),
+    (8, True, True, (8, False, False)),
+    (8, True, False, (8, True, False)),
+    (8, False, True, (7, False, False)),
+])
+def test_queue_step(count, push, pop, expected):
+    assert queue_step(count, push, pop) == expected
+
+
+def test_full_set_when_the_queue_reaches_eight():
+    model = BmtModel()
+    fill(model, 7)
+    assert read(model, 0x0004) == 0
+    fill(model, 1)
+    assert read(model, 0x0004) == 0x10
+    assert read(model, 0x0005) == 0
+
+
+def test_full_queue_that_stays_full_sets_nothing():
+    model = BmtModel()
+    fill(model, 8)
+    write(model, 0x0004, 0x0010)
+    assert model.queue_edge(push=True, pop=True)
+    assert model.queued == 8
+    assert read(model, 0x0004) == 0
+    assert not model.queue_edge(push=True)
+    assert read(model, 0x0004) == 0x01
+    assert read(model, 0x0005) == 1
+
+
+def test_full_set_again_after_the_queue_falls():
+    model = BmtModel()
+    fill(model, 8)
+    write(model, 0x0004, 0x0010)
+    model.queue_edge(pop=True)
+    assert read(model, 0x0004) == 0
+    fill(model, 1)
+    assert read(model, 0x0004) == 0x10
+
+
+def test_full_cleared_by_bit_4_only():
+    model = BmtModel()
+    events_on_every_counter(model)
+    fill(model, 8)
+    assert read(model, 0x0004) == 0x17
+    write(model, 0x0004, 0x800F)
+    assert counters(model) == [0, 0, 0, 0]
+    assert read(model, 0x0004) == 0x10
+    write(model, 0x0004, 0x8000)
+    assert read(model, 0x0004) == 0x10
+    write(model, 0x0004, 0x0010)
+    assert read(model, 0x0004) == 0
+
+
+def test_full_at_the_edge_of_a_clearing_write_is_kept():
+    # the write is placed ahead of the events counted at its own edge
+    model = BmtModel()
+    fill(model, 7)
+    write(model, 0x0004, 0xFFFF)
+    fill(model, 1)
+    assert read(model, 0x0004) == 0x10
+
+
+def test_core_reset_empties_the_queue_and_clears_full():
+    model = BmtModel()
+    fill(model, 8)
+    model.core_reset()
+    assert model.queued == 0
+    assert read(model, 0x0004) == 0
+    fill(model, 7)
+    assert read(model, 0x0004) == 0
 
 
 # memory windows

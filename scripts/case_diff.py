@@ -4,6 +4,7 @@
 import argparse
 import subprocess
 import sys
+import tempfile
 from collections import Counter
 from pathlib import Path
 
@@ -110,21 +111,33 @@ def owners(requests):
     return owner_of
 
 
-def git_show(base, path):
-    result = subprocess.run(["git", "show", f"{base}:{path}"], cwd=ROOT, capture_output=True, text=True)
-    if result.returncode != 0:
-        return None
-    return result.stdout
+def base_cases(base, patch, folder):
+    """Writes the previous release's vectors into folder: those of the commit
+    base, with the patch that base holds at the path patch applied to them
+    where the release was a metal-only ECO whose vectors came from its patch."""
+    archive = subprocess.run(["git", "archive", "--format=tar", base, "tests/cases"]
+                             + ([patch] if patch else []), cwd=ROOT, capture_output=True, check=True)
+    subprocess.run(["tar", "-xf", "-", "-C", str(folder)], input=archive.stdout, check=True)
+    if patch:
+        applied = subprocess.run(["git", "apply", "--include=tests/cases/*", patch], cwd=folder,
+                                 capture_output=True, text=True)
+        if applied.returncode != 0:
+            raise ValueError(f"{base}:{patch} does not apply to {base}'s vectors: {applied.stderr.strip()}")
+    return folder / "tests" / "cases"
 
 
-def compare(base, cases, verbose):
+def read_base(folder, path):
+    file = folder / path
+    return file.read_text() if file.exists() else None
+
+
+def compare(base, old_cases, cases, verbose):
     names = sorted({path.stem for path in cases.iterdir() if path.suffix in SUFFIXES})
-    listed = subprocess.run(["git", "ls-tree", "--name-only", f"{base}", "tests/cases/"], cwd=ROOT,
-                            capture_output=True, text=True, check=True).stdout.split()
+    listed = [path.name for path in old_cases.iterdir()]
     names = sorted(set(names) | {Path(path).stem for path in listed if Path(path).suffix in SUFFIXES})
     kinds = Counter()
     for name in names:
-        old_text = {suffix: git_show(base, f"tests/cases/{name}{suffix}") for suffix in SUFFIXES}
+        old_text = {suffix: read_base(old_cases, f"{name}{suffix}") for suffix in SUFFIXES}
         new_path = {suffix: cases / f"{name}{suffix}" for suffix in SUFFIXES}
         missing = [name + suffix for suffix in SUFFIXES if old_text[suffix] is None or not new_path[suffix].exists()]
         # a case that the previous release did not have changes none of its rows
@@ -194,18 +207,22 @@ def compare(base, cases, verbose):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True, help="build commit of the previous release")
+    parser.add_argument("--base-patch", default="",
+                        help="path, in the base commit, of a patch that gives the previous release's vectors")
     parser.add_argument("--cases", default=str(ROOT / "tests" / "cases"), help="folder of the vectors to compare")
     parser.add_argument("--verbose", action="store_true", help="print every added row too")
     arguments = parser.parse_args()
 
     base = arguments.base
     try:
-        kinds = compare(base, Path(arguments.cases), arguments.verbose)
+        with tempfile.TemporaryDirectory() as scratch:
+            old_cases = base_cases(base, arguments.base_patch, Path(scratch))
+            kinds = compare(base, old_cases, Path(arguments.cases), arguments.verbose)
     except (OSError, ValueError, subprocess.CalledProcessError) as error:
         print(f"CASE DIFF FAIL: {error}")
         return 1
 
-    print(f"against {base[:12]}: " + ", ".join(f"{kinds[kind]} {kind}" for kind in
+    print(f"against {base[:12]}{' with ' + arguments.base_patch if arguments.base_patch else ''}: " + ", ".join(f"{kinds[kind]} {kind}" for kind in
                                             (READS_ID, READS_AFTER_CLEAR, OTHER, "added")))
     if kinds[OTHER]:
         print(f"CASE DIFF FAIL: {kinds[OTHER]} changed rows are neither reads of ID nor reads after a clear")

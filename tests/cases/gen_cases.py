@@ -128,6 +128,136 @@ class World:
         return entries[max(index, 0)][1]
 
 
+# every occupancy of the record queue and value of STATUS.FULL that the testbench's beam_ready allows
+class QueueTracker:
+    def __init__(self):
+        # a state is (records held, FULL, pending pushes done), and a pending push is [edge, early, optional]
+        self.states = {(0, False, 0)}
+        self.pending = []
+        self.pops = {True}
+        self.next_pops = None
+        self.clear_edge = None
+        self.stable = True
+        self.history = [(-1, frozenset({False}))]
+
+    def push_choices(self, done, cycle, stalled):
+        # each choice is (record arrives, pending push used up)
+        if done >= len(self.pending):
+            return [(False, 0)]
+        edge, early, optional = self.pending[done]
+        if not stalled and cycle > edge:
+            raise ValueError(f"record push due at {edge} was not taken by {cycle}")
+        choices = [(True, 1)] + ([(False, 1)] if optional else [])
+        if stalled or (early and cycle < edge):
+            return choices + [(False, 0)]
+        return choices if cycle == edge else [(False, 0)]
+
+    def step(self, states, pops, cycle=None, clear=False):
+        stalled = cycle is None
+        new = set()
+        for count, full, done in states:
+            for push, used in self.push_choices(done, cycle, stalled):
+                for pop in pops:
+                    held, _, rise = bm.queue_step(count, push, pop)
+                    new.add((held, (full and not clear) or rise, done + used))
+        return new
+
+    def edges(self, cycle, count):
+        # FULL values held between the edges of one event, ahead of its last
+        seen = set()
+        for edge in range(cycle, cycle + count):
+            if self.stable:
+                break
+            if edge > cycle:
+                seen |= self.full_values()
+            clear = self.clear_edge == edge
+            if clear:
+                self.clear_edge = None
+            # an edge that changes nothing, with no push or beam_ready change to come, stands for the rest
+            quiet = not self.pending and self.next_pops is None and self.clear_edge is None
+            before = self.states
+            self.states = self.step(self.states, self.pops, edge, clear)
+            if self.next_pops is not None:
+                self.pops = self.next_pops
+                self.next_pops = None
+            self.compact()
+            self.stable = quiet and self.states == before
+        return frozenset(seen)
+
+    def closure(self, states, pops):
+        while True:
+            grown = states | self.step(states, pops)
+            if grown == states:
+                return states
+            states = grown
+
+    def stall(self, drain=False):
+        # a stall lasts any number of clk edges, the first of them still under the old beam_ready
+        states = self.states | self.step(self.states, self.pops)
+        if drain:
+            # a drain outlasts every push in flight and empties the queue
+            states = self.closure(states, {True})
+            self.states = {(0, full, 0) for _, full, done in states if done == len(self.pending)}
+            self.pending = []
+            self.pops = self.next_pops or self.pops
+            self.next_pops = None
+        else:
+            self.states = self.closure(states, self.next_pops or self.pops)
+            for push in self.pending:
+                push[1] = True
+            if self.next_pops is not None:
+                self.pops = self.pops | self.next_pops
+        self.compact()
+        self.stable = False
+
+    def compact(self):
+        used = min(done for _, _, done in self.states)
+        if used:
+            self.pending = self.pending[used:]
+            self.states = {(count, full, done - used) for count, full, done in self.states}
+
+    def ready(self, percent):
+        self.next_pops = {False} if percent == 0 else {True} if percent >= 100 else {False, True}
+        self.stable = False
+
+    def schedule(self, cycle, optional):
+        self.pending.append([cycle + bm.COUNT_EDGE["full"], False, optional])
+        self.stable = False
+
+    def clear(self, edge=None):
+        if edge is not None:
+            self.clear_edge = edge
+        else:
+            self.states = {(count, False, done) for count, _, done in self.states}
+        self.stable = False
+
+    def reset(self):
+        if self.clear_edge is not None:
+            raise ValueError("a core reset meets an aligned write of STATUS.FULL")
+        self.states = {(0, False, 0)}
+        self.pending = []
+        self.stable = False
+
+    def full_values(self):
+        return frozenset(full for _, full, _ in self.states)
+
+    def note(self, seq, seen=frozenset()):
+        # a value held only inside an event goes in just ahead of the value after it
+        final = self.full_values()
+        if seen - self.history[-1][1] - final:
+            self.history.append((seq - 0.5, seen))
+        if final != self.history[-1][1]:
+            self.history.append((seq, final))
+
+    def values_between(self, low, high):
+        index = bisect.bisect_right([s for s, _ in self.history], low) - 1
+        values = set(self.history[max(index, 0)][1])
+        for seq, found in self.history:
+            if low < seq <= high:
+                values |= found
+        return sorted(values)
+
+
 class Channel:
     def __init__(self, rng, amplitude, noise, wideband=False, small=False):
         self.amplitude = amplitude
@@ -423,6 +553,7 @@ class Case:
         self.records = []
         self.snapshot = None
         self.aligned = None
+        self.queue = QueueTracker()
         measuring = False
 
         for event in self.events:
@@ -431,6 +562,7 @@ class Case:
             if self.aligned is not None:
                 self.align_step(event, seq)
             alive = self.worlds
+            self.queue_event(event, seq)
 
             if kind == "sc" and event["modelled"]:
                 if event["optional_start"]:
@@ -451,7 +583,10 @@ class Case:
                     if out:
                         keys_now += [(w, event["user"]) for w in GROUP_PARTS]
                     world.refresh(keys_now, seq)
+                emitted = len(self.records)
                 self.emit_records(outputs, event, measuring)
+                for entry in self.records[emitted:]:
+                    self.queue.schedule(event["cycle"], entry["optional"])
                 self.apply_deferred(seq)
                 continue
 
@@ -465,6 +600,31 @@ class Case:
                 self.ring_event(event, seq)
             elif kind == "wait":
                 self.collapse(seq)
+
+    def queue_event(self, event, seq):
+        kind = event["kind"]
+        seen = frozenset()
+        if kind == "sc":
+            seen = self.queue.edges(event["cycle"], 1)
+        elif kind == "idle":
+            seen = self.queue.edges(event["cycle"], event["cycles"])
+        elif kind == "ready":
+            self.queue.ready(event["percent"])
+        elif kind in ("wait", "drain"):
+            self.queue.stall(drain=kind == "drain")
+        elif kind == "reset":
+            self.queue.reset()
+        elif kind == "ring":
+            # an aligned write and a request armed with a core reset both hold the stream
+            if event["aligned"] is not None or (event["arm"] and event["arm"]["core"]):
+                self.queue.stall()
+            clears = (event["write"] and event["apply"] and event["addr"] == bm.ADDR_STATUS
+                      and event["data"] & bm.STATUS_FULL)
+            if clears and (event["arm"] or event["conflict"] or event.get("maybe_lost")):
+                raise ValueError(f"{self.name}: write of STATUS.FULL at {event['cycle']} has several outcomes")
+            if clears:
+                self.queue.clear(event["cycle"] + event["aligned"] if event["aligned"] is not None else None)
+        self.queue.note(seq, seen)
 
     def start_aligned(self, event):
         if len(self.worlds) != 1 or event["arm"] or event["aligned"] > 0x1FF:
@@ -653,9 +813,12 @@ class Case:
                     continue
                 found = [world.value_at(key, max(low, world.born))]
                 found += [v for s, v in world.history[key] if max(low, world.born) < s <= last]
+                if key == ("reg", bm.ADDR_STATUS):
+                    # DROP is the testbench's to check, and FULL follows the queue, not the model
+                    fulls = self.queue.values_between(max(low, world.born), last)
+                    found = [value & ~(bm.STATUS_DROP | bm.STATUS_FULL) | (bm.STATUS_FULL if full else 0)
+                             for value in found for full in fulls]
                 for value in found:
-                    if key == ("reg", bm.ADDR_STATUS):
-                        value &= ~bm.STATUS_DROP
                     if value not in values:
                         values.append(value)
             if len(values) > MAX_CANDIDATES:
@@ -1830,6 +1993,90 @@ def reset_both(case):
     case.drain()
 
 
+def fill_queue(case, users, count):
+    for index in range(count):
+        case.run(users[index % len(users)])
+
+
+def settle_and_read(case, *addresses):
+    # quiet for longer than a read's window on both sides, so that each read has one value
+    case.wait_ring()
+    case.idle(JOB_LATENCY + 1)
+    for addr in addresses:
+        case.read(addr)
+    case.wait_ring()
+    case.idle(1)
+
+
+def full_at_edge(case, users, lead):
+    # an aligned write of bit 4 takes effect lead edges after the last subcarrier of the eighth record
+    case.drain()
+    case.ready(0)
+    fill_queue(case, users, QUEUE_DEPTH - 1)
+    case.run(users[0], bm.MIN_RUN - 1, last=False)
+    case.write(bm.ADDR_STATUS, bm.STATUS_FULL, aligned=lead)
+    case.run(users[0], 1, first=False)
+    case.idle(JOB_LATENCY)
+    settle_and_read(case, bm.ADDR_STATUS)
+
+
+def full(case):
+    users = [1, 2, 3, 4]
+    case.idle(64)
+    setup_users(case, users)
+    case.read(bm.ADDR_STATUS)
+    case.wait_ring()
+
+    # with beam_ready low, seven records leave FULL clear and the eighth sets it
+    case.ready(0)
+    fill_queue(case, users, QUEUE_DEPTH - 1)
+    case.idle(JOB_LATENCY)
+    settle_and_read(case, bm.ADDR_STATUS)
+    fill_queue(case, users, 1)
+    case.idle(JOB_LATENCY)
+    settle_and_read(case, bm.ADDR_STATUS)
+
+    # bits 3:0 and bit 15 leave it, bit 4 clears it while the queue stays full
+    case.write(bm.ADDR_STATUS, bm.STATUS_CLEAR_COUNTERS | 0x000F)
+    settle_and_read(case, bm.ADDR_STATUS, bm.ADDR_JOB_COUNT)
+    case.write(bm.ADDR_STATUS, bm.STATUS_FULL)
+    settle_and_read(case, bm.ADDR_STATUS)
+
+    # beam_ready rises for the edge at which a ninth record arrives, so the queue stays full and FULL clear
+    fill_queue(case, users, 1)
+    case.idle(bm.COUNT_EDGE["full"] - 2)
+    case.ready(100)
+    case.idle(JOB_LATENCY)
+    settle_and_read(case, bm.ADDR_STATUS, bm.ADDR_DROP_COUNT)
+
+    # a clearing write at the edge at which FULL rises leaves it set, one edge later clears it
+    full_at_edge(case, users, bm.COUNT_EDGE["full"])
+    case.write(bm.ADDR_STATUS, bm.STATUS_FULL)
+    case.wait_ring()
+    full_at_edge(case, users, bm.COUNT_EDGE["full"] + 1)
+
+    # a core reset clears FULL, and the first access after it reads it clear
+    case.drain()
+    case.ready(0)
+    fill_queue(case, users, QUEUE_DEPTH)
+    case.idle(JOB_LATENCY)
+    settle_and_read(case, bm.ADDR_STATUS)
+    case.armed("core", 0, {"addr": bm.ADDR_ID}, {"addr": bm.ADDR_STATUS})
+    case.idle(20)
+    case.read(bm.ADDR_STATUS)
+    case.wait_ring()
+
+    # the queue fills from empty after the armed reset, and a plain core reset clears FULL as well
+    fill_queue(case, users, QUEUE_DEPTH)
+    case.idle(JOB_LATENCY)
+    settle_and_read(case, bm.ADDR_STATUS)
+    case.core_reset()
+    case.idle(CORE_RESET_CYCLES + RESET_TRAIL)
+    case.read(bm.ADDR_STATUS)
+    case.read(bm.ADDR_ID)
+    case.wait_ring()
+
+
 CASES = {
     "smoke": (smoke, 1),
     "workload": (workload, 2),
@@ -1841,6 +2088,7 @@ CASES = {
     "reset_core": (reset_core, 7),
     "reset_ring": (reset_ring, 8),
     "reset_both": (reset_both, 9),
+    "full": (full, 10),
 }
 
 
