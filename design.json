@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.888888,
-      "target_ns": 0.888888
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "ring_clk",

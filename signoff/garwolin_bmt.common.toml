@@ -21,8 +21,8 @@ sdc = ["constraints/shift.sdc"]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.355]
-output_ns = [0.0, 0.355]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
 
 [[timing.port]]
 name = "scan_*"
