@@ -57,6 +57,10 @@ endef
 # four-state simulator for the reset check and the scan shift; the scripts fill in {files} and {top}
 FOURSTATE_SIM = $(POPPY) sim -f {files} --top {top} --threads 2 --seed 1 -nospecify
 
+# simulator for the project's own bench runs; the script fills in {files}, {top} and {plusargs}
+BENCH_SIM = $(POPPY) sim -f {files} --top {top} {plusargs} --timescale 1ns/1ps --threads 1 --build-threads 1 \
+  --seed 1 --error-exit 1 -nospecify
+
 # the tool's own names for the equivalence targets
 .PHONY: eqcheck eqcheck-layout
 eqcheck: equivalence
