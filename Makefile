@@ -224,6 +224,32 @@ case-diff:
 	    > $(CASE_DIFF_DIR)/report.txt 2>&1; \
 	  status=$$?; cat $(CASE_DIFF_DIR)/report.txt; exit $$status
 
+# Every bench run of design.json again on the RTL in the simulator, at most
+# four at a time, with clk at 888.888 ps. Every locked case must pass at that
+# period as well as at the 800 ps that sign-off's bench applies.
+# BENCH_888_EDIT names a sed script that spoils a copy of BENCH_888_FILE
+# first, to show that a run fails.
+BENCH_888_PERIOD_NS := 0.888888
+BENCH_888_JOBS ?= 4
+BENCH_888_EDIT ?=
+BENCH_888_FILE ?= smoke.rec
+BENCH_888_DIR = $(CHECKS_DIR)/bench_888$(if $(BENCH_888_EDIT),_$(basename $(notdir $(BENCH_888_EDIT))))
+
+.PHONY: bench-888
+
+bench-888:
+	@mkdir -p $(BENCH_888_DIR)
+	root=.; \
+	  if [ -n "$(BENCH_888_EDIT)" ]; then \
+	    root=$(BENCH_888_DIR)/root; cases=$$root/tests/cases; rm -rf $$root; mkdir -p $$cases; \
+	    cp tests/cases/*.cmd tests/cases/*.rec tests/cases/*.cand $$cases/ || exit 1; \
+	    sed -f $(BENCH_888_EDIT) tests/cases/$(BENCH_888_FILE) > $$cases/$(BENCH_888_FILE) || exit 1; \
+	    if cmp -s tests/cases/$(BENCH_888_FILE) $$cases/$(BENCH_888_FILE); then \
+	      echo "BENCH RUNS FAIL: $(BENCH_888_EDIT) leaves $(BENCH_888_FILE) as it was"; exit 1; fi; \
+	  fi; \
+	  $(PYTHON) scripts/bench_runs.py --simulator '$(BENCH_SIM)' --period-ns $(BENCH_888_PERIOD_NS) \
+	    --jobs $(BENCH_888_JOBS) --root $$root --out $(BENCH_888_DIR)
+
 # Each step runs whatever the others gave, and every part of a step runs
 # whatever its other parts gave (the clock report's FF half after a failing
 # SS half, as in r26 and r27). The run ends with a line for each step and one
@@ -283,7 +309,7 @@ spare-check-ci:
 	$(MAKE) --no-print-directory spare-check SPARE_STAGES=3_place
 
 # continuous integration
-CI_STEPS := lint model-test bench mutants coverage case-diff fourstate synth place-ci equivalence-layout early \
+CI_STEPS := lint model-test bench bench-888 mutants coverage case-diff fourstate synth place-ci equivalence-layout early \
   floorplan-check netlist-check-ci revision-check-ci spare-check-ci
 
 ci:
@@ -300,7 +326,7 @@ ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 .PHONY: signoff signoff-run checks netlist-check-ci revision-check-ci spare-check-ci
 
 signoff: synth place final gds
-	$(call run_steps,signoff-run $(ECOS:%=eco-signoff-%) views $(CHECKS),signoff)
+	$(call run_steps,signoff-run $(ECOS:%=eco-signoff-%) views bench-888 $(CHECKS),signoff)
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)

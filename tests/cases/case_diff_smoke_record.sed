@@ -1,5 +1,5 @@
 # make case-diff CASE_DIFF_EDIT=tests/cases/case_diff_smoke_record.sed CASE_DIFF_FILE=smoke.rec
-# changes the last digit of smoke's first record, which release 1.3 leaves as it was
+# changes the last digit of smoke's first record, which no release has changed
 3s/2$/3/
 t
 3s/.$/2/
