@@ -132,6 +132,38 @@ if {$propagated} {
   }
 }
 
+# Setup endpoints at the slow corner within 40 ps (5% of the period) of
+# failing, counted by unit, with u_update split into its parts
+proc endpoint_unit {pin} {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  set parts [lmap part [split $name .] {regsub {\[[0-9]+\]$} $part {}}]
+  if {[lindex $parts 0] eq "u_update" && [llength $parts] > 2} {
+    return [join [lrange $parts 0 1] .]
+  }
+  expr {[llength $parts] > 1 ? [lindex $parts 0] : "top"}
+}
+set units [dict create]
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max 40] {
+  set pin [get_property $path endpoint]
+  set unit [expr {[get_property $pin is_port] ? "ports" : [endpoint_unit $pin]}]
+  set slack [get_property $path slack]
+  if {![dict exists $units $unit]} {
+    dict set units $unit [list 0 $slack]
+  }
+  lassign [dict get $units $unit] count worst
+  dict set units $unit [list [incr count] [expr {min($worst, $slack)}]]
+}
+puts ""
+puts [format "%-24s %9s %9s" "setup endpoints < 40 ps" count "worst ps"]
+foreach unit [lsort -command {apply {{a b} {
+    upvar units units
+    expr {[lindex [dict get $units $b] 0] - [lindex [dict get $units $a] 0]}}}} [dict keys $units]] {
+  lassign [dict get $units $unit] count worst
+  puts [format "%-24s %9d %9.1f" $unit $count $worst]
+}
+puts ""
+
 # worst paths
 report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
   -fields {input_pin slew capacitance fanout} -digits 1

@@ -23,6 +23,53 @@ def check_vt(masters, limit):
     return [] if share <= limit else [f"SLVT share {share:.1f}% is over {limit:g}%"]
 
 
+def unit_of(register):
+    """The unit that a register belongs to by its name, with u_update split into its parts."""
+    parts = [re.sub(r"\[\d+\]$", "", part) for part in register.split(".")]
+    if parts[0] == "u_update" and len(parts) > 2:
+        return ".".join(parts[:2])
+    return parts[0] if len(parts) > 1 else "top"
+
+
+def vt_by_unit(design):
+    """SLVT share of each unit. A register or SRAM belongs to its unit by name, and every other cell to the unit of
+    the nearest register or SRAM whose data it feeds, counted in cells. Cells that feed no register's data (clock
+    buffers, clock gates and their enables) form the clock tree, those that reach only output ports the ports, those
+    that reach nothing (tie cells) a group of their own, and so do the spares."""
+    unit = {}
+    frontier = []
+    for instance, master in design.masters.items():
+        if (structure.FLOP.match(master) or master.startswith("fakeram")) and not instance.startswith(SPARE):
+            unit[instance] = unit_of(instance)
+            frontier.append(instance)
+    while frontier:
+        following = []
+        for instance in frontier:
+            for pin, net in design.pins[instance].items():
+                if pin.split("[")[0] in structure.OUTPUT_PINS or pin == "CLK" or net not in design.driver:
+                    continue
+                driver = design.driver[net][0]
+                if driver not in unit:
+                    unit[driver] = unit[instance]
+                    following.append(driver)
+        frontier = following
+    counts = {}
+    for instance, master in design.masters.items():
+        if not KIT_CELL.search(master) or structure.PHYSICAL.match(master):
+            continue
+        if instance.startswith(SPARE):
+            name = "spares"
+        elif instance in unit:
+            name = unit[instance]
+        else:
+            loads, ports = design.reach(design.output(instance)) if design.output(instance) else ([], [])
+            name = "ports" if ports and not loads else "clock tree" if loads else "no register load"
+        total, slvt = counts.get(name, (0, 0))
+        counts[name] = (total + 1, slvt + (1 if SLVT.search(master) else 0))
+    for name, (total, slvt) in sorted(counts.items(), key=lambda item: -item[1][0]):
+        print(f"vt unit {name:24} {slvt:6} SLVT of {total:6} cells, {100.0 * slvt / total:5.1f}%")
+
+
 def trace_bit(design, bit, width_in, width_out, stages):
     """Flops in series from bus input bit to bus output bit, or the reason the path is not a plain pipeline."""
     net = design.net(f"{width_in}[{bit}]")
@@ -129,6 +176,7 @@ def main():
         return 1
 
     faults = check_vt(design.masters, arguments.slvt_limit)
+    vt_by_unit(design)
     faults += check_pass_through(design, arguments.width, arguments.stages)
     faults += check_chains(design, arguments.chains, arguments.longest, arguments.chains - 1)
     for fault in faults[:40]:
