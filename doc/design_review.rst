@@ -511,3 +511,110 @@ points below. Each row gives the run that covers it.
        clock cell. On the leaf of status[0] the loss grew to 12.3 ps (r29);
        on the leaf of status[1] it is 12.1 ps, release 2.0's value (r30).
      - clock report on the ECO's layout; r29, r30
+
+A new base at 800 ps, release 3.0
+----------------------------------
+
+The plan of release 3.0, a new all-layer base closed at 800 ps with release
+2.1's function, outline and pins, was read against release 2.1's layout and
+vectors, which gave the points S1 to S5. A reading of release 2.1 after its
+release gave S6 to S8. Each row gives the commit of its change, if any, and
+what covers it. A row that rests on a run of release 3.0 stays open until the
+3.0 sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - Id
+     - Point
+     - Change
+     - Covered by
+   * - S1
+     - The constraints bounded every crossing and both reset inputs by one
+       core period. At 800 ps that reason gives 800 ps, and the 1.125 GHz
+       chip would need views of its own, although the handshakes depend on
+       neither period.
+     - The bound stays at 888.888 ps as a figure of the handshakes. Each side
+       first uses held data two edges of its own clock after the first
+       synchronizer stage can catch the request or acknowledge, 1,600 ps at
+       1.25 GHz and 20 ns on the ring side. Each SDC gives this reason
+       (c18beb4), and the specification derives it (crossing bound).
+     - sign-off's timing at SS and FF in both modes, with the bound and its
+       reason in the SDCs; to be covered by the 3.0 sign-off run, open until
+       then
+   * - S2
+     - The locked vectors pace the ring in ``clk`` cycles, and it was claimed
+       that at 800 ps their ring requests would fall behind the workload's
+       stream.
+     - None needed. Sign-off's bench at 0.8 ns on release 2.1's patched RTL
+       passed 11 of 11 runs, the workload among them. ``design.json`` gives
+       ``clk`` 0.8 ns from c18beb4, so every bench run of 3.0 is at 800 ps.
+     - every bench run of 3.0, the workload's sustained rate among them; open
+       until the 3.0 sign-off run
+   * - S3
+     - Sign-off allows twelve bench runs and runs each at the period of
+       ``design.json``, so the eleven runs at 800 ps leave no room to run the
+       locked cases at the 1.125 GHz chip's 888.888 ps as well.
+     - The runs at 888.888 ps are the project's own make target,
+       ``bench-888``, which runs every locked case with ``clk`` at
+       888.888 ps in CI and in ``make signoff`` (4314818).
+     - ``make bench-888`` in CI and in ``make signoff``; open until the 3.0
+       sign-off run
+   * - S4
+     - The minimum reset was 80 ns, which was 90 ``clk`` cycles at 1.125 GHz
+       but is 100 at 1.25 GHz, while the bench's reset cases apply 90. The
+       locked four-state check runs ``clk`` at 888.888 ps.
+     - The minimum is 90 ``clk`` cycles (72 ns at 1.25 GHz, 80 ns at
+       1.125 GHz) and 8 ``ring_clk`` cycles, derived from what the
+       synchronizers need (specification, minimum reset). The four-state
+       check keeps 888.888 ps and its 80 ns reset.
+     - ``reset_core``, ``reset_ring`` and ``reset_both`` at exactly 90 and 8
+       cycles, at 800 ps in sign-off and at 888.888 ps in ``make
+       bench-888``; the four-state reset check (``make fourstate``); open
+       until the 3.0 sign-off run
+   * - S5
+     - On release 2.1's layout 348 endpoints have less than 88.9 ps of setup
+       slack at SS and so miss at 800 ps: metric lanes 109, metric
+       precompute 70, beam search 60, tracker 34, covariance accumulators 29,
+       channel estimation 21, long-term update 9, record queue 8, scheduler
+       5, counters 3. The worst, -47.5 ps at 800 ps, runs from a gain
+       register to the tracker's rate product, and the precompute terms come
+       next. SLVT is 3.5% of the cells.
+     - A new base synthesized, placed and repaired at 800 ps, with SLVT where
+       a path needs it under the limit of 35%, and the accumulators closed by
+       their adder structure without an exception (specification, timing
+       budget and threshold voltage).
+     - setup at SS in the 3.0 sign-off run, the loop report, and the SLVT
+       share of each unit from ``scripts/check_netlist.py``; open until the
+       3.0 sign-off run
+   * - S6
+     - ``flop -after`` and its helper ``eco_scan_next`` in
+       ``flow/eco_procs.tcl`` were used by no patch, so no run ever tested
+       them.
+     - Removed in 640c76f. ``flop`` splices a new flip-flop into the nearest
+       scan hop between two flops of its clock.
+     - the scan shift simulation of the next ECO's layout (``make
+       eco-scan-shift``)
+   * - S7
+     - In the patched vectors two ``STATUS`` reads, the last of ``workload``
+       and one of ``metric``, follow stretches of random ``beam_ready`` and
+       accept ``FULL`` as 0 or 1. ``FULL`` is checked set only in ``full``,
+       ``framing`` and ``registers``, and checked clear in those and in
+       ``smoke``, ``metric`` and ``reset_core``.
+     - None, because the bench and its vectors are locked. It stays a listed
+       weakness: a fault of ``FULL`` that shows only under random
+       back-pressure can pass these two reads.
+     - ``full`` (13 exact reads, 5 of them set), ``registers`` (11, 4 set)
+       and ``framing`` (4, 2 set) in every bench run
+   * - S8
+     - ``eco/full/patch.tcl`` chose two spares, the ``FULL`` flip-flop's and
+       a NAND2, by ``-near`` points in release 2.0's coordinates, which mean
+       nothing on another layout.
+     - ``-near`` was removed from ``gate`` and ``flop`` in 640c76f. The next
+       ECO's patch finds its cells by query (``driver_of`` and register
+       names) and its spares by the nets that they join, or for a flip-flop
+       by the registers of its clock. ``eco/full`` stays at release 2.1's
+       commits.
+     - ``make eco`` and the ECO's own sign-off on the next ECO; release 2.1
+       is rebuilt from 8d7c8ff

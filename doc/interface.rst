@@ -26,7 +26,7 @@ All ports are on the core clock ``clk`` except the ring ports, which are on
      - 1
      - -
      - south
-     - core clock, 888.888 ps in functional mode, 10 ns in scan shift
+     - core clock, 800 ps in functional mode, 10 ns in scan shift
    * - ``rst_n``
      - in
      - 1
@@ -522,9 +522,9 @@ software can start one interval for all of them. Bit 15 reads as 0.
    * - 0x0000
      - ``ID``
      - RO
-     - 0xB302, 0xB303
-     - bits 15:8 block identifier 0xB3, bits 7:0 revision (0x02 in release
-       2.0, 0x03 with ``FULL``)
+     - 0xB303
+     - bits 15:8 block identifier 0xB3, bits 7:0 revision (0x03 in releases
+       2.1 and 3.0, 0x02 in release 2.0)
    * - 0x0001
      - ``CONTROL``
      - RW
@@ -600,8 +600,9 @@ reads bit 4 as 0.
 The revision in ``ID`` counts changes to the block after release. Each of its
 bits is driven by a tie cell that a change in metal alone can exchange for the
 other value, so a metal-only revision reads a new value. Release 2.0 reads
-0xB302. Revision 0x03, a metal-only change that adds ``STATUS.FULL``, reads
-0xB303.
+0xB302. Revision 0x03 adds ``STATUS.FULL`` and reads 0xB303. Release 2.1 made
+it in metal on release 2.0's layout, and release 3.0 has ``FULL`` in its RTL
+and reads 0xB303 as well.
 
 Counting
 ~~~~~~~~
@@ -670,10 +671,11 @@ that reads them.
 Resets
 ------
 
-Both clocks run during reset. Each reset input must stay low for at least
-80 ns, which is 90 ``clk`` cycles in functional mode and 8 ``ring_clk``
-cycles. Each input passes a two-flop synchronizer in its domain, and every
-flip-flop has a synchronous reset or none. The pass-through bus has no reset.
+Both clocks run during reset. ``rst_n`` must stay low for at least 90 ``clk``
+cycles (72 ns at 800 ps) and ``ring_rst_n`` for at least 8 ``ring_clk``
+cycles (80 ns). Each input passes a two-flop synchronizer in its domain, and
+every flip-flop has a synchronous reset or none. The pass-through bus has no
+reset.
 
 A reset begins at the second edge of its domain's clock after its input falls,
 when the synchronized reset rises, and ends at the second edge after its input

@@ -375,3 +375,14 @@ is the standard-cell area without macros. Each row names its record.
      - 0
      - 8,973
      - :doc:`r31_release`
+   * - r32 first layout at 800 ps, trial sign-off
+     - c18beb4
+     - routed, SIGNOFF FAIL on clock slew and record
+     - 55,202
+     - +22.6
+     - 0
+     - +2.1
+     - 1 edge
+     - 0
+     - 9,004
+     - :doc:`r32_trial_800`

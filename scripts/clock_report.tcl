@@ -312,12 +312,14 @@ if {[llength $gates] == 0} {
 }
 if {[info exists mean(clk)] && [llength $gates] > 0} {
   set parent {}
+  set gate_registers {}
   set gated {}
   set tree {}
   set others 0
   foreach gate $gates {
     set name [get_full_name $gate]
     lassign [gate_tree $gate] registers children loads
+    dict set gate_registers $name $registers
     incr others [llength $loads]
     foreach child $children {
       dict set parent $child $name
@@ -417,16 +419,29 @@ if {[info exists mean(clk)] && [llength $gates] > 0} {
     puts "the worst setup path runs from the tree of [lindex $worst 2] to that of [lindex $worst 3]"
   }
 
-  # branches of the clock plan: the port registers and their gate copies lead
-  # by plan, the capture gates behind a skew buffer lag by plan, and the
-  # other gated trees and the core's ungated registers are held to the mean
-  # of the core's gated registers
+  # branches of the clock plan: the port registers and their gates lead by
+  # plan, the capture gates behind a skew buffer lag by plan, and the other
+  # gated trees and the core's ungated registers are held to the mean of the
+  # core's gated registers. A port register's gate is a copy named *_port, or
+  # the original gate where it clocks port registers alone
   set port_patterns {u_capture.in_* u_capture.cap_* u_dlbus.*}
   set core {}
   set lagging {}
   foreach row $rows {
     set name [lindex $row 0]
-    if {[string match *_port $name]} {
+    set core_registers 0
+    foreach register [dict get $gate_registers $name] {
+      set matched 0
+      foreach pattern $port_patterns {
+        if {[string match $pattern $register]} {
+          set matched 1
+        }
+      }
+      if {!$matched} {
+        incr core_registers
+      }
+    }
+    if {[string match *_port $name] || $core_registers == 0} {
       continue
     }
     set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/CLK]] -filter "direction == output"]
@@ -475,6 +490,12 @@ if {[info exists mean(clk)] && [llength $gates] > 0} {
       [expr {$free_mean - $core_mean}] [llength $lagging] \
       [join [lmap row $lagging {format %+.1f [expr {[lindex $row 3] - $core_mean}]}] " "]]
     if {$plan_tolerance ne ""} {
+      foreach row $core_sorted {
+        set offset [expr {[lindex $row 3] - $core_mean}]
+        if {abs($offset) > $plan_tolerance} {
+          puts [format "            %s with %d registers at %+.1f ps" [lindex $row 0] [lindex $row 1] $offset]
+        }
+      }
       if {max(-$low, $high) > $plan_tolerance} {
         lappend faults [format "a core gated tree stands %.1f ps from the core mean, more than the plan's %s ps" \
           [expr {max(-$low, $high)}] $plan_tolerance]
