@@ -174,19 +174,30 @@ $(CHECKS_DIR)/hold_paths_%.tsv: $(FINAL_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) script
 	  $(TIMER) -no_init -exit scripts/hold_report.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
 
 # power at the workload by unit and by class, from the folder of a sign-off run
-# with the power check. POWER_EDIT names a sed script that spoils its instance
-# table first, to show that the report fails.
+# with the power and ir checks. The report adds the power in the chip that runs
+# clk at POWER_CHIP_PERIOD_NS, and a bound on the static drop with the SRAM
+# power scaled to the run's own clk. POWER_EDIT names a sed script that spoils
+# the instance table first, and POWER_IR_EDIT one that spoils the pin voltages
+# of the drop runs, to show that the report fails.
 POWER_DIR ?= build/signoff/$(TOP)
 POWER_EDIT ?=
-POWER_REPORT = $(CHECKS_DIR)/power_$(notdir $(POWER_DIR))$(if $(POWER_EDIT),_$(basename $(notdir $(POWER_EDIT))))
+POWER_IR_EDIT ?=
+POWER_CHIP_PERIOD_NS ?= 0.888888
+POWER_REPORT = $(CHECKS_DIR)/power_$(notdir $(POWER_DIR))$(foreach edit,$(POWER_EDIT) $(POWER_IR_EDIT),_$(basename $(notdir $(edit))))
 
 .PHONY: power-report
 
 power-report:
 	@mkdir -p $(CHECKS_DIR)
 	$(if $(POWER_EDIT),sed -f $(POWER_EDIT) $(POWER_DIR)/power/instances.tsv > $(POWER_REPORT).tsv)
+	$(if $(POWER_IR_EDIT),rm -rf $(POWER_REPORT).ir && mkdir $(POWER_REPORT).ir && \
+	  for table in $(POWER_DIR)/ir/*.voltage.csv; do \
+	    ln -s $$(realpath $${table%.voltage.csv}.tcl) $(POWER_REPORT).ir/ && \
+	    sed -f $(POWER_IR_EDIT) $$table > $(POWER_REPORT).ir/$$(basename $$table) || exit 1; \
+	  done)
 	$(PYTHON) scripts/power_report.py $(POWER_DIR) --config $(SIGNOFF_CONFIG) \
-	  $(if $(POWER_EDIT),--instances $(POWER_REPORT).tsv) --out $(POWER_REPORT).rpt
+	  --chip-period-ns $(POWER_CHIP_PERIOD_NS) $(if $(POWER_EDIT),--instances $(POWER_REPORT).tsv) \
+	  $(if $(POWER_IR_EDIT),--ir-dir $(POWER_REPORT).ir) --out $(POWER_REPORT).rpt
 
 # inverters behind the flip-flops of a netlist, by unit and by load, which
 # fails on a netlist it cannot read or one without flip-flops
@@ -268,7 +279,7 @@ echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 endef
 
 # the project's checks of the final layout and its views
-CHECKS := $(if $(RELEASE_ECO),base-layout-check) fourstate fourstate-netlist netlist-check scan-shift loop-report clock-report hold-report inverter-report \
+CHECKS := $(if $(RELEASE_ECO),base-layout-check) fourstate fourstate-netlist netlist-check scan-shift loop-report clock-report hold-report power-report inverter-report \
   handoff-sdc-check views-readback lef-pin-check views-manifest-check revision-check spare-check
 
 checks:

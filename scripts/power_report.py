@@ -22,6 +22,17 @@ BIT = re.compile(r"(\[\d+\])+")
 CELL_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 TOTAL_TOLERANCE = 0.001
 CLASS_TOLERANCE = 0.01
+RATE_TOLERANCE = 0.01
+CORE = "clk"
+CLOCKED = "registers, SRAMs and clock gates, by clock pin"
+TREE = "clock tree, by clock port"
+LOGIC = "logic, by the registers it feeds"
+PORT_LOGIC = "logic to the ports, by the registers driving it"
+DROP_ITEM = re.compile(r"^(?P<pct>\S+) % \(at most (?P<limit>\S+)\), (?P<mv>\S+) mV at (?P<where>\S+) \(\S+, \S+\)$")
+VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
+DROP_VOLTS = re.compile(r'^set ::so::volts "(?P<volts>[^"]+)"$')
+DROP_WATTS = re.compile(r"^set ::so::watts \[list (?P<pairs>.*)\]$")
+QUOTED = re.compile(r'"((?:[^"\\]|\\.)*)"')
 
 
 class InputError(Exception):
@@ -100,6 +111,84 @@ def read_figures(path):
     return {name: number(str(figures[name]), f"{path}: {name}") for name in names}
 
 
+def read_periods(path, clocks):
+    report = json.loads(path.read_text())
+    periods = {}
+    for clock in clocks:
+        name = f"period_{clock}_ns"
+        if name not in report.get("figures", {}):
+            raise InputError(f"{path}: figure {name} is missing")
+        periods[clock] = number(str(report["figures"][name]), f"{path}: {name}")
+        if periods[clock] == 0:
+            raise InputError(f"{path}: {name} is zero")
+    return periods
+
+
+def read_drop_check(path):
+    """Sign-off's worst static drop of each supply net, as its ir check states it."""
+    report = json.loads(path.read_text())
+    check = report.get("checks", {}).get("ir")
+    if not check or "ir_drop_pct" not in report.get("figures", {}):
+        raise InputError(f"{path}: no ir check or ir_drop_pct")
+    if check.get("status") != "pass":
+        raise InputError(f"{path}: the ir check did not pass ({check.get('status')})")
+    rails = {}
+    for item in check.get("items", []):
+        if not item.get("name", "").startswith("drop/"):
+            continue
+        match = DROP_ITEM.match(item.get("text", ""))
+        if not match:
+            raise InputError(f"{path}: unreadable ir item {item.get('name')}: '{item.get('text')}'")
+        where = f"{path}: {item['name']}"
+        rails[item["name"][5:]] = {"pct": number(match["pct"], where), "limit": number(match["limit"], where),
+                                   "mv": number(match["mv"], where), "where": match["where"]}
+    if not rails:
+        raise InputError(f"{path}: the ir check names no supply net")
+    return rails, number(str(report["figures"]["ir_drop_pct"]), f"{path}: ir_drop_pct")
+
+
+def read_rail(folder, net):
+    """Supply voltage, power of each instance and the voltage at each instance's pin, of one net's drop run."""
+    script = folder / f"{net}.tcl"
+    table = folder / f"{net}.voltage.csv"
+    for path in (script, table):
+        if not path.is_file():
+            raise InputError(f"{path}: missing")
+    volts = watts = None
+    with open(script) as stream:
+        for line in stream:
+            line = line.rstrip("\n")
+            if match := DROP_VOLTS.match(line):
+                volts = number(match["volts"], f"{script}: supply")
+            elif line.startswith("set ::so::watts "):
+                match = DROP_WATTS.match(line)
+                fields = QUOTED.findall(match["pairs"]) if match else []
+                if not fields or len(fields) % 2 or QUOTED.sub("", match["pairs"]).strip():
+                    raise InputError(f"{script}: unreadable instance power list")
+                watts = {ESCAPE.sub(r"\1", name): number(value, f"{script}: {name}")
+                         for name, value in zip(fields[0::2], fields[1::2])}
+    if not volts or watts is None:
+        raise InputError(f"{script}: no supply voltage or instance power")
+
+    voltages = {}
+    with open(table) as stream:
+        header = stream.readline().rstrip("\n").split(",")
+        if header != VOLTAGE_HEADER:
+            raise InputError(f"{table}: header {header} is not {VOLTAGE_HEADER}")
+        for line_number, line in enumerate(stream, 2):
+            fields = line.rstrip("\n").split(",")
+            where = f"{table}:{line_number}"
+            if len(fields) != len(VOLTAGE_HEADER) or fields[1] != net:
+                raise InputError(f"{where}: not a pin of {net} with {len(VOLTAGE_HEADER)} fields")
+            name = ESCAPE.sub(r"\1", fields[0])
+            if name in voltages:
+                raise InputError(f"{where}: {name} is listed twice")
+            voltages[name] = number(fields[5], where)
+    if not voltages:
+        raise InputError(f"{table}: no pins")
+    return volts, watts, voltages
+
+
 def read_macro_power(path):
     """Fixed power of each macro that the sign-off configuration adds to Liberty's, in W, through its includes."""
     if not path.is_file():
@@ -176,6 +265,264 @@ def attribute(design, names, split, clock_cells):
 
 def register_group(name):
     return BIT.sub("", CELL_SUFFIX.sub("", name))
+
+
+def clock_pin(master):
+    return "clk" if MACRO.match(master) else "CLK"
+
+
+def output_pins(design, instance):
+    return [pin for pin in design.pins[instance] if pin.split("[")[0] in structure.OUTPUT_PINS]
+
+
+def domains(design, clocks):
+    """Clock whose frequency sets each cell's dynamic power, or None, and the reason."""
+    domain, basis, clocked = {}, {}, {}
+    for name, master in design.masters.items():
+        if REGISTER.match(master) or MACRO.match(master) or structure.GATE.match(master):
+            net = design.pins[name].get(clock_pin(master))
+            source = design.source(net, True)[0] if net else None
+            clocked[name] = source if source in clocks else None
+            domain[name] = clocked[name]
+            basis[name] = CLOCKED if clocked[name] else "unclocked cells"
+
+    tree = defaultdict(set)
+    for clock in clocks:
+        for name in clock_network(design, [clock]):
+            if name not in clocked:
+                tree[name].add(clock)
+    for name, sources in tree.items():
+        domain[name] = min(sources) if len(sources) == 1 else None
+        basis[name] = TREE if len(sources) == 1 else "clock tree of several clocks"
+
+    # logic before the data pins of each clock's cells, and after their outputs
+    stops = set(clocked) | set(tree)
+    fed, driving = defaultdict(set), defaultdict(set)
+    for clock in clocks:
+        frontier = [name for name in clocked if clocked[name] == clock]
+        seen = set()
+        while frontier:
+            following = []
+            for name in frontier:
+                for pin, net in design.pins[name].items():
+                    if pin in output_pins(design, name) or pin == clock_pin(design.masters[name]) \
+                            or net not in design.driver:
+                        continue
+                    driver = design.driver[net][0]
+                    if driver not in stops and driver not in seen:
+                        seen.add(driver)
+                        fed[driver].add(clock)
+                        following.append(driver)
+            frontier = following
+
+        frontier = [name for name in clocked if clocked[name] == clock]
+        seen = set()
+        while frontier:
+            following = []
+            for name in frontier:
+                for pin in output_pins(design, name):
+                    for load, _ in design.loads[design.pins[name][pin]]:
+                        if load not in stops and load not in seen:
+                            seen.add(load)
+                            driving[load].add(clock)
+                            following.append(load)
+            frontier = following
+
+    # logic between two clocks toggles at one and feeds the other, so it has no single clock
+    for name, master in design.masters.items():
+        if name in domain:
+            continue
+        if structure.PHYSICAL.match(master):
+            domain[name], basis[name] = None, "physical cells"
+        elif fed[name]:
+            single = len(fed[name]) == 1 and driving[name] <= fed[name]
+            domain[name] = min(fed[name]) if single else None
+            basis[name] = LOGIC if single else "logic between clocks"
+        elif driving[name]:
+            single = len(driving[name]) == 1
+            domain[name] = min(driving[name]) if single else None
+            basis[name] = PORT_LOGIC if single else "logic between clocks"
+        else:
+            domain[name], basis[name] = None, "logic that reaches no register"
+    return domain, basis
+
+
+def check_domains(design, activity, domain, basis, rates):
+    """Faults where the workload's clock pins disagree with the tracing, and logic that toggles faster than its
+    clock's cycles, which is moved out of that clock."""
+    faults = []
+    checked = Counter()
+    for name in sorted(domain):
+        clock = domain[name]
+        if clock is None:
+            continue
+        rate = rates[clock]
+        if basis[name] in (CLOCKED, TREE):
+            pin = clock_pin(design.masters[name]) if basis[name] == CLOCKED else output_pins(design, name)[0]
+            if f"{name}.{pin}" not in activity:
+                raise InputError(f"no activity for {name}.{pin}")
+            density = activity[f"{name}.{pin}"][0]
+            _, gated = design.source(design.pins[name][pin], True)
+            checked["gated" if gated else "ungated"] += 1
+            if density > rate * (1 + RATE_TOLERANCE) or not gated and abs(density - rate) > RATE_TOLERANCE * rate:
+                faults.append(f"{name}.{pin} toggles at {density:.4g}/s, which does not fit {clock} "
+                              f"({rate:.4g}/s{', gated' if gated else ''})")
+        else:
+            densities = [activity[f"{name}.{pin}"][0] for pin in output_pins(design, name)
+                         if f"{name}.{pin}" in activity]
+            if not densities:
+                raise InputError(f"no activity for the outputs of {name}")
+            # glitches are not counted, so logic changes at most once a cycle of its clock
+            checked["logic"] += 1
+            if max(densities) > rate / 2 * (1 + RATE_TOLERANCE):
+                domain[name], basis[name] = None, "logic faster than its clock's cycles"
+                checked["moved"] += 1
+    return faults, checked
+
+
+def chip_power(design, rows, added, activity, figures, periods, units, args):
+    """Power of the layout at another clk period, from the power run's own instance rows."""
+    rates = {clock: activity[clock][0] for clock in args.clocks}
+    faults = []
+    for clock in args.clocks:
+        expected = 2e9 / periods[clock]
+        if abs(rates[clock] - expected) > RATE_TOLERANCE * expected:
+            faults.append(f"{clock} toggles at {rates[clock]:.4g}/s in the workload, "
+                          f"not at the {expected:.4g}/s of its {periods[clock]:g} ns period")
+    domain, basis = domains(design, args.clocks)
+    found, checked = check_domains(design, activity, domain, basis, rates)
+    faults += found
+
+    scale = periods[CORE] / args.chip_period_ns
+    parts = ["leakage"] + [f"{clock} dynamic" for clock in args.clocks] + ["SRAM fixed power", "unclassified dynamic"]
+    split = dict.fromkeys(parts, 0.0)
+    by_basis = defaultdict(lambda: [0, 0, 0.0])
+    for name in design.masters:
+        cell, internal, switching, leakage = rows[name]
+        clock = domain[name]
+        split["leakage"] += leakage
+        split[f"{clock} dynamic" if clock else "unclassified dynamic"] += internal + switching
+        if MACRO.match(cell):
+            split["SRAM fixed power"] += added[cell]
+        group = by_basis[(basis[name], clock or "none")]
+        group[0] += 1
+        group[1] += 1 if internal + switching > 0 else 0
+        group[2] += internal + switching
+    total = sum(split.values())
+    estimate = total - (1 - scale) * split[f"{CORE} dynamic"]
+    if abs(total * 1000 - figures["power_mw"]) > TOTAL_TOLERANCE * figures["power_mw"]:
+        faults.append(f"the split adds up to {total * 1000:.3f} mW, not sign-off's {figures['power_mw']:.3f} mW")
+
+    here, there = f"{1 / periods[CORE]:.4g} GHz", f"{1 / args.chip_period_ns:.4g} GHz"
+    # the SRAMs' fixed power is the plan's figure at the chip's period, so at
+    # sign-off's period it grows by the inverse of the scale
+    scaled_sram = total + (1 / scale - 1) * split["SRAM fixed power"]
+    text = [f"power in the {there} chip: {estimate * 1000:.3f} mW, against {total * 1000:.3f} mW at {here} "
+            f"(sign-off: {figures['power_mw']:.3f} mW)\n"]
+    text.append(f"at {here} with the SRAMs' fixed power of the {there} plan scaled to {here}: "
+                f"{scaled_sram * 1000:.3f} mW\n")
+    text.append(f"method: the bench runs the same vectors cycle by cycle at either period, so the internal and "
+                f"switching power of every {CORE} cell scales with {CORE}'s frequency ({periods[CORE]:g} ns to "
+                f"{args.chip_period_ns:g} ns, x{scale:.4f}), while leakage, the other clocks' cells, the SRAMs' "
+                f"fixed power and unclassified cells are held\n")
+    held = [part for part in parts if part != f"{CORE} dynamic"]
+    text.append(table(f"Split at {here} and in the {there} chip", ["part", f"{here} mW", f"{there} mW"],
+                      [[part, milliwatts(split[part]),
+                        milliwatts(split[part] * (1 if part in held else scale))] for part in parts]
+                      + [["total", milliwatts(total), milliwatts(estimate)]]))
+    ordered = sorted(by_basis.items(), key=lambda item: (item[0][1] == "none", -item[1][2], item[0]))
+    text.append(table(f"Dynamic power at {here} by clock", ["basis", "clock", "cells", "drawing", "mW"],
+                      [[key, clock, count, drawing, milliwatts(power)]
+                       for (key, clock), (count, drawing, power) in ordered]))
+    others = defaultdict(lambda: [0, 0.0])
+    for name, clock in domain.items():
+        if clock not in (None, CORE):
+            others[(clock, units[name])][0] += 1
+            others[(clock, units[name])][1] += rows[name][1] + rows[name][2]
+    text.append(table("Cells of the other clocks by unit", ["clock", "unit", "cells", "uW"],
+                      [[clock, unit, count, f"{power * 1e6:.2f}"]
+                       for (clock, unit), (count, power) in sorted(others.items())]))
+    unclassified = sum(drawing for (_, clock), (_, drawing, _) in by_basis.items() if clock == "none")
+    text.append(f"unclassified: {unclassified} cells with dynamic power, "
+                f"{milliwatts(split['unclassified dynamic'])} mW, held at {there}\n")
+    text.append(f"checked against the workload's activity: {checked['ungated']} ungated clock pins (at their "
+                f"clock's rate), {checked['gated']} gated ones (at most that rate), {checked['logic']} logic cells "
+                f"(at most one change a cycle of their clock, {checked['moved']} of them moved to unclassified)\n")
+    return text, faults
+
+
+def sram_drop(folder, rows, added, figures, periods, args):
+    """Worst static drop of each net with the SRAMs' fixed power scaled from the chip's clk to sign-off's."""
+    rails, worst = read_drop_check(folder / "report.json")
+    ratio = args.chip_period_ns / periods[CORE]
+    faults = []
+    text = []
+    sources = {}
+    for net in sorted(rails):
+        rail = rails[net]
+        volts, watts, voltages = read_rail(Path(args.ir_dir) if args.ir_dir else folder / "ir", net)
+
+        # the drop must have been solved at this power, with the SRAMs' fixed power on top
+        stray = sorted(set(watts) - set(rows))
+        if stray:
+            raise InputError(f"{net}: {len(stray)} instances of the drop run have no power row, such as {stray[0]}")
+        differing = []
+        for name, power in sorted(watts.items()):
+            cell, internal, switching, leakage = rows[name]
+            expected = internal + switching + leakage + (added.get(cell, 0.0) if MACRO.match(cell) else 0.0)
+            if abs(power - expected) > 1e-9 + 1e-6 * expected:
+                differing.append(f"{name} draws {power:.6g} W there and {expected:.6g} W in the power run")
+        if differing:
+            faults.append(f"{net}: {len(differing)} instances differ in the drop run, such as {differing[0]}")
+        if abs(sum(watts.values()) * 1000 - figures["power_mw"]) > TOTAL_TOLERANCE * figures["power_mw"]:
+            faults.append(f"{net}: the drop run draws {sum(watts.values()) * 1000:.3f} mW, "
+                          f"not sign-off's {figures['power_mw']:.3f} mW")
+        for name in watts:
+            cell = rows[name][0]
+            if MACRO.match(cell):
+                extra = added.get(cell, 0.0) * (ratio - 1)
+                sources[name] = (cell, watts[name], watts[name] + extra)
+
+        # the pins' voltages must give sign-off's own worst drop
+        absent = sorted(name for name, power in watts.items() if power > 0 and name not in voltages)
+        if absent:
+            faults.append(f"{net}: {len(absent)} instances that draw power have no pin voltage, such as {absent[0]}")
+        supply = volts if sum(voltages.values()) / len(voltages) > volts / 2 else 0.0
+        drops = {name: abs(voltage - supply) for name, voltage in voltages.items()}
+        deepest = max(drops.values())
+        pct = 100 * deepest / volts
+        if abs(pct - rail["pct"]) > 1e-4 * rail["pct"] + 100 * 2e-6 / volts:
+            faults.append(f"{net}: the pins' worst drop is {pct:.5f}%, sign-off's {rail['pct']:.5f}%")
+        if abs(drops.get(rail["where"], -1) - deepest) > 2e-6:
+            faults.append(f"{net}: sign-off's worst pin {rail['where']} is not the table's worst")
+        rail.update(volts=volts, pins=len(voltages))
+
+    if not sources:
+        raise InputError("no SRAM draws power in the drop run")
+    if abs(max(rail["pct"] for rail in rails.values()) - worst) > 1e-4 * worst + 1e-5:
+        faults.append(f"ir_drop_pct {worst:.5f} is not the worst net's drop")
+    here, there = f"{1 / periods[CORE]:.4g} GHz", f"{1 / args.chip_period_ns:.4g} GHz"
+    largest = max(after / before for _, before, after in sources.values())
+    text.append(table(f"SRAM power in the drop, with the fixed power of the {there} plan scaled to {here}",
+                      ["instance", "cell", "sign-off mW", "scaled mW", "scale"],
+                      [[name, cell, milliwatts(before), milliwatts(after), f"{after / before:.4f}"]
+                       for name, (cell, before, after) in sorted(sources.items())]))
+    rows_out = []
+    for net in sorted(rails):
+        rail = rails[net]
+        bound = rail["pct"] * largest
+        rows_out.append([net, f"{rail['pct']:.5f}", f"{rail['mv']:g}", rail["where"], f"{bound:.5f}",
+                         f"{bound * rail['volts'] * 10:.3f}", f"{rail['limit']:g}"])
+        if bound > rail["limit"]:
+            faults.append(f"{net}: the estimated drop of {bound:.5f}% is over the {rail['limit']:g}% limit")
+    text.append(table(f"Static drop per net: sign-off's, and at most this with the SRAM power scaled to {here}",
+                      ["net", "sign-off %", "sign-off mV", "worst pin", "estimate %", "estimate mV", "limit %"],
+                      rows_out))
+    text.append(f"method: the drop folder holds each segment's current and each pin's voltage with every source "
+                f"at once, and no segment's resistance, so the SRAMs' share of the worst pin's drop cannot be taken "
+                f"apart. The drop is linear in the currents and no source grows by more than x{largest:.4f}, so "
+                f"the estimate is a bound: sign-off's drop times that factor.\n")
+    return text, faults
 
 
 def table(title, columns, rows):
@@ -337,12 +684,19 @@ def report(args):
                       [[name, count, milliwatts(power), f"{100 * clocked / count:.1f}%",
                         f"{100 * changes / count:.1f}%", gate] for name, (count, power, clocked, changes, gate) in ranked]))
 
+    # the same layout in the slower chip, and the drop with the SRAMs at this clock
+    periods = read_periods(folder / "report.json", args.clocks)
+    for section in (chip_power(design, rows, added, activity, figures, periods, units, args),
+                    sram_drop(folder, rows, added, figures, periods, args)):
+        text += section[0]
+        faults += section[1]
+
     output = "\n".join(text)
     if faults:
         output += "\n" + "\n".join(f"POWER REPORT FAIL: {fault}" for fault in faults) + "\n"
     else:
         output += f"\nPOWER REPORT PASS: {len(design.masters)} instances, classes within " \
-                  f"{100 * CLASS_TOLERANCE:g}% of sign-off's groups\n"
+                  f"{100 * CLASS_TOLERANCE:g}% of sign-off's groups, clocks and drops as sign-off's\n"
     return output, not faults
 
 
@@ -354,6 +708,9 @@ def main():
     parser.add_argument("--clocks", nargs="+", default=["clk", "ring_clk"])
     parser.add_argument("--split", nargs="*", default=["u_update"], help="units reported one level deeper")
     parser.add_argument("--groups", type=int, default=30, help="register groups listed")
+    parser.add_argument("--chip-period-ns", type=float, default=0.888888,
+                        help="clk period of the slower chip, which the SRAMs' fixed power is planned for")
+    parser.add_argument("--ir-dir", help="static drop folder in place of the run's own")
     parser.add_argument("--out", help="report file")
     args = parser.parse_args()
     if args.out:
