@@ -3,7 +3,8 @@
 # trees. While the worst path of clk is launched later than it is captured by
 # more than CLOCK_SKEW_LIMIT at the slow corner, the capture gate's clock
 # takes a delay buffer, as long as the paths from that gate's registers keep
-# CLOCK_SKEW_RESERVE more slack than the worst path.
+# CLOCK_SKEW_RESERVE more slack than the worst path. The caller gives
+# insert_delay, which places the buffer and updates the parasitics.
 
 proc gate_above {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -72,52 +73,61 @@ proc register_paths {} {
   return $found
 }
 
-set block [ord::get_db_block]
-set limit $::env(CLOCK_SKEW_LIMIT)
-set reserve $::env(CLOCK_SKEW_RESERVE)
-set skipped {}
-set delays 0
-set report [open $::env(REPORTS_DIR)/clock_skew.rpt w]
-puts $report [format "%-60s %9s %9s %9s" "capture gate" "slack ps" "skew ps" "out ps"]
-# Each round delays the capture gate of the most critical path in the window
-# that is launched later than it is captured by more than the limit and whose
-# gate has room; a gate without room is not tried again.
-while {$delays < $::env(CLOCK_SKEW_ROUNDS)} {
-  set paths [register_paths]
-  if {[llength $paths] == 0} {
-    puts "clock skew: no register path of clk found"
-    break
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
+    error "no rising clk arrival at [get_full_name $pin]"
   }
-  set worst [get_property [lindex $paths 0] slack]
-  set chosen ""
-  foreach path $paths {
-    set start [get_property $path startpoint]
-    set end [get_property $path endpoint]
-    set skew [expr {[clock_arrival [clock_pin $start] slow] - [clock_arrival [clock_pin $end] slow]}]
-    if {$skew <= $limit} {
-      continue
-    }
-    set gate [gate_above [sta::sta_to_db_inst [get_cells -of_objects $end]]]
-    if {$gate eq "" || [$gate getName] in $skipped} {
-      continue
-    }
-    set slack [get_property $path slack]
-    set out [get_property [lindex [find_timing_paths -path_delay max -scenes slow -from [gate_registers $gate] \
-      -group_path_count 1] 0] slack]
-    puts $report [format "%-60s %9.1f %9.1f %9.1f" [$gate getName] $slack $skew $out]
-    if {$out - $worst < $reserve} {
-      lappend skipped [$gate getName]
-      continue
-    }
-    set chosen $gate
-    break
-  }
-  if {$chosen eq ""} {
-    break
-  }
-  insert_delay -buffer_cell $::env(CLOCK_SKEW_CELL) -load_pins [get_pins [$chosen getName]/CLK] \
-    -buffer_name clock_skew -net_name clock_skew
-  incr delays
+  expr {($early + $late) / 2.0}
 }
-close $report
-puts "clock skew: $delays delay buffers in front of capture gates, worst path [format %.1f $worst] ps"
+
+proc delay_capture_gates {rounds report_name} {
+  set limit $::env(CLOCK_SKEW_LIMIT)
+  set reserve $::env(CLOCK_SKEW_RESERVE)
+  set skipped {}
+  set delays 0
+  set report [open $::env(REPORTS_DIR)/$report_name w]
+  puts $report [format "%-60s %9s %9s %9s" "capture gate" "slack ps" "skew ps" "out ps"]
+  # Each round delays the capture gate of the most critical path in the window
+  # that is launched later than it is captured by more than the limit and whose
+  # gate has room; a gate without room is not tried again.
+  while {$delays < $rounds} {
+    set paths [register_paths]
+    if {[llength $paths] == 0} {
+      puts "clock skew: no register path of clk found"
+      break
+    }
+    set worst [get_property [lindex $paths 0] slack]
+    set chosen ""
+    foreach path $paths {
+      set start [get_property $path startpoint]
+      set end [get_property $path endpoint]
+      set skew [expr {[clock_arrival [clock_pin $start] slow] - [clock_arrival [clock_pin $end] slow]}]
+      if {$skew <= $limit} {
+        continue
+      }
+      set gate [gate_above [sta::sta_to_db_inst [get_cells -of_objects $end]]]
+      if {$gate eq "" || [$gate getName] in $skipped} {
+        continue
+      }
+      set slack [get_property $path slack]
+      set out [get_property [lindex [find_timing_paths -path_delay max -scenes slow -from [gate_registers $gate] \
+        -group_path_count 1] 0] slack]
+      puts $report [format "%-60s %9.1f %9.1f %9.1f" [$gate getName] $slack $skew $out]
+      if {$out - $worst < $reserve} {
+        lappend skipped [$gate getName]
+        continue
+      }
+      set chosen $gate
+      break
+    }
+    if {$chosen eq ""} {
+      break
+    }
+    insert_delay -buffer_cell $::env(CLOCK_SKEW_CELL) -load_pins [get_pins [$chosen getName]/CLK] \
+      -buffer_name clock_skew -net_name clock_skew
+    incr delays
+  }
+  close $report
+  puts "clock skew: $delays delay buffers in front of capture gates, worst path [format %.1f $worst] ps"
+}

@@ -90,9 +90,15 @@ export PORT_CLOCK_LEADS = first 34 middle 34 last 15
 export HOLD_SLACK_MARGIN = -0.01
 export CTS_HOLD_MARGIN = 5
 export ECO_HOLD_MARGIN = 2
+# Setup slack that the repair on the routed design aims for, in ps, so that
+# the +10 ps reserve holds at sign-off. With the flow's own target of zero the
+# routed layout ended at +9.2 ps in the flow and +22.6 ps in sign-off (run
+# r32), at 40 at +35.6 ps in the flow (run r33).
+export ECO_SETUP_MARGIN ?= 40
 # delay cells for hold repair after the tree (flow/cts_repair.tcl)
 export HOLD_DELAY_CELLS = $(foreach vt,L SL,$(foreach n,1 2 3 4,HB$(n)xp67_ASAP7_75t_$(vt)))
 export VT_SETUP_FLOOR = 60
+export VT_SETUP_LOSS = 5
 
 # routing
 export PRE_DETAIL_ROUTE_TCL = $(BLOCK_FLOW)/decap.tcl

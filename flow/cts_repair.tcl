@@ -80,20 +80,14 @@ set_propagated_clock [all_clocks]
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
 
+source $::env(BLOCK_FLOW)/clock_skew.tcl
+
 proc insert_delay {args} {
   global_route -start_incremental
   insert_buffer {*}$args
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
-}
-
-proc clock_arrival {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  if {![regexp {\(clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
-    error "no rising clk arrival at [get_full_name $pin]"
-  }
-  expr {($early + $late) / 2.0}
 }
 
 # registers on each SRAM's inputs, whose earliest clock the SRAM must lead
@@ -221,7 +215,9 @@ proc leaf_delay {kind} {
   global_route -start_incremental
   dict for {key pins} $::port_leaves {
     if {[lindex $key 0] eq $kind} {
-      set leaf [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+      # a BUFx4 in front of a leaf of 49 registers left their clock slew at 61 ps at TT, over the limit of 60
+      set cell [expr {[llength $pins] > 32 ? "BUFx6f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+      set leaf [insert_buffer -buffer_cell $cell -load_pins $pins \
         -buffer_name port_${kind}_delay -net_name port_${kind}_delayed]
       dict set ::port_leaves $key [get_pins [get_full_name $leaf]/A]
     }
@@ -246,7 +242,7 @@ lead_port middle [dict get $targets middle] [list leaf_delay middle] $x $y $firs
 lead_port last [dict get $targets last] [list leaf_delay last] $x $y
 
 if {$::env(CLOCK_SKEW_ROUNDS) > 0} {
-  source $::env(BLOCK_FLOW)/clock_skew.tcl
+  delay_capture_gates $::env(CLOCK_SKEW_ROUNDS) clock_skew.rpt
 }
 
 global_route -start_incremental

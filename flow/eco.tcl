@@ -55,6 +55,9 @@ foreach inst [$block getInsts] {
 # pad every narrow end against coupling: with no end failing, that cost 1,400
 # buffers and left setup at -17 ps once routed.
 global_route -start_incremental
+if {$::env(ECO_SETUP_MARGIN) ne ""} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+}
 repair_timing_helper -setup
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verbose
 
@@ -73,15 +76,45 @@ foreach inst [$block getInsts] {
   }
 }
 # Where the new cells find no free site among locked neighbours, as between
-# the dense bus stages, the neighbours may move too, and their nets are
-# rerouted below.
+# the dense bus stages, the neighbours within a few microns of the new and
+# widened cells may move too, and their nets are rerouted below. Freeing
+# every cell instead moved 6,000 nets and undid the hold repair.
 if {[catch {detailed_placement} message]} {
-  puts "eco: $message, placing again with every cell free"
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  set reach [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+  set near [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name] || [[[ord::get_db] findMaster [lindex [dict get $placed $name] 0]] getWidth]
+        != [[$inst getMaster] getWidth]} {
+      lassign [$inst getLocation] x y
+      for {set i -1} {$i <= 1} {incr i} {
+        for {set j -1} {$j <= 1} {incr j} {
+          dict set near [expr {$x / $reach + $i}],[expr {$y / $reach + $j}] 1
+        }
+      }
+    }
   }
-  set locked {}
-  detailed_placement
+  set freed 0
+  set held {}
+  foreach inst $locked {
+    lassign [$inst getLocation] x y
+    if {[dict exists $near [expr {$x / $reach}],[expr {$y / $reach}]]} {
+      $inst setPlacementStatus PLACED
+      incr freed
+    } else {
+      lappend held $inst
+    }
+  }
+  set locked $held
+  puts "eco: $message, placing again with $freed cells near the new ones free"
+  if {[catch {detailed_placement} message]} {
+    puts "eco: $message, placing again with every cell free"
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set locked {}
+    detailed_placement
+  }
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -168,7 +168,7 @@ $(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb flow/decap.tcl
 $(PNR_RESULTS)/5_route.sdc: $(PNR_RESULTS)/5_route.odb ;
 
 # timing repair on the routed design
-$(PNR_RESULTS)/5_4_eco.odb: $(PNR_RESULTS)/5_route.odb flow/eco.tcl
+$(PNR_RESULTS)/5_4_eco.odb: $(PNR_RESULTS)/5_route.odb flow/eco.tcl flow/config.mk
 	$(call pnr_script,eco.tcl,5_4_eco)
 
 $(PNR_RESULTS)/5_4_eco.sdc: $(PNR_RESULTS)/5_4_eco.odb ;

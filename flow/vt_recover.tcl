@@ -160,8 +160,9 @@ proc through_slack {inst property} {
 # Swaps go in slices from the most slack down. A slice is taken back on
 # every path that it pushed under a floor, its own cells on the path first
 # and older ones only where that is not enough. The setup floor
-# (VT_SETUP_FLOOR) keeps a margin above the release's setup target of +25 ps
-# for the difference between this extraction and sign-off's.
+# (VT_SETUP_FLOOR) keeps the paths of swapped cells well above the setup
+# reserve of +10 ps, for the difference between this extraction and
+# sign-off's.
 set setup_floor $::env(VT_SETUP_FLOOR)
 set hold_floor 8.0
 set leakage_before [cell_leakage_mw]
@@ -253,8 +254,10 @@ for {set first 0} {$first < [llength $ranked]} {incr first $slice} {
 # A swap can also slow a path that holds none of its cells, by the load that
 # it puts on a net of the path or on the clock net of the path's registers.
 # While setup stands under the guard below, every swapped cell on the nets
-# and clock nets of the paths under it goes back.
-set setup_guard [expr {min($setup_before - 1.0, $setup_floor)}]
+# and clock nets of the paths under it goes back. Below the floor the guard
+# allows VT_SETUP_LOSS, since taking cells back changes loads as well: at
+# 800 ps one round of it took setup from 35.6 to 33.9 ps.
+set setup_guard [expr {min($setup_before - $::env(VT_SETUP_LOSS), $setup_floor)}]
 for {set round 0} {$round < 10 && [worst_slack max] < $setup_guard} {incr round} {
   set undone 0
   foreach path [find_timing_paths -path_delay max -slack_max $setup_guard -group_path_count 1000 \
@@ -284,6 +287,30 @@ for {set round 0} {$round < 10 && [worst_slack max] < $setup_guard} {incr round}
   }
   incr taken_back $undone
   puts "vt: setup guard round [expr {$round + 1}], $undone taken back, setup [format %.1f [worst_slack max]] ps"
+  if {!$undone} {
+    break
+  }
+}
+
+# An RVT driver can leave the pins of its net over their slew limit. The
+# swapped cells on every net with such a pin go back.
+for {set round 0} {$round < 10 && [sta::max_slew_violation_count] > [lindex $electrical 0]} {incr round} {
+  set undone 0
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  foreach line [split $text "\n"] {
+    set pin [get_pins -quiet [lindex [split [string trim $line]] 0]]
+    foreach net [get_nets -quiet -of_objects $pin] {
+      foreach other [get_pins -quiet -of_objects $net] {
+        set inst [sta::sta_to_db_inst [get_property $other instance]]
+        if {$inst != "NULL" && [dict exists $swapped [$inst getName]]} {
+          swap $inst faster
+          incr undone
+        }
+      }
+    }
+  }
+  incr taken_back $undone
+  puts "vt: slew guard round [expr {$round + 1}], $undone taken back"
   if {!$undone} {
     break
   }
