@@ -68,6 +68,15 @@ export CLOCK_SKEW_LIMIT = 0
 export CLOCK_SKEW_RESERVE = 15
 export CLOCK_SKEW_ROUNDS = 40
 export CLOCK_SKEW_CELL = BUFx2_ASAP7_75t_L
+# Clock gates that take one delay buffer each at the tree, ahead of the pass
+# above: the capture gates of the routed layout's worst setup paths, which
+# were clocked up to 46 ps before their launch gates and lost 23 to 31 ps to
+# skew after CRPR (r33). With the two metric lanes', the precompute's first
+# stage, channel estimation's v and the covariance's cs gates delayed, the
+# precompute's second stage led the list at 28 to 32 ps; with it delayed too,
+# the worst path lost 13.6 ps on the flow's extraction (r33).
+export CLOCK_SKEW_GATES ?= u_update.g_lane*.u_lane.u_gate_1.u_icg u_update.u_pre.u_gate_1.u_icg \
+  u_update.u_pre.u_gate_2.u_icg u_chan_est.u_v_gate.u_icg u_cov.u_cs_gate.u_icg
 export GATE_CLUSTER_SIZE = 20
 export GATE_CLUSTER_SPAN = 30
 export GATE_CLONE_CELL = ICGx4_ASAP7_75t_L
@@ -90,6 +99,13 @@ export PORT_CLOCK_LEADS = first 34 middle 34 last 15
 export HOLD_SLACK_MARGIN = -0.01
 export CTS_HOLD_MARGIN = 5
 export ECO_HOLD_MARGIN = 2
+# Another round of the routed repair follows while hold stands under
+# ECO_HOLD_FLOOR ps or setup under zero: one round ended at +0.1 ps of hold in
+# the flow and -0.5 ps in sign-off, since its placement of the new cells moved
+# their neighbours, and one round of another layout ended at -48 ps of setup,
+# which the next repaired (r33).
+export ECO_HOLD_FLOOR = 1
+export ECO_ROUNDS = 3
 # Setup slack that the repair on the routed design aims for, in ps, so that
 # the +10 ps reserve holds at sign-off. With the flow's own target of zero the
 # routed layout ended at +9.2 ps in the flow and +22.6 ps in sign-off (run

@@ -241,6 +241,18 @@ for {set round 0} {$round < 3} {incr round} {
 lead_port middle [dict get $targets middle] [list leaf_delay middle] $x $y $first_lead
 lead_port last [dict get $targets last] [list leaf_delay last] $x $y
 
+# capture gates that the routed layout's worst setup paths end on, each
+# delayed by one buffer ahead of the pass below
+foreach pattern $::env(CLOCK_SKEW_GATES) {
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match $pattern [string map {\\ ""} [$inst getName]]]} {
+      insert_delay -buffer_cell $::env(CLOCK_SKEW_CELL) -load_pins [get_pins [$inst getName]/CLK] \
+        -buffer_name clock_skew -net_name clock_skew
+      puts "clock skew: a delay buffer in front of [$inst getName]"
+    }
+  }
+}
+
 if {$::env(CLOCK_SKEW_ROUNDS) > 0} {
   delay_capture_gates $::env(CLOCK_SKEW_ROUNDS) clock_skew.rpt
 }

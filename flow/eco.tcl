@@ -32,130 +32,142 @@ read_extraction 5_4_eco_before
 set setup_before [worst_slack max]
 set hold_before [worst_slack min]
 
-# Fill cells make way for new cells, decap stays where it was routed around.
-set placed [dict create]
-set nets_of [dict create]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match FILLER* $master]} {
-    odb::dbInst_destroy $inst
-    continue
-  }
-  dict set placed [$inst getName] [list $master {*}[$inst getLocation]]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial]} {
-      dict lappend nets_of [$inst getName] [[$iterm getNet] getName]
-    }
-  }
-}
-
-# On the routed design hold is mended only where it misses ECO_HOLD_MARGIN,
-# which covers the difference between this extraction and sign-off's. Ends
-# that meet it get no padding, which at any margin of zero or more would also
-# pad every narrow end against coupling: with no end failing, that cost 1,400
-# buffers and left setup at -17 ps once routed.
-global_route -start_incremental
-if {$::env(ECO_SETUP_MARGIN) ne ""} {
-  set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
-}
-repair_timing_helper -setup
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verbose
-
-# Only new and resized cells move, so that the rest keeps its wires.
-set locked {}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] == [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] == "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    incr changed
-  }
-}
-# Where the new cells find no free site among locked neighbours, as between
-# the dense bus stages, the neighbours within a few microns of the new and
-# widened cells may move too, and their nets are rerouted below. Freeing
-# every cell instead moved 6,000 nets and undid the hold repair.
-if {[catch {detailed_placement} message]} {
-  set reach [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
-  set near [dict create]
+# Each round repairs, places the new cells, reroutes what they touched and
+# extracts again. The placement and routing of one round can move hold by a
+# few picoseconds, so another round follows while hold stands under
+# ECO_HOLD_FLOOR or setup under zero, up to ECO_ROUNDS.
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  # Fill cells make way for new cells, decap stays where it was routed around.
+  set placed [dict create]
+  set nets_of [dict create]
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placed $name] || [[[ord::get_db] findMaster [lindex [dict get $placed $name] 0]] getWidth]
-        != [[$inst getMaster] getWidth]} {
-      lassign [$inst getLocation] x y
-      for {set i -1} {$i <= 1} {incr i} {
-        for {set j -1} {$j <= 1} {incr j} {
-          dict set near [expr {$x / $reach + $i}],[expr {$y / $reach + $j}] 1
-        }
+    set master [[$inst getMaster] getName]
+    if {[string match FILLER* $master]} {
+      odb::dbInst_destroy $inst
+      continue
+    }
+    dict set placed [$inst getName] [list $master {*}[$inst getLocation]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial]} {
+        dict lappend nets_of [$inst getName] [[$iterm getNet] getName]
       }
     }
   }
-  set freed 0
-  set held {}
-  foreach inst $locked {
-    lassign [$inst getLocation] x y
-    if {[dict exists $near [expr {$x / $reach}],[expr {$y / $reach}]]} {
-      $inst setPlacementStatus PLACED
-      incr freed
+
+  # On the routed design hold is mended only where it misses ECO_HOLD_MARGIN,
+  # which covers the difference between this extraction and sign-off's. Ends
+  # that meet it get no padding, which at any margin of zero or more would also
+  # pad every narrow end against coupling: with no end failing, that cost 1,400
+  # buffers and left setup at -17 ps once routed.
+  global_route -start_incremental
+  if {$::env(ECO_SETUP_MARGIN) ne ""} {
+    set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+  }
+  repair_timing_helper -setup
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verbose
+
+  # Only new and resized cells move, so that the rest keeps its wires.
+  set locked {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] == [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] == "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
     } else {
-      lappend held $inst
+      incr changed
     }
   }
-  set locked $held
-  puts "eco: $message, placing again with $freed cells near the new ones free"
+  # Where the new cells find no free site among locked neighbours, as between
+  # the dense bus stages, the neighbours within a few microns of the new and
+  # widened cells may move too, and their nets are rerouted below. Freeing
+  # every cell instead moved 6,000 nets and undid the hold repair.
   if {[catch {detailed_placement} message]} {
-    puts "eco: $message, placing again with every cell free"
+    set reach [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+    set near [dict create]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $placed $name] || [[[ord::get_db] findMaster [lindex [dict get $placed $name] 0]] getWidth]
+          != [[$inst getMaster] getWidth]} {
+        lassign [$inst getLocation] x y
+        for {set i -1} {$i <= 1} {incr i} {
+          for {set j -1} {$j <= 1} {incr j} {
+            dict set near [expr {$x / $reach + $i}],[expr {$y / $reach + $j}] 1
+          }
+        }
+      }
+    }
+    set freed 0
+    set held {}
     foreach inst $locked {
-      $inst setPlacementStatus PLACED
+      lassign [$inst getLocation] x y
+      if {[dict exists $near [expr {$x / $reach}],[expr {$y / $reach}]]} {
+        $inst setPlacementStatus PLACED
+        incr freed
+      } else {
+        lappend held $inst
+      }
     }
-    set locked {}
-    detailed_placement
-  }
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# nets whose pins changed, moved or went away lose their wires
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] == [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial]} {
-      lappend touched [[$iterm getNet] getName]
+    set locked $held
+    puts "eco: $message, placing again with $freed cells near the new ones free"
+    if {[catch {detailed_placement} message]} {
+      puts "eco: $message, placing again with every cell free"
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+      set locked {}
+      detailed_placement
     }
   }
-}
-dict for {name nets} $nets_of {
-  if {[$block findInst $name] == "NULL"} {
-    lappend touched {*}$nets
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-set rerouted 0
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if {$net != "NULL" && [$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "eco: $changed cells new or resized, $rerouted nets to route again"
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+  # nets whose pins changed, moved or went away lose their wires
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] == [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend touched [[$iterm getNet] getName]
+      }
+    }
+  }
+  dict for {name nets} $nets_of {
+    if {[$block findInst $name] == "NULL"} {
+      lappend touched {*}$nets
+    }
+  }
+  set rerouted 0
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net != "NULL" && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "eco: $changed cells new or resized, $rerouted nets to route again"
+
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  read_extraction 5_4_eco_round$round
+  set hold_after [worst_slack min]
+  puts "eco: round $round, setup [format %.1f [worst_slack max]] ps, hold [format %.1f $hold_after] ps"
+  if {$hold_after >= $::env(ECO_HOLD_FLOOR) && [worst_slack max] >= 0} {
+    break
+  }
+}
 
 # An ECO that leaves a check failing, or failing worse than before, stops here.
-read_extraction 5_4_eco_after
 foreach {delay before} [list max $setup_before min $hold_before] {
   set after [worst_slack $delay]
   if {$after < 0 && $after < $before} {
