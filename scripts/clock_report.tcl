@@ -208,7 +208,10 @@ sta::set_report_path_format full_clock_expanded
 sta::set_report_path_digits 4
 set paths {}
 set launchers [all_registers -clock clk -edge_triggered -clock_pins]
-foreach path_end [find_timing_paths -from $launchers -path_delay max -group_path_count $path_count -endpoint_path_count 1 \
+# The search reaches far past the ten paths listed: at FF the worst paths from
+# the registers of clk end at output ports or under the crossing bound, which
+# the list leaves out, and a search of ten found no path at all (r33).
+foreach path_end [find_timing_paths -from $launchers -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
     -sort_by_slack] {
   if {[llength $paths] < $path_count && [$path_end is_check] && ![$path_end is_path_delay]} {
     lappend paths $path_end
