@@ -8,32 +8,19 @@ user's subcarriers, folds it into a long-term covariance, searches a
 hierarchical 8-PSK codebook for the strongest beam and smooths the beam angle
 with a fixed-gain Kalman filter. Every update leaves the block as a 64-bit beam
 record. The block is one flat ASAP7 hard macro with five SRAMs, closed at
-1.125 GHz (888.888 ps) at SS, 0.63 V, 100 C, with hold met at FF. The radio-unit
-chip carries two identical instances, one per antenna panel.
+1.25 GHz (800 ps) at SS, 0.63 V, 100 C, with hold met at FF. The radio-unit
+chip carries two identical instances, one per antenna panel, and clocks them
+at 1.125 GHz (888.888 ps). A variant of the chip clocks them at 1.25 GHz, and
+one set of views serves both.
 
-The RTL is frozen at commit 74c6750. The outline fixed at freeze is
-132.678 x 185.760 um, 24,646 um2, which gives 53.9% utilization at the
-floorplan with the scan flip-flops' area. After freeze an RTL change needs a
-reason from a report, a review or a failing test, written in its commit. A
-review of the signed-off layout led to two such changes, which size the
-estimate and covariance tree registers and the tracker's low gain products to
-the bits that their arithmetic can set. The outline stayed as frozen.
-
-Release 1.3 changes the registers in two ways. Bit 15 of a ``STATUS`` write
-clears all four counters in one core cycle, because software reads them as one
-interval and clearing them one at a time over the ring lets events fall
-between the writes. The revision in bits 7:0 of ``ID`` is 0x02, so that
-software can tell the revised block apart. Both changes are made in metal
-alone on the layout of release 1.2. Ten spare gates (five OAI21 and five
-inverters) join each counter's clear with a ``STATUS`` write of bit 15, and
-revision bits 0 and 1 are joined to their other tie cells. Every cell, fill
-and decap included, keeps its master and place, and the pins and outline are
-unchanged.
-
-The behaviour at the ports and registers, with every bit-exact rule, is in
-:doc:`interface`. The internal unit boundaries are in :doc:`units`. This
-document gives the plan: data flow, memories, clocks, floorplan, power and
-timing budgets.
+The outline, fixed at the first RTL freeze (commit 74c6750), is 132.678 x
+185.760 um (24,646 um2). The RTL is frozen at commit 640c76f, whose placed
+timing at SS at 800 ps, with scan flip-flops, clock gates, derate and
+uncertainty, has a worst setup slack of +6.8 ps (run r32), within the 40 ps
+that freeze asks for. An RTL change after freeze gives its reason, from a
+report, a review or a failing test, in its commit. The behaviour at the ports and
+registers, with every bit-exact rule, is in :doc:`interface`, and the internal
+unit boundaries are in :doc:`units`.
 
 Data flow
 ---------
@@ -90,9 +77,18 @@ Data flow
      - 3
 
 The accumulator loop is ``acc <= first ? t : acc + t`` on valid cycles, with t
-the registered product term. It is one 32-bit parallel-prefix adder, at most
-one 3:2 compressor level and the select, with no timing exception on it.
-Neither the loop nor the pass-through latency can be pipelined away.
+the registered 17-bit product term. The partial products are reduced to a
+carry-save pair (ENEL 619.76 ARM ALU project, 5.2 Partial Product Reduction),
+and the pair is added in the stage before the loop, so t reaches the loop in
+binary and the loop holds no 3:2 level. The loop is one 32-bit Sklansky
+parallel-prefix adder of the stored sum and the sign-extended term, a
+lookahead form of five prefix levels (The Development of an Innovative Adder
+Design Evaluated Using Programmable Logic, Carry-Lookahead Adder), followed by
+the select of the first subcarrier. The term and the sum are held inverted,
+so the adder reads each flip-flop's QN in true polarity and the loop carries
+no inverter. The loop has no timing exception and closes at 800 ps by this
+structure, with SLVT cells where its carry path needs them. Neither the loop
+nor the pass-through latency can be pipelined away.
 
 ``LANES`` sets the number of metric lanes. It is 2 as planned and may be 1 to
 4. It is chosen from the first synthesis to bring the placed cell count
@@ -155,9 +151,10 @@ The macros are single-port with a one-cycle registered read and no write mask.
 Their Liberty is typical only (clock to output 218 ps, setup and hold 50 ps),
 so the timing analysis derates them by 10% and every SRAM timing figure is an
 estimate. Each macro's clock is gated on its chip enable, because the Liberty
-charges 1.345 pJ at every clock edge (about 3 mW each at 1.125 GHz if left
-running). The per-user R and track bits live in flip-flops, so nothing depends
-on SRAM contents after power-up.
+charges 1.345 pJ at every clock edge. Left running, a macro would draw about
+3.4 mW at 1.25 GHz (3 mW at 1.125 GHz, scaled linearly with the clock). The
+per-user R and track bits live in flip-flops, so nothing depends on SRAM
+contents after power-up.
 
 Clocks, resets and modes
 ------------------------
@@ -170,7 +167,7 @@ Clocks, resets and modes
      - Period in ``shift``
      - Domain
    * - ``clk``
-     - 888.888 ps
+     - 800 ps
      - 10 ns
      - everything but the ring node
    * - ``ring_clk``
@@ -178,18 +175,92 @@ Clocks, resets and modes
      - 10 ns
      - ring node, asynchronous to ``clk``
 
-In ``func`` ``scan_en`` is 0, and in ``shift`` it is 1 with both clocks at
-100 MHz. Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks in
-both modes. The only crossings are the ring request and acknowledge (two-flop
-synchronizers, with address and data held stable), each domain's reset state
-seen in the other through a synchronizer, and the two reset inputs.
+The block is closed with ``clk`` at 800 ps at SS, 0.63 V, 100 C, and hold is
+met at FF. A hold check compares one edge with itself and does not depend on
+the period, and a setup path that closes at 800 ps also closes at 888.888 ps,
+so the same views serve the 1.125 GHz chip. In ``func`` ``scan_en`` is 0, and
+in ``shift`` it is 1 with both clocks at 100 MHz. Setup uncertainty is 27 ps
+and hold uncertainty 8 ps on both clocks in both modes. On-chip variation is
+a 5% derate (0.95 early, 1.05 late), and the SRAMs' cell delays take the 10%
+of their typical-only views.
 
-Every flip-flop has a synchronous reset or none, because no ASAP7 scan flip-flop
-has an asynchronous one. The minimum reset length of 80 ns covers 90 ``clk``
-cycles and 8 ``ring_clk`` cycles, which is more than either domain's
-synchronizer and pipeline need to clear. Every clock gate opens while its
-domain's reset is asserted, so that a synchronous reset reaches gated
-registers.
+The only crossings are the ring request and acknowledge (two-flop
+synchronizers, with address and data held stable), each domain's reset state
+seen in the other through a synchronizer, and the two reset inputs. Every
+flip-flop has a synchronous reset or none, because no ASAP7 scan flip-flop has
+an asynchronous one. Every clock gate opens while its domain's reset is
+asserted, so that a synchronous reset reaches gated registers.
+
+Crossing bound
+~~~~~~~~~~~~~~
+
+Every path between ``clk`` and ``ring_clk``, and every path from ``rst_n`` and
+``ring_rst_n``, has a maximum delay of 888.888 ps, taken without clock
+latency, in place of a setup check, and no hold check. The figure comes from
+the handshakes and not from the period of ``clk``, so it is the same at
+1.25 GHz and at 1.125 GHz. The constraints state its reason.
+
+The ring node launches write, address and data at the ``ring_clk`` edge that
+raises ``req``, or earlier, and holds them until it has seen the
+acknowledge. The first stage of the core's request synchronizer can catch
+``req`` at a ``clk`` edge n at the earliest. The second stage passes it at
+edge n + 1, and ``bmt_regs`` takes the request at edge n + 2 at the
+earliest. That is the first edge that samples the held fields, into the
+memory request, the answer register or the register that a write names.
+
+In the other direction ``bmt_regs`` loads ``rdata`` and ``error`` at the edge
+that raises ``ack``, or earlier, and holds them until it has seen the request
+low. The node's acknowledge synchronizer can catch ``ack`` at a ``ring_clk``
+edge m at the earliest, and the node samples ``rdata`` and ``error`` at edge
+m + 2, as it leaves its access state.
+
+On both sides exactly two edges of the receiving clock therefore separate
+the first synchronizer stage from the first use of the held data. That is
+1,600 ps on the core side at 1.25 GHz (1,777.8 ps at 1.125 GHz) and 20 ns on
+the ring side. Even when the request or acknowledge arrives at once, a held
+field that reaches its register within 888.888 ps of its launch is sampled
+with at least 711 ps to spare at 1.25 GHz, for the capturing register's setup
+and the skew between its clock and the synchronizer's. The bound only keeps
+these wires short.
+
+The request, the acknowledge and the reset states carry no data. For them,
+and for the two reset inputs, the bound limits how much later than the cycle
+counts of :doc:`interface`, which take every wire as zero, a change can pass.
+A change reaches a first stage on ``clk`` up to two edges later at 1.25 GHz
+and one edge later at 1.125 GHz, and a first stage on ``ring_clk`` at most one
+edge later, besides the edge that the sampling window can add. For a reset
+input the bound is the delay from the pin to the first stage of its domain's
+reset synchronizer. Both edges of a reset pulse take the same path, so the
+pulse keeps its length and the minimum below applies at the pin.
+
+Minimum reset
+~~~~~~~~~~~~~
+
+``rst_n`` must stay low for at least 90 ``clk`` cycles, which is 72 ns at
+1.25 GHz and 80 ns at 1.125 GHz, and ``ring_rst_n`` for at least 8
+``ring_clk`` cycles (80 ns). Both clocks run during reset.
+
+A domain alone needs far less. Its reset passes a two-flop ``bmt_reset_sync``
+without asynchronous assert, so the synchronized reset rises at the second
+edge after the input falls. Every register with a reset is cleared at the next
+edge, since every clock gate is then open, and the few control registers
+without one, such as the SRAM write enables, load from registers with a reset
+one edge later.
+
+The length is set by the other domain, which sees each reset through a
+two-flop synchronizer of its own. The ring node must see a core reset, so
+that it drops a request that the core will no longer answer. The core leaves
+reset waiting for the request to go low, and a node that missed the reset
+would wait for the acknowledge, so the ring would stall. A core reset that
+spans two ``ring_clk`` edges (20 ns) is always seen, and 90 ``clk`` cycles
+span at least seven at 1.25 GHz. A ring reset of 8 ``ring_clk`` cycles spans
+100 ``clk`` cycles at 1.25 GHz, so the core sees it as well and ignores the
+node's request meanwhile. The count of ``clk`` cycles is the same for both
+chips, and the testbench's reset cases apply exactly 90 and 8 cycles.
+
+The four-state reset check (``tb/fourstate_tb.sv``, locked) runs ``clk`` at
+888.888 ps, so its 90-cycle core reset lasts 80 ns. The bench's reset cases
+run at 800 ps in sign-off and at 888.888 ps in ``make bench-888``.
 
 Scan and clock gating
 ---------------------
@@ -240,7 +311,7 @@ logic. If the height comes out below
 172 um, ``u_ram_pwr`` moves to the north-west corner, mirrored so that its pins
 face east. The tracker SRAMs (14.63 x 6 um) sit at the north edge beside the
 tracker. The floorplan script finds macros and ports by query and derives every
-position from the outline. Signal routing uses M1 to M7.
+position from the outline. Signal routing uses M2 to M7.
 
 Revision and spare cells
 ------------------------
@@ -269,8 +340,10 @@ are tied low, and the flip-flops stay out of the scan chains. Every name
 begins with ``spare_``. The spares are RVT, the kit's lowest-leakage flavour,
 because they idle for the life of the part and a metal-only change cannot
 change their flavour later. A spare that joins a critical path is therefore
-slower than its LVT twin. On this netlist there are 62 groups of 14 cells,
-868 cells or 1.5% of the placed cells.
+slower than its LVT twin.
+
+On the 800 ps layout (record run r33) the grid and its fill-in give 62
+groups, 868 cells, 1.6% of the 55,089 placed cells.
 
 Power grid
 ----------
@@ -354,32 +427,182 @@ and the lagging capture gates by the delay buffer in front of each.
 Timing budget
 -------------
 
+A register-to-register path at SS has the 800 ps period less 27 ps of setup
+uncertainty, 773 ps. The launching scan flip-flop's clock to Q takes about
+80 ps (LVT at SS, at the loads of a placed design), the capturing one's setup
+about 30 ps, and the skew that the worst path may lose after CRPR at most
+10 ps. The 5% late derate lengthens the launch side by a twentieth, so the
+logic and wires of one stage get (773 - 30 - 10) / 1.05 - 80 = 618 ps. The
+same split gives 703 ps at 888.888 ps, so every such path that meets 800 ps
+has about 85 ps more on the 1.125 GHz chip. Synthesis sees no wires and no
+derate, so a stage should leave synthesis at about 560 ps of logic after
+clock to Q. Placed timing at SS, with scan, clock gates, derate and
+uncertainty, must come within 5% of the period (40 ps) before routing starts.
+
 .. list-table::
    :header-rows: 1
 
    * - Path
      - Estimate at SS
-     - Period less uncertainty
-   * - Accumulator loop (clock to Q, 3:2 level, 32-bit adder, select, setup)
-     - about 300 ps
-     - 862 ps
+     - Budget at 800 ps
+   * - Accumulator loop (clock to Q, 32-bit prefix adder, select, setup)
+     - 724 ps (r33)
+     - 773 ps
    * - SRAM read to register (218 ps x 1.1, wire, setup)
      - about 300 ps
-     - 862 ps
+     - 773 ps
    * - Broadcast and 8 x 8 partial products to a carry-save pair
      - about 450 ps
-     - 862 ps
+     - 773 ps
    * - Carry-save pair to product term
      - about 300 ps
-     - 862 ps
+     - 773 ps
    * - SRAM input hold at FF (clock to Q and 45 ps offset against 55 + 8 ps)
      - above 0
      - -
    * - Pass-through input (480 ps outside)
      - about 100 ps
-     - 382 ps
+     - 293 ps
 
-Logic stages are cut at about 650 ps at synthesis, which leaves room for wires,
-the scan multiplexer and the 5% derate. Placed timing at SS, with scan, clock
-gates, derate and uncertainty, must come within 5% of the period (44 ps) before
-routing starts.
+The loop's figure is the period less uncertainty and its worst slack at SS on
+the 800 ps layout (800 - 27 - 49.1 ps, record run r33). The budget of an
+input port is the time left inside less the uncertainty.
+
+The port budgets are given in absolute time outside the block, as the chip
+states them, so the time inside follows the period. Every budget counts from
+the mean register clock arrival, every input is driven by BUFx4_ASAP7_75t_L
+and every output drives 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside at 800 ps
+   * - ``srs_*`` inputs
+     - 400 ps
+     - 400 ps
+   * - ``dlbus_in`` inputs
+     - 480 ps
+     - 320 ps
+   * - ``dlbus_out`` outputs
+     - 400 ps
+     - 400 ps
+   * - ``beam_ready`` input, ``beam_valid`` and ``beam_record`` outputs
+     - 350 ps
+     - 450 ps
+   * - ``scan_en``, ``scan_in`` and ``scan_out`` of chains 0 to 14 in ``func``
+     - 320 ps (40% of the period)
+     - 480 ps
+   * - ring ports, and ``scan_in`` and ``scan_out`` of chain 15
+     - 4 ns of ``ring_clk``
+     - 6 ns
+
+At 888.888 ps each inside figure on ``clk`` is 88.9 ps longer. The core scan
+ports keep 320 ps outside on both chips, because the views state one budget.
+In ``shift`` every scan port has 4 ns, 40% of the 10 ns shift period, and the
+other ports keep their functional budgets. The pass-through bus has exactly
+three register stages, so ``dlbus_out`` follows ``dlbus_in`` by three cycles.
+Its first stage has 320 ps from the pins, its last 400 ps to them, and each
+stage has a whole period to the next. Sign-off holds the skew among the port
+registers to 5% of the period, 40 ps.
+
+Threshold voltage
+-----------------
+
+The block is LVT by default, and flip-flops, clock gates and clock tree
+buffers are placed as LVT. Synthesis maps logic to LVT and SLVT cells of the
+slow corner and takes SLVT only where a path needs it. It keeps flip-flops
+LVT, because an SLVT clock to output takes from the hold margin at the SRAM
+inputs. Until the recovery below, ``DONT_USE_CELLS`` in ``flow/config.mk``
+keeps RVT out of every repair, so the repairs choose between LVT and SLVT.
+
+RVT comes in only by the leakage recovery after routing
+(``flow/vt_recover.tcl``). It swaps cells for their RVT twins of the same
+footprint in slices, from the most setup slack down, and takes a slice back
+on every path that it pushed below the setup floor (``VT_SETUP_FLOOR``, 60 ps)
+or below 8 ps of hold. A cell is tried only with at least 70 ps of setup
+slack, and a flip-flop only with 13 ps of hold slack as well. The clock tree,
+its gates and the registers that drive SRAM inputs are never swapped. The
+floor leaves room for the difference between the recovery's extraction and
+sign-off's. At 800 ps fewer cells keep 70 ps of slack than at 888.888 ps, so
+the recovery can swap fewer of them.
+
+SLVT may be at most 35% of the cells. Synthesis fails above that share, and
+``scripts/check_netlist.py`` checks it on the routed netlist and prints the
+share of each unit. The spare cells are RVT from placement on.
+
+On the 800 ps layout (record run r33) SLVT is 3,030 of 55,089 cells, 5.5%.
+The recovery swapped 22,201 cells to RVT and took the cells' leakage at SS
+from 0.794 to 0.603 mW on the flow's extraction. In sign-off's power at TT the
+leakage is 0.727 mW of 23.195 mW, 0.645 mW of it in the five SRAMs' views and
+0.082 mW in the cells. By unit, from ``scripts/check_netlist.py`` and the
+power report (``make power-report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - SLVT
+     - Cell leakage at TT
+   * - covariance (``u_cov``)
+     - 10,848
+     - 2.6%
+     - 12 uW
+   * - long-term update (``u_ltu``)
+     - 8,148
+     - 11.4%
+     - 15 uW
+   * - metric precompute (``u_pre``)
+     - 8,111
+     - 5.6%
+     - 11 uW
+   * - channel estimation (``u_chan_est``)
+     - 6,394
+     - 2.9%
+     - 6 uW
+   * - scheduler (``u_sched``)
+     - 5,709
+     - 2.0%
+     - 8 uW
+   * - metric lanes (``g_lane``, both)
+     - 3,045
+     - 14.1%
+     - 7 uW
+   * - registers (``u_regs``)
+     - 2,979
+     - 1.3%
+     - 4 uW
+   * - bus stages (``u_dlbus``)
+     - 1,842
+     - 1.4%
+     - 4 uW
+   * - tracker (``u_tracker``)
+     - 1,427
+     - 15.8%
+     - 4 uW
+   * - beam search (``u_search``)
+     - 1,307
+     - 12.1%
+     - 3 uW
+   * - record queue (``u_record``)
+     - 1,300
+     - 5.2%
+     - 4 uW
+   * - clock tree
+     - 1,030
+     - 5.9%
+     - under 1 uW
+   * - stream capture (``u_capture``)
+     - 910
+     - 5.2%
+     - 3 uW
+   * - spare cells
+     - 868
+     - 0%
+     - 0.1 uW
+
+The tracker, the lanes, the search and the long-term update carry the paths
+that needed SLVT at 800 ps; the smaller units (ring node, SRAM wrappers,
+resets, ports) hold the other 1,171 cells, 17 of them SLVT.

@@ -386,3 +386,14 @@ is the standard-cell area without macros. Each row names its record.
      - 0
      - 9,004
      - :doc:`r32_trial_800`
+   * - r33 release 3.0, record run
+     - 0c1da5a
+     - routed, SIGNOFF PASS with ``--record``
+     - 55,089
+     - +44.1
+     - 0
+     - +1.0
+     - 8 edges
+     - 0
+     - 9,002
+     - :doc:`r33_record`

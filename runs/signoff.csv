@@ -1,21 +1,21 @@
 name,figure,value
-garwolin_bmt,bench_cycles,9294
-garwolin_bmt,bench_stream_end_ns,5308.5
-garwolin_bmt,bench_stream_start_ns,1671.2
+garwolin_bmt,bench_cycles,10102
+garwolin_bmt,bench_stream_end_ns,4938.4
+garwolin_bmt,bench_stream_start_ns,1661.6
 garwolin_bmt,bench_subcarriers_per_cycle,1
-garwolin_bmt,cell_area_um2,8972.59
+garwolin_bmt,cell_area_um2,9001.63
 garwolin_bmt,core_area_um2,24646.3
 garwolin_bmt,die_area_um2,24646.3
-garwolin_bmt,excepted_endpoints,2800
+garwolin_bmt,excepted_endpoints,2804
 garwolin_bmt,exceptions,30
-garwolin_bmt,hold_slack_ns,0.001555
+garwolin_bmt,hold_slack_ns,0.000975
 garwolin_bmt,max_delays_ns,0.888888
-garwolin_bmt,period_ns,0.888888
-garwolin_bmt,power_mw,22.1555
-garwolin_bmt,setup_slack_ns,0.04138
-garwolin_bmt,synth_cells,48901
-garwolin_bmt,timed_endpoints,46690
-garwolin_bmt,wire_length_um,453728
+garwolin_bmt,period_ns,0.8
+garwolin_bmt,power_mw,23.1952
+garwolin_bmt,setup_slack_ns,0.044104
+garwolin_bmt,synth_cells,48935
+garwolin_bmt,timed_endpoints,46694
+garwolin_bmt,wire_length_um,456322
 garwolin_bmt-full,bench_cycles,9294
 garwolin_bmt-full,bench_stream_end_ns,5308.5
 garwolin_bmt-full,bench_stream_start_ns,1671.2
