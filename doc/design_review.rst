@@ -519,8 +519,7 @@ The plan of release 3.0, a new all-layer base closed at 800 ps with release
 2.1's function, outline and pins, was read against release 2.1's layout and
 vectors, which gave the points S1 to S5. A reading of release 2.1 after its
 release gave S6 to S8. Each row gives the commit of its change, if any, and
-what covers it. A row that rests on a run of release 3.0 stays open until the
-3.0 sign-off run.
+what covers it.
 
 .. list-table::
    :header-rows: 1
@@ -541,8 +540,8 @@ what covers it. A row that rests on a run of release 3.0 stays open until the
        1.25 GHz and 20 ns on the ring side. Each SDC gives this reason
        (c18beb4), and the specification derives it (crossing bound).
      - sign-off's timing at SS and FF in both modes, with the bound and its
-       reason in the SDCs; to be covered by the 3.0 sign-off run, open until
-       then
+       reason in the SDCs: ``slack``, ``crossings`` and ``exceptions`` pass
+       in r33 and r34
    * - S2
      - The locked vectors pace the ring in ``clk`` cycles, and it was claimed
        that at 800 ps their ring requests would fall behind the workload's
@@ -550,8 +549,8 @@ what covers it. A row that rests on a run of release 3.0 stays open until the
      - None needed. Sign-off's bench at 0.8 ns on release 2.1's patched RTL
        passed 11 of 11 runs, the workload among them. ``design.json`` gives
        ``clk`` 0.8 ns from c18beb4, so every bench run of 3.0 is at 800 ps.
-     - every bench run of 3.0, the workload's sustained rate among them; open
-       until the 3.0 sign-off run
+     - every bench run of 3.0: 11 of 11 at 0.8 ns in r33 and r34, the
+       workload at 1.0 subcarriers per cycle
    * - S3
      - Sign-off allows twelve bench runs and runs each at the period of
        ``design.json``, so the eleven runs at 800 ps leave no room to run the
@@ -559,8 +558,8 @@ what covers it. A row that rests on a run of release 3.0 stays open until the
      - The runs at 888.888 ps are the project's own make target,
        ``bench-888``, which runs every locked case with ``clk`` at
        888.888 ps in CI and in ``make signoff`` (4314818).
-     - ``make bench-888`` in CI and in ``make signoff``; open until the 3.0
-       sign-off run
+     - ``make bench-888`` in CI and in ``make signoff``: 11 of 11 at
+       888.888 ps in r33 and r34
    * - S4
      - The minimum reset was 80 ns, which was 90 ``clk`` cycles at 1.125 GHz
        but is 100 at 1.25 GHz, while the bench's reset cases apply 90. The
@@ -571,8 +570,8 @@ what covers it. A row that rests on a run of release 3.0 stays open until the
        check keeps 888.888 ps and its 80 ns reset.
      - ``reset_core``, ``reset_ring`` and ``reset_both`` at exactly 90 and 8
        cycles, at 800 ps in sign-off and at 888.888 ps in ``make
-       bench-888``; the four-state reset check (``make fourstate``); open
-       until the 3.0 sign-off run
+       bench-888``; the four-state reset check (``make fourstate``); all
+       pass in r33 and r34
    * - S5
      - On release 2.1's layout 348 endpoints have less than 88.9 ps of setup
        slack at SS and so miss at 800 ps: metric lanes 109, metric
@@ -585,9 +584,10 @@ what covers it. A row that rests on a run of release 3.0 stays open until the
        a path needs it under the limit of 35%, and the accumulators closed by
        their adder structure without an exception (specification, timing
        budget and threshold voltage).
-     - setup at SS in the 3.0 sign-off run, the loop report, and the SLVT
-       share of each unit from ``scripts/check_netlist.py``; open until the
-       3.0 sign-off run
+     - setup at SS in r33 and r34 (+44.1 ps), the loop report (+49.1 ps at
+       SS, no exception), and the SLVT share of each unit from
+       ``scripts/check_netlist.py`` (5.5% in all, the tracker's 15.8% the
+       most of any unit above 100 cells)
    * - S6
      - ``flop -after`` and its helper ``eco_scan_next`` in
        ``flow/eco_procs.tcl`` were used by no patch, so no run ever tested

@@ -4,15 +4,13 @@ Integration notes
 garwolin_bmt is delivered as a hard macro for the radio-unit top, which places
 two identical instances, one per antenna panel. No strap or parameter tells
 the instances apart: the control ring addresses a node by its hop count, which
-each node decrements. Figures below are those of release 2.0, from its
-release run r27 and record run r26 (``runs/``), unless a row names another
-source. Every layer and view of release 2.0 is new. Release 1.3's figures
-stand in runs r20 and r21, release 1.2's in r19, release 1.1's in r17 and
-release 1.0's in r10. Release 2.1 changes release 2.0's routing alone
-(``STATUS.FULL`` and revision 0x03, ``doc/release.rst``): its placement,
-clock tree, pins and LEF are 2.0's, and the chip top takes again its GDS,
-netlist, SPEFs, Liberty models and FF hand-off SDCs, whose figures stand in
-its record run r30 and release run r31.
+each node decrements. Figures below are those of release 3.0, from its
+record run r33 and release run r34 (``runs/``), unless a row names another
+source. Release 3.0 is a new base of release 2.1's function, closed at 800 ps
+(:doc:`release`). Every layer and view of it is new, so the chip top takes
+every view again, and only the LEF is unchanged. Release 2.1's figures stand
+in runs r30 and r31, release 2.0's in r26 and r27, and those of earlier
+releases in their runs named in :doc:`release`.
 
 Views
 -----
@@ -77,8 +75,8 @@ functional mode times alike with both libraries.
 libraries, in one session, and the committed SDC in another. It fails where
 the two disagree at any endpoint, where any setup or hold slack is negative
 with either file, or where a port other than a clock or a constant starts or
-ends no timed path. On the views of release 2.0, with the flow's parasitics
-(r26):
+ends no timed path. On the views of release 3.0, with the flow's parasitics
+(r33):
 
 .. list-table::
    :header-rows: 1
@@ -88,21 +86,21 @@ ends no timed path. On the views of release 2.0, with the flow's parasitics
      - Worst hold slack
      - Endpoints
    * - func, SS
-     - +33.7 ps
-     - +12.0 ps
-     - 46,688
+     - +34.6 ps
+     - +14.6 ps
+     - 46,692
    * - func, FF
-     - +254.9 ps
-     - +2.2 ps
-     - 46,688
+     - +167.9 ps
+     - +2.0 ps
+     - 46,692
    * - shift, SS
-     - +68.9 ps
-     - +12.0 ps
-     - 46,688
+     - +63.0 ps
+     - +14.6 ps
+     - 46,692
    * - shift, FF
-     - +469.7 ps
-     - +2.2 ps
-     - 46,688
+     - +486.8 ps
+     - +2.0 ps
+     - 46,692
 
 The worst setup path in shift is the bounded crossing from the ring node's
 request fields into ``u_regs``. ``make views-readback`` reads the LEF, the
@@ -110,9 +108,9 @@ four models, the netlist and both parasitics files back with the kit's
 libraries, as the chip top does.
 
 Since release 1.1 the netlist holds the kit's RVT cells besides LVT and SLVT
-(53.5%, 43.0% and 3.5% of the cells in release 2.0), so a top that times the block flat, or
-reads its netlist, loads the RVT libraries of each corner too, as
-``make views-readback`` does.
+(43.5%, 51.0% and 5.5% of the cells of release 3.0, counted from its routed
+netlist), so a top that times the block flat, or reads its netlist, loads the
+RVT libraries of each corner too, as ``make views-readback`` does.
 
 The SS and FF parasitics are one extraction, because the kit has one set of RC
 rules. SRAM timing rests on the kit's typical-only SRAM views, so every figure
@@ -145,16 +143,21 @@ room for the wires that reach the edge pins on M4 and M5.
 Clocks and timing
 -----------------
 
-``clk`` is 888.888 ps in functional mode and 10 ns in scan shift. ``ring_clk``
-is 10 ns and asynchronous to ``clk``. The port budgets (:doc:`interface`) count
-from the mean clock arrival at the block's registers. The pass-through bus has
-exactly three register stages from ``dlbus_in`` to ``dlbus_out`` on ``clk``,
-and the precoder's alignment depends on that count.
+``clk`` is 800 ps in functional mode for the 1.25 GHz chip and 10 ns in scan
+shift. The hand-off SDCs and timing models carry 800 ps, and the 1.125 GHz
+chip times the same views with ``clk`` at its own 888.888 ps. ``ring_clk`` is
+10 ns and asynchronous to ``clk``. The crossings between the two clocks and
+both reset inputs are bounded at 888.888 ps in either chip, because the bound
+comes from the handshakes and not from the period (:doc:`specification`,
+crossing bound). The port budgets (:doc:`interface`) count from the mean
+clock arrival at the block's registers. The pass-through bus has exactly three
+register stages from ``dlbus_in`` to ``dlbus_out`` on ``clk``, and the
+precoder's alignment depends on that count.
 
 The top balances its clock tree against the block's insertion delay from the
 clock port to the registers. The figures below are the mean register clock
 arrival and the spread from the earliest to the latest register, from the
-clock report of the release run on sign-off's parasitics.
+clock report of the record run r33 on sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -165,32 +168,35 @@ clock report of the release run on sign-off's parasitics.
      - Earliest to latest register
    * - ``clk``
      - SS
-     - 281.6 ps
-     - 157.6 to 344.0 ps
+     - 263.8 ps
+     - 130.4 to 317.5 ps
    * - ``clk``
      - FF
-     - 169.2 ps
-     - 98.5 to 203.9 ps
+     - 159.8 ps
+     - 84.7 to 190.0 ps
    * - ``ring_clk``
      - SS
-     - 108.7 ps
-     - 97.0 to 120.8 ps
+     - 112.9 ps
+     - 100.3 to 126.8 ps
    * - ``ring_clk``
      - FF
-     - 64.2 ps
-     - 57.2 to 72.1 ps
+     - 71.8 ps
+     - 64.0 to 80.5 ps
 
 The earliest registers are the port registers, whose branch leads by plan
 (the specification's clock section), and the latest are those of the
-capture gates that lag by plan. The core's gated trees stand within -9.1 and
-+12.1 ps of their mean at SS and within -5.2 and +6.7 ps at FF, and its
-ungated registers 1.7 ps ahead of it at SS and 0.4 ps behind at FF.
+capture gates that lag by plan. The core's gated trees stand within -10.0 and
++9.9 ps of their mean at SS and within -10.2 and +5.7 ps at FF, and its
+ungated registers 5.9 ps ahead of it at SS and 2.2 ps ahead at FF. The tree
+of ``u_update.g_lane[1].u_lane.u_gate_2`` (43 registers) at -10.2 ps misses
+the plan's 10 ps at FF, a miss listed in ``tb/pending``.
 
-The SRAM clocks lead the earliest register that drives their inputs by 51.8
-to 57.9 ps at FF, against the plan's 45 ps, and the mean register by 55.7 to
-56.9 ps.
+The SRAM clocks lead the earliest register that drives their inputs by 52.3
+to 56.7 ps at FF, against the plan's 45 ps, and the mean register by 56.7 to
+58.2 ps.
 
-Hold inside the block is met by 1.6 ps at FF.
+Hold inside the block is met by 1.0 ps at FF, on the pass-through bus
+(``u_dlbus.stage2[150]`` to ``u_dlbus.stage3_n[150]``).
 
 Setup skew and gated trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -219,40 +225,41 @@ wider spread.
    :header-rows: 1
 
    * - Figure
-     - 1.3, SS
-     - 1.3, FF
      - 2.0, SS
      - 2.0, FF
+     - 3.0, SS
+     - 3.0, FF
    * - Skew of the worst setup path
-     - 49.1 ps
-     - -31.4 ps
      - 36.4 ps
      - -38.3 ps
+     - 51.3 ps
+     - -39.1 ps
    * - CRPR credit
-     - 20.3 ps
-     - 0.0 ps
      - 24.3 ps
      - 0.0 ps
+     - 20.1 ps
+     - 0.0 ps
    * - Lost skew
-     - 28.8 ps
-     - -31.4 ps
      - 12.1 ps
      - -38.3 ps
+     - 31.2 ps
+     - -39.1 ps
    * - Spread of the 144 gated trees with registers
-     - 84.8 ps
-     - 45.7 ps
      - 100.7 ps
      - 49.4 ps
+     - 110.4 ps
+     - 60.6 ps
 
-In release 1.3 the worst path at SS ran from the tree of
+Release 2.1 keeps release 2.0's clock tree, and its worst path at SS loses
+the same 12.1 ps. In release 3.0 the worst path at SS runs from the tree of
 ``u_update.u_pre.u_gate_1`` to that of ``u_update.u_pre.u_gate_2``, the two
-stage gates of the metric precompute. In release 2.0 it runs from the tree
-of ``u_regs.u_gain_rate_gate`` to that of
-``u_update.u_tracker.u_product_gate``, whose tree already lags by one delay
-buffer, and loses 12.1 ps against the 10 ps target. The spread counts the
-port branch's gate copies, which lead by plan, and the lagging capture
-gates. At FF the worst such path is a read of ``u_ram_pwr``, whose clock
-leads the registers by plan, so it gains from skew.
+stage gates of the metric precompute, and loses 31.2 ps on sign-off's
+parasitics against the 10 ps target. The miss is listed in ``tb/pending``.
+The second stage's gate takes a delay buffer at the tree, which did not bring
+its tree level with the first's. The spread counts the port branch's gate
+copies, which lead by plan, and the lagging capture gates. At FF the worst
+such path is a read of ``u_ram_pwr``, whose clock leads the registers by
+plan, so it gains from skew.
 
 Hold cells by cause
 ~~~~~~~~~~~~~~~~~~~
@@ -279,33 +286,32 @@ parasitics it gave these counts.
    :header-rows: 1
 
    * - Class
-     - Release 1.3
      - Release 2.0
+     - Release 3.0
    * - Bus stages
-     - 505
      - 120
+     - 417
    * - Scan
-     - 369
      - 147
+     - 139
    * - Port registers
-     - 480
      - 255
+     - 199
    * - Gated-tree skew
-     - 1,253
      - 481
+     - 401
    * - Other
-     - 186
      - 0
+     - 3
    * - Total
-     - 2,793
      - 1,003
+     - 1,159
 
-In release 1.3, 184 of the other cells served register inputs whose capture
-clock is at most 10 ps late and 2 served registers under the same gates. 13 cells served
-endpoints of more than one class. The split between gated-tree skew and other
-depends on the bound, because most of those paths were captured 10 to 20 ps
-late. A bound of 5 ps put 1,384 cells under gated-tree skew, and 15 ps put
-706 there.
+Release 2.1 has release 2.0's 1,003 hold cells. In release 3.0 the 3 other
+cells serve register inputs whose capture clock is at most 10 ps late, and
+12 cells serve endpoints of more than one class. The split between
+gated-tree skew and other depends on the bound, and no split with another
+bound was reported for release 3.0.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -315,7 +321,7 @@ that follow them through buffers and inverters alone, are clocked apart from the
 register, so that their hold from the ports, whose minimum input delay of
 0 ps counts from the mean register arrival, needs no hold cells. Sign-off
 lists them as a timing offset (``signoff/garwolin_bmt.common.toml``). At FF,
-on the global-route parasitics of the flow (r26):
+on the global-route parasitics of the flow (r33):
 
 .. list-table::
    :header-rows: 1
@@ -325,28 +331,33 @@ on the global-route parasitics of the flow (r26):
      - Clock lead over the mean register
    * - Capture registers behind the SRS inputs, and the bus's first stage
        (``u_capture.in_*``, ``u_dlbus.stage1_n``) and other first stages
-     - 557
-     - about 34 ps
+     - 558
+     - about 37 ps
    * - The bus's middle stage (``u_dlbus.stage2``) and other middle stages
      - 271
      - about 39 ps
    * - The bus's last stage (``u_dlbus.stage3_n``), which drives ``dlbus_out``
-     - 275
-     - about 16 ps
+     - 274
+     - about 12 ps
 
 The port budgets themselves did not change, and the timing models carry the
 new clock-to-output and setup arcs. Sign-off's port skew check, which sets
 every register on a path from or to a port against the mean register, reads
-34.7 ps at SS against its bound of 44.4 ps, on registers of the metric
-precompute whose capture gate lags by plan. ``build/pnr/reports/.../port_registers.rpt`` lists every port
-register by kind.
+26.8 ps at SS against its bound of 40 ps (5% of the period), on registers of
+the metric precompute whose capture gate lags by plan.
+``build/pnr/reports/.../port_registers.rpt`` lists every port register by
+kind.
 
 Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous inputs, synchronized inside the
-block. Each must stay low for at least 80 ns with both clocks running. Either
-may be applied alone, and :doc:`interface` gives the effect of each.
+block. With both clocks running, ``rst_n`` must stay low for at least 90
+``clk`` cycles, which is 72 ns at 1.25 GHz and 80 ns at 1.125 GHz, and
+``ring_rst_n`` for at least 8 ``ring_clk`` cycles. Either may be applied
+alone, and :doc:`interface` gives the effect of each. The four-state reset
+check runs ``clk`` at 888.888 ps, so its 90-cycle core reset lasts 80 ns
+(:doc:`specification`, minimum reset).
 
 Control ring
 ------------
@@ -385,18 +396,26 @@ crosses.
 
    * - Figure
      - Value
-   * - Power at the workload, TT
-     - 22.2 mW (22.5 mW in release 1.3, 23.6 mW in release 1.0)
+   * - Power at the workload, TT, spares included
+     - 23.195 mW at 1.25 GHz, 21.800 mW in the 1.125 GHz chip (22.158 mW in
+       release 2.1)
    * - of it SRAMs, with the allowance below
-     - 10.0 mW
+     - 9.986 mW
    * - of it the clock network
-     - 2.6 mW
+     - 2.923 mW
    * - of it leakage
-     - 0.7 mW, 0.6 mW of it in the SRAMs
+     - 0.727 mW, 0.645 mW of it in the SRAMs
    * - SRAM allowance on top of their Liberty power
      - 2.5 mW for each 64x256 and 0.5 mW for each 64x28, 8.5 mW in all
-   * - Static IR drop, worst rail
-     - 0.29% (2.04 mV), against a limit of 2%
+   * - Static IR drop, VDD and VSS, against a limit of 2%
+     - 0.235% (1.65 mV) and 0.293% (2.05 mV)
+   * - Static IR drop with the SRAM power scaled to 1.25 GHz, at most
+     - 0.259% (1.81 mV) and 0.323% (2.26 mV)
+
+Sign-off adds the allowance as planned for 1.125 GHz. Scaled with the clock
+to 1.25 GHz, no SRAM's power grows by more than 10.2%, and because the drop is
+linear in the currents it grows by no more, which gives the bound in the last
+row.
 
 The block's static IR drop limit is 2% of each rail, counted from its M8 pins
 to its cells, and that is the block's share of the chip's drop budget. The
@@ -415,7 +434,7 @@ Scan
      - Ports
    * - 0 to 14
      - ``clk``
-     - 708 to 744 each
+     - 704 to 747 each
      - ``scan_in[0]`` to ``scan_in[14]``, ``scan_out[0]`` to ``scan_out[14]``
    * - 15
      - ``ring_clk``
@@ -432,7 +451,7 @@ Spare cells and revision
 
 Since release 1.2 the block carries spare cells, so that a fault or a change
 request after tape-out can be mended by a change of metal alone. The GDS and
-the routed netlist hold 65 groups of 14 RVT cells (910 cells), each with its
+the routed netlist hold 62 groups of 14 RVT cells (868 cells), each with its
 own tie cells, named ``spare_*``. Their inputs are tied, their outputs are
 open and the spare flip-flops' clocks are tied low, so the spares carry no
 activity and leak 0.12 uW at TT. They are not on the scan chains and have no
@@ -464,3 +483,6 @@ metal-only revision reads a new value.
    * - 2.1
      - 0xB303
      - routing layers and vias only, with ``STATUS.FULL`` added
+   * - 3.0
+     - 0xB303
+     - all, with the function of 2.1

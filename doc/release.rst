@@ -36,6 +36,10 @@ documents to it, so a checkout of either builds the same views.
      - aee347e
      - 8d7c8ff
      - r31
+   * - 3.0
+     - see below
+     - 4955321
+     - r34
 
 A release is rebuilt from a clean checkout of its build commit with
 ``make signoff SIGNOFF_FLAGS=--release``, and ``make views-manifest-check``
@@ -65,7 +69,8 @@ therefore not applicable. These targets compare a build with a release:
        is run only when a release is recorded
    * - ``make case-diff``
      - lists every changed row of the testbench vectors against those of
-       ``CASE_DIFF_BASE`` (release 2.0's f2e5919 by default), classified
+       ``CASE_DIFF_BASE`` (release 2.1's 8d7c8ff with its ``rtl.patch`` by
+       default), classified
 
 How release 1.3 was made
 ------------------------
@@ -175,6 +180,93 @@ small ECO kept as a test of the machinery, which re-joins revision bit 0 to
 its tie-high cell, and it is run with ``ECO=revision
 ECO_DIR=tests/cases/eco_revision
 ECO_CONFIG=tests/cases/eco_revision/garwolin_bmt_revision.toml``.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new all-layer base of the block, closed at 800 ps
+(1.25 GHz) at SS, 0.63 V, 100 C with hold met at FF, for the variant of the
+radio-unit chip that clocks its core at 1.25 GHz. It keeps release 2.1's
+function (``STATUS.FULL``, revision 0x03, ``ID`` 0xB303), outline, pins and
+100 MHz shift clock. A block closed at 800 ps also meets the 1.125 GHz chip's
+888.888 ps, so the views serve both chips. The crossing bound stays at the
+handshakes' 888.888 ps on both.
+
+Release 2.1's change is folded into ``rtl/``, the model and the vectors
+(640c76f), so ``eco/full`` and its configuration left the tree; release 2.1
+is rebuilt from its own commits. The constraints give ``clk`` 800 ps and the
+core scan ports 320 ps (c18beb4). The RTL needed no retiming: placed timing at
+SS was +6.8 ps at the first 800 ps layout (r32), and the RTL is frozen at
+640c76f. The flow repairs the routed design towards 40 ps of setup, repeats
+that repair while hold stays under 1 ps, and delays six capture gates at the
+tree (r33). ``make bench-888`` runs every locked case again at 888.888 ps in
+CI and in ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 2.1 (r30, 888.888 ps)
+     - Release 3.0 (r33, 800 ps)
+   * - Setup at SS, func and shift (at least +10 ps)
+     - +41.4 and +44.5 ps
+     - +44.1 and +78.9 ps
+   * - Hold at FF, both modes (at least 0)
+     - +1.6 ps
+     - +1.0 ps
+   * - Power at the workload (at most 25.0 mW at 1.25 GHz)
+     - 22.158 mW
+     - 23.195 mW, 21.800 mW at 1.125 GHz
+   * - Static IR drop, worst rail (at most 2%)
+     - 0.29%
+     - 0.293%, at most 0.323% with the SRAM power scaled
+   * - SLVT share (at most 35%)
+     - 3.5%
+     - 5.5%
+   * - Placed cells without spares, hold cells
+     - 54,125, 1,003
+     - 54,221, 1,159
+   * - Port register skew at SS (at most 40 ps at 800 ps)
+     - 34.7 ps
+     - 26.8 ps
+   * - Scan
+     - 16 chains, 708 to 744 and 76
+     - 16 chains, 704 to 747 and 76
+   * - Skew lost by the worst setup path at SS (at most 10 ps)
+     - 12.1 ps, missed
+     - 31.2 ps, missed
+   * - Global route overflow (none)
+     - 8 edges, missed
+     - 8 edges, missed
+   * - Mutants
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+
+The record run r33 (``make signoff SIGNOFF_FLAGS=--record``, clean checkout of
+0c1da5a) gave SIGNOFF PASS. The build commit 4955321 adds its records, the
+DEF digest in ``runs/base_layout.md5`` for the next ECO, and the clock
+report's wider path search. The release run r34 is ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean checkout of 4955321, and gave SIGNOFF
+PASS with ``lock`` and ``record`` passing, the same DEF as r33 and the views
+of the committed manifest. The project's checks passed but the clock report,
+on the two listed misses.
+
+The chip top takes every view again: GDS, netlist, both SPEFs, the four
+Liberty models and the hand-off SDCs are new. The LEF does not change: its
+digest equals release 2.1's in the views' manifest, and ``make
+lef-pin-check`` holds its pins to release 1.0's. The hand-off SDCs give
+``clk`` 800 ps. A 1.125 GHz top times the same views at its own period, with
+88.9 ps more on every path of ``clk``.
+
+Known limitations: the skew lost by the worst setup path (31.2 ps) is worse
+than release 2.1's, because the gated trees branch near the root and CRPR
+credits only their shared top; global route still ends with 8 edges over;
+one core gated tree stands 10.2 ps before the core mean at FF, against the
+clock plan's 10 ps; the first round of the routed repair left setup at
+-48.1 ps on the flow's extraction before the next round repaired it, for a
+cause not found. All three misses stand in ``tb/pending``. The patched
+vectors' ``STATUS`` reads in random-ready stretches still accept ``FULL`` as
+0 or 1, as in 2.1.
 
 Release 2.1
 -----------

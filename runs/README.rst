@@ -397,3 +397,14 @@ is the standard-cell area without macros. Each row names its record.
      - 0
      - 9,002
      - :doc:`r33_record`
+   * - r34 release 3.0, release run
+     - 4955321
+     - routed, SIGNOFF PASS with ``--release``
+     - 55,089
+     - +44.1
+     - 0
+     - +1.0
+     - 8 edges
+     - 0
+     - 9,002
+     - :doc:`r34_release`

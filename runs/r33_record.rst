@@ -97,8 +97,8 @@ project's clock report on sign-off's parasitics at SS::
 
 The target stays missed and listed in ``tb/pending`` (``setup_skew``). What
 is left is structural: the gated trees branch near the root, so CRPR credits
-only the shared top, and the derate on the unshared levels costs about 10 ps
-before any arrival difference. Closing it needs gated trees that share their
+only the shared top, and the derate on the unshared levels costs about 15 ps
+on path 1 before any arrival difference (its clock paths are read in r34). Closing it needs gated trees that share their
 upper levels, which no attempt here built.
 
 Sign-off
