@@ -37,7 +37,7 @@ documents to it, so a checkout of either builds the same views.
      - 8d7c8ff
      - r31
    * - 3.0
-     - see below
+     - 9ada806
      - 4955321
      - r34
 
