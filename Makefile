@@ -109,7 +109,9 @@ CHECKS_DIR := build/checks
 SCAN_CHAINS ?= $(if $(RELEASE_ECO),$(LAYOUT_REPORTS)/scan_chains_eco.rpt,$(PNR_REPORTS)/scan_chains_cts.rpt)
 SIGNOFF_PARASITICS ?= build/signoff/$(TOP)$(if $(RELEASE_ECO),_$(RELEASE_ECO))/parasitics
 SRAM_CLOCK_LEAD_FF := 45
+# skew lost after CRPR by the worst setup path at SS, and by each of the ten worst
 SETUP_SKEW_MAX_SS := 10
+SETUP_SKEW_MAX_TEN_SS := 15
 # the clock plan holds each core gated tree and the core's ungated registers
 # to the gated mean within 15 ps at SS and 10 ps at FF
 CLOCK_PLAN_TOLERANCE_SS := 15
@@ -146,6 +148,7 @@ $(CHECKS_DIR)/clocks_%.rpt: $(FINAL_NETLIST) $(FUNC_SDC) scripts/clock_report.tc
 	@mkdir -p $(@D)
 	NETLIST=$< SDC=$(FUNC_SDC) SPEF=$(SIGNOFF_PARASITICS)/$*.spef CORNER=$* LIBERTY="$(call corner_libs,$*)" \
 	  SRAM_LEAD=$(if $(filter FF,$*),$(SRAM_CLOCK_LEAD_FF)) SKEW_MAX=$(if $(filter SS,$*),$(SETUP_SKEW_MAX_SS)) \
+	  SKEW_MAX_TEN=$(if $(filter SS,$*),$(SETUP_SKEW_MAX_TEN_SS)) \
 	  GATED_SPREAD_MAX=$(CLOCK_GATED_SPREAD_MAX) PLAN_TOLERANCE=$(CLOCK_PLAN_TOLERANCE_$*) \
 	  $(TIMER) -no_init -exit scripts/clock_report.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
 	mv $@.log $@
@@ -175,10 +178,10 @@ $(CHECKS_DIR)/hold_paths_%.tsv: $(FINAL_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) script
 
 # power at the workload by unit and by class, from the folder of a sign-off run
 # with the power and ir checks. The report adds the power in the chip that runs
-# clk at POWER_CHIP_PERIOD_NS, and a bound on the static drop with the SRAM
-# power scaled to the run's own clk. POWER_EDIT names a sed script that spoils
-# the instance table first, and POWER_IR_EDIT one that spoils the pin voltages
-# of the drop runs, to show that the report fails.
+# clk at POWER_CHIP_PERIOD_NS, and checks the drop runs against the power run.
+# POWER_EDIT names a sed script that spoils the instance table first, and
+# POWER_IR_EDIT one that spoils the pin voltages of the drop runs, to show that
+# the report fails.
 POWER_DIR ?= build/signoff/$(TOP)
 POWER_EDIT ?=
 POWER_IR_EDIT ?=

@@ -176,6 +176,9 @@ proc path_clocks {path_end} {
       if {[string match ICG* $master] && [string match */GCLK $pin] && ![dict exists $found ${section}_pin]} {
         dict set found ${section}_gate [string range $pin 0 end-5]
       }
+      if {![dict exists $found ${section}_pin]} {
+        dict lappend found ${section}_clock [list $pin $time]
+      }
       if {![dict exists $found ${section}_pin] && ($pin eq $point || [string first $point/ $pin] == 0)} {
         dict set found ${section}_pin $pin
         dict set found ${section}_time $time
@@ -195,6 +198,27 @@ proc path_clocks {path_end} {
   }
   dict set found launch [expr {[dict get $found launch_time] - [dict get $found launch_edge]}]
   dict set found capture [expr {[dict get $found capture_time] - [dict get $found capture_edge]}]
+
+  # unshared clock delays below the last pin common to launch and capture.
+  # The timer gives no CRPR credit where they share the clk port alone, so
+  # there they count from the clock edge
+  set shared 0
+  foreach launch [dict get $found launch_clock] capture [dict get $found capture_clock] {
+    if {[lindex $launch 0] ne [lindex $capture 0]} {
+      break
+    }
+    incr shared
+  }
+  if {$shared > 1} {
+    set common [lindex [dict get $found launch_clock] $shared-1 0]
+    dict set found common [regsub {/[^/]+$} $common ""]
+    dict set found launch_below [expr {[dict get $found launch_time] - [lindex [dict get $found launch_clock] $shared-1 1]}]
+    dict set found capture_below [expr {[dict get $found capture_time] - [lindex [dict get $found capture_clock] $shared-1 1]}]
+  } else {
+    dict set found common [expr {$shared == 1 ? "port [lindex [dict get $found launch_clock] 0 0]" : "none"}]
+    dict set found launch_below [dict get $found launch]
+    dict set found capture_below [dict get $found capture]
+  }
   return $found
 }
 
@@ -202,6 +226,10 @@ proc path_clocks {path_end} {
 set skew_limit ""
 if {[info exists ::env(SKEW_MAX)] && $::env(SKEW_MAX) ne ""} {
   set skew_limit $::env(SKEW_MAX)
+}
+set ten_limit ""
+if {[info exists ::env(SKEW_MAX_TEN)] && $::env(SKEW_MAX_TEN) ne ""} {
+  set ten_limit $::env(SKEW_MAX_TEN)
 }
 set path_count 10
 sta::set_report_path_format full_clock_expanded
@@ -218,12 +246,18 @@ foreach path_end [find_timing_paths -from $launchers -path_delay max -group_path
   }
 }
 puts ""
-puts [format "%-9s %10s %10s %10s %10s %10s %10s  %s" "path" "slack ps" "launch ps" "capture ps" "skew ps" "CRPR ps" \
-  "lost ps" "endpoint, then launch and capture gates"]
+puts [format "%-9s %10s %10s %10s %10s %10s %10s %10s %10s %10s  %s" "path" "slack ps" "launch ps" "capture ps" "skew ps" \
+  "CRPR ps" "L ps" "C ps" "derate ps" "lost ps" "endpoint, then the last common cell, launch and capture gates"]
 if {[llength $paths] == 0} {
   lappend faults "no setup path from a register of clk to a register is timed"
 }
+
+# L and C are the report's derated clock delays below the last common pin,
+# divided by the constraints' derate of their side (late 1.05, early 0.95),
+# which gives exactly the timer's delays with the derate unset
+set derate 0.05
 set worst ""
+set over {}
 set rank 0
 foreach path_end $paths {
   incr rank
@@ -249,16 +283,30 @@ foreach path_end $paths {
   set launch [dict get $clocks launch]
   set skew [expr {$launch - $capture}]
   set lost [expr {$skew - [dict get $clocks crpr]}]
-  puts [format "%-9d %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f  %s" $rank $slack $launch $capture $skew [dict get $clocks crpr] \
+  set unshared_launch [expr {[dict get $clocks launch_below] / (1 + $derate)}]
+  set unshared_capture [expr {[dict get $clocks capture_below] / (1 - $derate)}]
+  puts [format "%-9d %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f  %s" $rank $slack $launch $capture $skew \
+    [dict get $clocks crpr] $unshared_launch $unshared_capture [expr {$derate * ($unshared_launch + $unshared_capture)}] \
     $lost $endpoint]
-  puts "          [dict get $clocks launch_gate] > [dict get $clocks capture_gate]"
+  puts "          [dict get $clocks common]: [dict get $clocks launch_gate] > [dict get $clocks capture_gate]"
   if {$worst eq ""} {
     set worst [list $rank $lost [dict get $clocks launch_gate] [dict get $clocks capture_gate]]
   }
+  if {$ten_limit ne "" && $lost > $ten_limit} {
+    lappend over "$rank ([format %.1f $lost] ps)"
+  }
 }
 puts "skew: launch minus capture clock arrival; lost: skew less the CRPR credit, which the slack already has"
+puts "L, C: launch and capture clock delay below the last common cell without derate; derate: $derate (L + C),\
+  so that lost is about L - C + derate"
 if {$worst ne "" && $skew_limit ne "" && [lindex $worst 1] > $skew_limit} {
   lappend faults "setup path [lindex $worst 0] loses [format %.1f [lindex $worst 1]] ps to skew after CRPR, more than $skew_limit ps"
+}
+if {[llength $over] == 1} {
+  lappend faults "setup path [lindex $over 0] of the ten worst loses more than $ten_limit ps to skew after CRPR"
+} elseif {[llength $over] > 1} {
+  lappend faults "setup paths [join [lrange $over 0 end-1] ", "] and [lindex $over end] of the ten worst lose more than\
+    $ten_limit ps to skew after CRPR"
 }
 
 # the registers of a clock gate are found below its GCLK pin through the
@@ -267,9 +315,11 @@ proc gate_tree {gate} {
   set registers {}
   set children {}
   set others {}
-  set queue [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
+  set depth 0
+  set queue [lmap pin [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"] {list $pin 0}]
   while {[llength $queue] > 0} {
-    set queue [lassign $queue pin]
+    set queue [lassign $queue item]
+    lassign $item pin level
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
       continue
@@ -280,15 +330,50 @@ proc gate_tree {gate} {
       if {[string match ICG* $master]} {
         lappend children [get_full_name $cell]
       } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-        lappend queue {*}[get_pins -of_objects $cell -filter "direction == output"]
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend queue [list $output [expr {$level + 1}]]
+        }
       } elseif {[dict exists $::register_clock_pins [get_full_name $load]]} {
         lappend registers [get_full_name $cell]
+        set depth [expr {max($depth, $level)}]
       } else {
         lappend others [get_full_name $load]
       }
     }
   }
-  list $registers $children $others
+  list $registers $children $others $depth
+}
+
+# a gate's own arrival is taken from the clock paths at its GCLK pin alone,
+# because data through the gate's latch also arrives there
+proc gate_arrival {gate} {
+  set early ""
+  set late ""
+  foreach pin [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"] {
+    foreach vertex [$pin vertices] {
+      foreach side {min max} {
+        set iterator [$vertex path_iterator rise $side]
+        while {[$iterator has_next]} {
+          set path [$iterator next]
+          if {[get_full_name [[$path start_path] pin]] ne "clk"} {
+            continue
+          }
+          set arrival [expr {[$path arrival] * 1e12}]
+          if {$side eq "min" && ($early eq "" || $arrival < $early)} {
+            set early $arrival
+          }
+          if {$side eq "max" && ($late eq "" || $arrival > $late)} {
+            set late $arrival
+          }
+        }
+        $iterator finish
+      }
+    }
+  }
+  if {$early eq "" || $late eq ""} {
+    return ""
+  }
+  expr {($early + $late) / 2.0}
 }
 
 set plan_tolerance ""
@@ -316,13 +401,15 @@ if {[llength $gates] == 0} {
 if {[info exists mean(clk)] && [llength $gates] > 0} {
   set parent {}
   set gate_registers {}
+  set gate_depth {}
   set gated {}
   set tree {}
   set others 0
   foreach gate $gates {
     set name [get_full_name $gate]
-    lassign [gate_tree $gate] registers children loads
+    lassign [gate_tree $gate] registers children loads depth
     dict set gate_registers $name $registers
+    dict set gate_depth $name $depth
     incr others [llength $loads]
     foreach child $children {
       dict set parent $child $name
@@ -363,8 +450,15 @@ if {[info exists mean(clk)] && [llength $gates] > 0} {
     }
     set average [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set group [expr {[dict exists $parent $name] ? [dict get $parent $name] : "clk"}]
+    set own [gate_arrival [get_cells $name]]
+    if {$own eq ""} {
+      lappend faults "$name has no arrival of clk at its GCLK pin"
+      set insertion ""
+    } else {
+      set insertion [expr {$average - $own}]
+    }
     lappend rows [list $name [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] $average \
-      [tcl::mathfunc::max {*}$arrivals] [expr {$average - $ungated}] $group]
+      [tcl::mathfunc::max {*}$arrivals] [expr {$average - $ungated}] $group [dict get $gate_depth $name] $insertion]
   }
   puts ""
   puts "gated trees of clk: [llength $gates] gates, [llength $rows] with timed registers, ungated registers $count at\
@@ -400,7 +494,8 @@ if {[info exists mean(clk)] && [llength $gates] > 0} {
 
   # earliest and latest gated trees
   puts ""
-  puts [format "%-44s %10s %10s %10s %10s %10s %10s" gate registers "min ps" "mean ps" "max ps" "ungated ps" "all ps"]
+  puts [format "%-44s %10s %10s %10s %10s %10s %10s %6s %12s" gate registers "min ps" "mean ps" "max ps" "ungated ps" \
+    "all ps" depth "insertion ps"]
   set ranked [lsort -real -index 3 $rows]
   if {[llength $ranked] > 10} {
     set ranked [concat [lrange $ranked 0 4] [lrange $ranked end-4 end]]
@@ -415,11 +510,51 @@ if {[info exists mean(clk)] && [llength $gates] > 0} {
     }
   }
   foreach row $ranked {
-    puts [format "%-44s %10d %10.1f %10.1f %10.1f %10.1f %10.1f" {*}[lrange $row 0 5] [expr {[lindex $row 3] - $mean(clk)}]]
+    set insertion [expr {[lindex $row 8] eq "" ? "-" : [format %.1f [lindex $row 8]]}]
+    puts [format "%-44s %10d %10.1f %10.1f %10.1f %10.1f %10.1f %6d %12s" {*}[lrange $row 0 5] \
+      [expr {[lindex $row 3] - $mean(clk)}] [lindex $row 7] $insertion]
   }
   puts "ungated: the gate's mean register arrival less the ungated registers' mean; all: less the mean register"
+  puts "depth: most buffers and inverters from the gate to a register; insertion: mean register arrival less the\
+    gate's own"
   if {$worst ne ""} {
     puts "the worst setup path runs from the tree of [lindex $worst 2] to that of [lindex $worst 3]"
+  }
+
+  # copies of one gate, named <gate>.u_icg, <gate>.u_icg_1 and on, each
+  # possibly with _port
+  set copies {}
+  foreach gate $gates {
+    set name [get_full_name $gate]
+    if {[regexp {^(.+)\.u_icg(_[0-9]+)?(_port)?$} $name -> original]} {
+      dict lappend copies $original $name
+    }
+  }
+  set copied [dict filter $copies script {original names} {expr {[llength $names] > 1}}]
+  puts ""
+  if {[dict size $copied] == 0} {
+    puts "no gate of clk has copies"
+  } else {
+    puts [format "%-44s %10s %10s %10s %10s %10s" "gate with copies" copies registers "min ps" "max ps" "spread ps"]
+    dict for {original names} $copied {
+      set copy_registers 0
+      set means {}
+      foreach row $rows {
+        if {[lindex $row 0] in $names} {
+          incr copy_registers [lindex $row 1]
+          lappend means [lindex $row 3]
+        }
+      }
+      if {[llength $means] == 0} {
+        puts [format "%-44s %10d %10d %10s %10s %10s" $original [llength $names] 0 - - -]
+        continue
+      }
+      set first_mean [tcl::mathfunc::min {*}$means]
+      set last_mean [tcl::mathfunc::max {*}$means]
+      puts [format "%-44s %10d %10d %10.1f %10.1f %10.1f" $original [llength $names] $copy_registers $first_mean $last_mean \
+        [expr {$last_mean - $first_mean}]]
+    }
+    puts "min, max: the earliest and latest of the copies' mean register arrivals"
   }
 
   # branches of the clock plan: the port registers and their gates lead by
@@ -532,6 +667,9 @@ if {$least ne ""} {
 }
 if {$skew_limit ne ""} {
   lappend held "at most $skew_limit ps lost to skew on the worst setup path"
+}
+if {$ten_limit ne ""} {
+  lappend held "at most $ten_limit ps lost on each of the ten worst"
 }
 if {$spread_limit ne ""} {
   lappend held "gated trees within $spread_limit ps of each other"
