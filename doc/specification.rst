@@ -350,9 +350,11 @@ Power grid
 
 Rails are on M1 and M2 and straps on M5 and M6. The block's VDD and VSS pins
 are M8 straps above the signal layers. Static drop is held to 2% of each rail
-at the workload's power, with 2.5 mW for each 64x256 SRAM and 0.5 mW for each
-64x28 SRAM added to the SRAMs' Liberty power. Because the chip's own grid adds
-its drop to the block's, the 2% is the block's share and not the chip's.
+at the workload's power at 1.25 GHz, with 2.78 mW for each 64x256 SRAM and
+0.56 mW for each 64x28 SRAM added to the SRAMs' Liberty power. These are the
+SRAM plan's 2.5 and 0.5 mW at 1.125 GHz, scaled by the clock ratio 1.25/1.125
+and rounded to 0.01 mW. Because the chip's own grid adds its drop to the
+block's, the 2% is the block's share and not the chip's.
 
 Clock tree
 ----------

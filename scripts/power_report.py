@@ -404,28 +404,28 @@ def chip_power(design, rows, added, activity, figures, periods, units, args):
         split[f"{clock} dynamic" if clock else "unclassified dynamic"] += internal + switching
         if MACRO.match(cell):
             split["SRAM fixed power"] += added[cell]
+            if clock != CORE:
+                faults.append(f"{name} is clocked from {clock or 'no single clock'}, not from {CORE}, "
+                              f"at which its fixed power is stated")
         group = by_basis[(basis[name], clock or "none")]
         group[0] += 1
         group[1] += 1 if internal + switching > 0 else 0
         group[2] += internal + switching
     total = sum(split.values())
-    estimate = total - (1 - scale) * split[f"{CORE} dynamic"]
+    scaled = [f"{CORE} dynamic", "SRAM fixed power"]
+    estimate = total - (1 - scale) * sum(split[part] for part in scaled)
     if abs(total * 1000 - figures["power_mw"]) > TOTAL_TOLERANCE * figures["power_mw"]:
         faults.append(f"the split adds up to {total * 1000:.3f} mW, not sign-off's {figures['power_mw']:.3f} mW")
 
     here, there = f"{1 / periods[CORE]:.4g} GHz", f"{1 / args.chip_period_ns:.4g} GHz"
-    # the SRAMs' fixed power is the plan's figure at the chip's period, so at
-    # sign-off's period it grows by the inverse of the scale
-    scaled_sram = total + (1 / scale - 1) * split["SRAM fixed power"]
     text = [f"power in the {there} chip: {estimate * 1000:.3f} mW, against {total * 1000:.3f} mW at {here} "
             f"(sign-off: {figures['power_mw']:.3f} mW)\n"]
-    text.append(f"at {here} with the SRAMs' fixed power of the {there} plan scaled to {here}: "
-                f"{scaled_sram * 1000:.3f} mW\n")
     text.append(f"method: the bench runs the same vectors cycle by cycle at either period, so the internal and "
-                f"switching power of every {CORE} cell scales with {CORE}'s frequency ({periods[CORE]:g} ns to "
-                f"{args.chip_period_ns:g} ns, x{scale:.4f}), while leakage, the other clocks' cells, the SRAMs' "
-                f"fixed power and unclassified cells are held\n")
-    held = [part for part in parts if part != f"{CORE} dynamic"]
+                f"switching power of every {CORE} cell and the SRAMs' fixed power, which the configuration states "
+                f"at sign-off's {CORE}, scale with {CORE}'s frequency ({periods[CORE]:g} ns to "
+                f"{args.chip_period_ns:g} ns, x{scale:.4f}), while leakage, the other clocks' cells and "
+                f"unclassified cells are held\n")
+    held = [part for part in parts if part not in scaled]
     text.append(table(f"Split at {here} and in the {there} chip", ["part", f"{here} mW", f"{there} mW"],
                       [[part, milliwatts(split[part]),
                         milliwatts(split[part] * (1 if part in held else scale))] for part in parts]
@@ -451,10 +451,9 @@ def chip_power(design, rows, added, activity, figures, periods, units, args):
     return text, faults
 
 
-def sram_drop(folder, rows, added, figures, periods, args):
-    """Worst static drop of each net with the SRAMs' fixed power scaled from the chip's clk to sign-off's."""
+def drop_check(folder, rows, added, figures, args):
+    """Worst static drop of each net, checked against the drop runs' own power and pin voltages."""
     rails, worst = read_drop_check(folder / "report.json")
-    ratio = args.chip_period_ns / periods[CORE]
     faults = []
     text = []
     sources = {}
@@ -480,8 +479,7 @@ def sram_drop(folder, rows, added, figures, periods, args):
         for name in watts:
             cell = rows[name][0]
             if MACRO.match(cell):
-                extra = added.get(cell, 0.0) * (ratio - 1)
-                sources[name] = (cell, watts[name], watts[name] + extra)
+                sources[name] = (cell, watts[name], added.get(cell, 0.0))
 
         # the pins' voltages must give sign-off's own worst drop
         absent = sorted(name for name, power in watts.items() if power > 0 and name not in voltages)
@@ -501,27 +499,17 @@ def sram_drop(folder, rows, added, figures, periods, args):
         raise InputError("no SRAM draws power in the drop run")
     if abs(max(rail["pct"] for rail in rails.values()) - worst) > 1e-4 * worst + 1e-5:
         faults.append(f"ir_drop_pct {worst:.5f} is not the worst net's drop")
-    here, there = f"{1 / periods[CORE]:.4g} GHz", f"{1 / args.chip_period_ns:.4g} GHz"
-    largest = max(after / before for _, before, after in sources.values())
-    text.append(table(f"SRAM power in the drop, with the fixed power of the {there} plan scaled to {here}",
-                      ["instance", "cell", "sign-off mW", "scaled mW", "scale"],
-                      [[name, cell, milliwatts(before), milliwatts(after), f"{after / before:.4f}"]
-                       for name, (cell, before, after) in sorted(sources.items())]))
+    text.append(table("SRAM power in the drop runs", ["instance", "cell", "mW", "fixed mW"],
+                      [[name, cell, milliwatts(power), milliwatts(fixed)]
+                       for name, (cell, power, fixed) in sorted(sources.items())]))
     rows_out = []
     for net in sorted(rails):
         rail = rails[net]
-        bound = rail["pct"] * largest
-        rows_out.append([net, f"{rail['pct']:.5f}", f"{rail['mv']:g}", rail["where"], f"{bound:.5f}",
-                         f"{bound * rail['volts'] * 10:.3f}", f"{rail['limit']:g}"])
-        if bound > rail["limit"]:
-            faults.append(f"{net}: the estimated drop of {bound:.5f}% is over the {rail['limit']:g}% limit")
-    text.append(table(f"Static drop per net: sign-off's, and at most this with the SRAM power scaled to {here}",
-                      ["net", "sign-off %", "sign-off mV", "worst pin", "estimate %", "estimate mV", "limit %"],
-                      rows_out))
-    text.append(f"method: the drop folder holds each segment's current and each pin's voltage with every source "
-                f"at once, and no segment's resistance, so the SRAMs' share of the worst pin's drop cannot be taken "
-                f"apart. The drop is linear in the currents and no source grows by more than x{largest:.4f}, so "
-                f"the estimate is a bound: sign-off's drop times that factor.\n")
+        rows_out.append([net, f"{rail['pct']:.5f}", f"{rail['mv']:g}", rail["where"], rail["pins"],
+                         f"{rail['limit']:g}"])
+        if rail["pct"] > rail["limit"]:
+            faults.append(f"{net}: the drop of {rail['pct']:.5f}% is over the {rail['limit']:g}% limit")
+    text.append(table("Static drop per net", ["net", "%", "mV", "worst pin", "pins", "limit %"], rows_out))
     return text, faults
 
 
@@ -684,10 +672,10 @@ def report(args):
                       [[name, count, milliwatts(power), f"{100 * clocked / count:.1f}%",
                         f"{100 * changes / count:.1f}%", gate] for name, (count, power, clocked, changes, gate) in ranked]))
 
-    # the same layout in the slower chip, and the drop with the SRAMs at this clock
+    # the same layout in the slower chip, and the drop runs against this power
     periods = read_periods(folder / "report.json", args.clocks)
     for section in (chip_power(design, rows, added, activity, figures, periods, units, args),
-                    sram_drop(folder, rows, added, figures, periods, args)):
+                    drop_check(folder, rows, added, figures, args)):
         text += section[0]
         faults += section[1]
 
@@ -709,7 +697,7 @@ def main():
     parser.add_argument("--split", nargs="*", default=["u_update"], help="units reported one level deeper")
     parser.add_argument("--groups", type=int, default=30, help="register groups listed")
     parser.add_argument("--chip-period-ns", type=float, default=0.888888,
-                        help="clk period of the slower chip, which the SRAMs' fixed power is planned for")
+                        help="clk period of the slower chip")
     parser.add_argument("--ir-dir", help="static drop folder in place of the run's own")
     parser.add_argument("--out", help="report file")
     args = parser.parse_args()
