@@ -69,6 +69,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # Only new and resized cells move, so that the rest keeps its wires.
   set locked {}
   set changed 0
+  set spots {}
+  set grown {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] == [[$inst getMaster] getName]} {
@@ -76,26 +78,42 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
-    } else {
-      incr changed
+      continue
+    }
+    incr changed
+    lappend spots $inst {*}[$inst getLocation]
+    if {![dict exists $placed $name] || [[[ord::get_db] findMaster [lindex [dict get $placed $name] 0]] getWidth]
+        < [[$inst getMaster] getWidth]} {
+      lappend grown $inst
     }
   }
-  # Where the new cells find no free site among locked neighbours, as between
-  # the dense bus stages, the neighbours within a few microns of the new and
-  # widened cells may move too, and their nets are rerouted below. Freeing
-  # every cell instead moved 6,000 nets and undid the hold repair.
-  if {[catch {detailed_placement} message]} {
-    set reach [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+
+  # Among locked neighbours a wider cell with no free site nearby goes to the
+  # nearest gap, 20 to 34 um off in the adder lanes of release 3.0, and stays
+  # there even where the placement fails on other cells. Where it fails or a
+  # changed cell lands over 5 um off, the changed cells go back to where the
+  # repair put them, and the neighbours within a few microns of the new and
+  # wider ones make room, their nets rerouted below. Freeing every cell
+  # instead moved 6,000 nets and undid the hold repair.
+  set reach [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+  set failed [catch {detailed_placement} message]
+  set far 0
+  foreach {inst x y} $spots {
+    lassign [$inst getLocation] placed_x placed_y
+    if {abs($placed_x - $x) + abs($placed_y - $y) > $reach} {
+      incr far
+    }
+  }
+  if {$failed || $far > 0} {
+    foreach {inst x y} $spots {
+      $inst setLocation $x $y
+    }
     set near [dict create]
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {![dict exists $placed $name] || [[[ord::get_db] findMaster [lindex [dict get $placed $name] 0]] getWidth]
-          != [[$inst getMaster] getWidth]} {
-        lassign [$inst getLocation] x y
-        for {set i -1} {$i <= 1} {incr i} {
-          for {set j -1} {$j <= 1} {incr j} {
-            dict set near [expr {$x / $reach + $i}],[expr {$y / $reach + $j}] 1
-          }
+    foreach inst $grown {
+      lassign [$inst getLocation] x y
+      for {set i -1} {$i <= 1} {incr i} {
+        for {set j -1} {$j <= 1} {incr j} {
+          dict set near [expr {$x / $reach + $i}],[expr {$y / $reach + $j}] 1
         }
       }
     }
@@ -111,6 +129,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       }
     }
     set locked $held
+    if {!$failed} {
+      set message "$far changed cells placed over 5 um away"
+    }
     puts "eco: $message, placing again with $freed cells near the new ones free"
     if {[catch {detailed_placement} message]} {
       puts "eco: $message, placing again with every cell free"
