@@ -42,6 +42,15 @@ export POST_PDN_TCL = $(BLOCK_FLOW)/supply_pins.tcl
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_FLOW)/scan_stitch.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20
+# A density cap in percent over PLACE_CAP_BOX during global placement
+# (flow/place_cap.tcl). The box over the lanes' high-order slices cut the
+# global route overflow from 7 to 3 gcell edges, but its placement took the
+# clock network 0.47 mW up and the block over the power bound, so no box is
+# set (run r38).
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place_cap.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/place_cap_end.tcl
+export PLACE_CAP_BOX ?=
+export PLACE_CAP_DENSITY ?= 45
 export GPL_TIMING_DRIVEN = 1
 
 # Spare groups for metal-only changes, placed at the end of detailed placement
@@ -59,32 +68,34 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # lead of each SRAM clock over the earliest register on its inputs at FF, in
 # ps, against the plan's 45 at sign-off
 export SRAM_CLOCK_LEAD = 50
-# The capture gate of the worst setup path takes a delay buffer while that
-# path is launched more than CLOCK_SKEW_LIMIT ps later than it is captured
-# (flow/clock_skew.tcl). A window of 20 ps and a limit of -5 ps delayed ten
-# gates and took 1,399 hold cells after the tree (run r24).
-export CLOCK_SKEW_WINDOW = 0
-export CLOCK_SKEW_LIMIT = 0
-export CLOCK_SKEW_RESERVE = 15
-export CLOCK_SKEW_ROUNDS = 40
-export CLOCK_SKEW_CELL = BUFx2_ASAP7_75t_L
-# Clock gates that take one delay buffer each at the tree, ahead of the pass
-# above: the capture gates of the routed layout's worst setup paths, which
-# were clocked up to 46 ps before their launch gates and lost 23 to 31 ps to
-# skew after CRPR (r33). With the two metric lanes', the precompute's first
-# stage, channel estimation's v and the covariance's cs gates delayed, the
-# precompute's second stage led the list at 28 to 32 ps; with it delayed too,
-# the worst path lost 13.6 ps on the flow's extraction (r33).
-export CLOCK_SKEW_GATES ?= u_update.g_lane*.u_lane.u_gate_1.u_icg u_update.u_pre.u_gate_1.u_icg \
-  u_update.u_pre.u_gate_2.u_icg u_chan_est.u_v_gate.u_icg u_cov.u_cs_gate.u_icg
+# The tree builder holds the skew of the whole tree to 10 ps, against its own
+# choice of about 20 ps, which also holds each gated tree within 7 ps of the
+# gated mean at FF (run r36).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 10
+# Every clock gate of at least GATE_COPY_MIN registers is copied, so that each
+# copy drives at most GATE_COPY_SIZE registers within GATE_COPY_SPAN um and
+# stands at them, and the registers of neighbouring stages in one region hang
+# on the same upper tree. Copies of 120 registers in 60 um keep one or two
+# buffer levels below each copy, and their 80 copies cost about 0.42 mW at
+# the workload, where copies of 20 registers of six gates cost 0.70 mW (r36).
 export GATE_CLUSTER_SIZE = 20
 export GATE_CLUSTER_SPAN = 30
 export GATE_CLONE_CELL = ICGx4_ASAP7_75t_L
-# Gates to copy, so that each copy drives at most GATE_CLUSTER_SIZE registers
-# within GATE_CLUSTER_SPAN. None: copies of every gate took the workload power
-# from 22.1 to 24.2 mW (runs r15, r16), since the tree above the copies runs
-# in every cycle while most gates are open in under 4% of them.
+export GATE_COPY_MIN ?= 100
+export GATE_COPY_SIZE ?= 120
+export GATE_COPY_SPAN ?= 60
 export GATE_COPY_GATES ?=
+# The capture-gate delay step of release 3.0 (flow/clock_skew.tcl) is off:
+# with delays in front of both gates of a path it added unshared delay to
+# both sides (r34). CLOCK_SKEW_GATES names gates to delay by one buffer at the
+# tree, and CLOCK_SKEW_ROUNDS bounds the step that delays the worst path's
+# capture gate while it is launched more than CLOCK_SKEW_LIMIT ps late.
+export CLOCK_SKEW_GATES ?=
+export CLOCK_SKEW_ROUNDS = 0
+export CLOCK_SKEW_WINDOW = 0
+export CLOCK_SKEW_LIMIT = 0
+export CLOCK_SKEW_RESERVE = 15
+export CLOCK_SKEW_CELL = BUFx2_ASAP7_75t_L
 export PORT_REGISTER_INPUTS = ^(srs_|dlbus_in|beam_)
 # Port register leads over the mean register at FF, in ps. The bus's setup
 # between stages has over 400 ps to spare, so its leads are set for hold: the
@@ -98,12 +109,13 @@ export PORT_CLOCK_LEADS = first 34 middle 34 last 15
 # routed layout to ECO_HOLD_MARGIN against the difference in extraction.
 export HOLD_SLACK_MARGIN = -0.01
 export CTS_HOLD_MARGIN = 5
-export ECO_HOLD_MARGIN = 2
-# Another round of the routed repair follows while hold stands under
-# ECO_HOLD_FLOOR ps or setup under zero: one round ended at +0.1 ps of hold in
-# the flow and -0.5 ps in sign-off, since its placement of the new cells moved
-# their neighbours, and one round of another layout ended at -48 ps of setup,
-# which the next repaired (r33).
+# The routed repair's own reroute shifts the coupling of narrow bus ends that
+# it leaves unpadded by up to 2.7 ps, which took one end from +2.3 to -0.4 ps
+# at a margin of 2, so the margin is the hold floor and that shift.
+export ECO_HOLD_MARGIN = 4
+# One round of the routed repair is meant to close, and further rounds are
+# only a guard, taken while hold stands under ECO_HOLD_FLOOR ps or setup
+# under zero. The log gives the rounds taken.
 export ECO_HOLD_FLOOR = 1
 export ECO_ROUNDS = 3
 # Setup slack that the repair on the routed design aims for, in ps, so that

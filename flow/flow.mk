@@ -3,7 +3,8 @@ ifeq ($(filter %tools/tools.mk,$(MAKEFILE_LIST)),)
 endif
 
 PNR_DIR ?= build/pnr
-PNR_THREADS ?= 8
+# the layout's thread count is pinned, so that a run repeats the same layout
+PNR_THREADS ?= 4
 SYNTH_NETLIST ?= build/synth/garwolin_bmt.v
 PNR_SDC ?= $(if $(FLOW_SDC),$(FLOW_SDC),constraints/flow.sdc)
 FUNC_SDC ?= constraints/func.sdc
@@ -142,7 +143,7 @@ $(PNR_RESULTS)/2_floorplan.odb: $(PNR_RESULTS)/2_3_floorplan_tapcell.odb flow/pd
 $(PNR_RESULTS)/3_1_place_gp_skip_io.odb: $(PNR_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_procs.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
 
-$(PNR_RESULTS)/3_3_place_gp.odb: $(PNR_RESULTS)/3_1_place_gp_skip_io.odb
+$(PNR_RESULTS)/3_3_place_gp.odb: $(PNR_RESULTS)/3_1_place_gp_skip_io.odb flow/place_cap.tcl flow/place_cap_end.tcl
 	$(ORFS) do-3_3_place_gp
 
 $(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/3_3_place_gp.odb flow/spares.tcl

@@ -1,10 +1,10 @@
 set block [ord::get_db_block]
-set cluster_size $::env(GATE_CLUSTER_SIZE)
-set cluster_span [expr {round($::env(GATE_CLUSTER_SPAN) * [$block getDbUnitsPerMicron])}]
+set cluster_size $::env(GATE_COPY_SIZE)
+set cluster_span [expr {round($::env(GATE_COPY_SPAN) * [$block getDbUnitsPerMicron])}]
 set clone_master [[ord::get_db] findMaster $::env(GATE_CLONE_CELL)]
 
 # Halves a group across its longer side until each part fits one gate and
-# spans at most GATE_CLUSTER_SPAN, so that every copy of a clock gate drives
+# spans at most GATE_COPY_SPAN, so that every copy of a clock gate drives
 # registers that stand together.
 proc split_group {sinks size span} {
   set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
@@ -31,19 +31,31 @@ proc centre {sinks} {
   list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
 }
 
-# gates of the registers, the SRAM gates aside
-# GATE_COPY_GATES names the gates to copy, as patterns of instance names.
+# gates to copy: those that GATE_COPY_GATES names as patterns of instance
+# names, and every gate of at least GATE_COPY_MIN registers
+set least [expr {[info exists ::env(GATE_COPY_MIN)] && $::env(GATE_COPY_MIN) ne "" ? $::env(GATE_COPY_MIN) : 0}]
 set gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set name [string map {\\ ""} [$inst getName]]
+  set chosen 0
   foreach pattern [expr {[info exists ::env(GATE_COPY_GATES)] ? $::env(GATE_COPY_GATES) : {}}] {
     if {[string match $pattern $name]} {
-      lappend gates $inst
+      set chosen 1
       break
     }
+  }
+  if {!$chosen && $least > 0 && [[$inst findITerm GCLK] getNet] != "NULL"} {
+    set loads 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    set chosen [expr {$loads >= $least}]
+  }
+  if {$chosen} {
+    lappend gates $inst
   }
 }
 
@@ -106,4 +118,4 @@ foreach gate $gates {
   puts $report [format "%-56s %9d %7d" [string map {\\ ""} [$gate getName]] [llength $sinks] [expr {$index - 1}]]
 }
 close $report
-puts "clock gates: $copies copies made, [llength $gates] gates at most $cluster_size registers each"
+puts "clock gates: $copies copies made of [llength $gates] gates, at most $cluster_size registers each"
