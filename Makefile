@@ -150,6 +150,7 @@ $(CHECKS_DIR)/clocks_%.rpt: $(FINAL_NETLIST) $(FUNC_SDC) scripts/clock_report.tc
 	  SRAM_LEAD=$(if $(filter FF,$*),$(SRAM_CLOCK_LEAD_FF)) SKEW_MAX=$(if $(filter SS,$*),$(SETUP_SKEW_MAX_SS)) \
 	  SKEW_MAX_TEN=$(if $(filter SS,$*),$(SETUP_SKEW_MAX_TEN_SS)) \
 	  GATED_SPREAD_MAX=$(CLOCK_GATED_SPREAD_MAX) PLAN_TOLERANCE=$(CLOCK_PLAN_TOLERANCE_$*) \
+	  GATE_TABLE=$(CHECKS_DIR)/clock_trees_$*.tsv \
 	  $(TIMER) -no_init -exit scripts/clock_report.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
 	mv $@.log $@
 

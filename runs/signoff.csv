@@ -16,20 +16,3 @@ garwolin_bmt,setup_slack_ns,0.044104
 garwolin_bmt,synth_cells,48935
 garwolin_bmt,timed_endpoints,46694
 garwolin_bmt,wire_length_um,456322
-garwolin_bmt-full,bench_cycles,9294
-garwolin_bmt-full,bench_stream_end_ns,5308.5
-garwolin_bmt-full,bench_stream_start_ns,1671.2
-garwolin_bmt-full,bench_subcarriers_per_cycle,1
-garwolin_bmt-full,cell_area_um2,8972.59
-garwolin_bmt-full,core_area_um2,24646.3
-garwolin_bmt-full,die_area_um2,24646.3
-garwolin_bmt-full,excepted_endpoints,2804
-garwolin_bmt-full,exceptions,30
-garwolin_bmt-full,hold_slack_ns,0.001555
-garwolin_bmt-full,max_delays_ns,0.888888
-garwolin_bmt-full,period_ns,0.888888
-garwolin_bmt-full,power_mw,22.1581
-garwolin_bmt-full,setup_slack_ns,0.041365
-garwolin_bmt-full,synth_cells,48743
-garwolin_bmt-full,timed_endpoints,46694
-garwolin_bmt-full,wire_length_um,454024

@@ -515,6 +515,18 @@ if {[info exists mean(clk)] && [llength $gates] > 0} {
       [expr {[lindex $row 3] - $mean(clk)}] [lindex $row 7] $insertion]
   }
   puts "ungated: the gate's mean register arrival less the ungated registers' mean; all: less the mean register"
+
+  # every gated tree, into the table that GATE_TABLE names
+  if {[info exists ::env(GATE_TABLE)] && $::env(GATE_TABLE) ne ""} {
+    set table [open $::env(GATE_TABLE) w]
+    puts $table [join {gate registers min_ps mean_ps max_ps from_mean_ps depth insertion_ps} "\t"]
+    foreach row [lsort -real -index 3 $rows] {
+      puts $table [join [list [lindex $row 0] [lindex $row 1] {*}[lmap value [lrange $row 2 4] {format %.1f $value}] \
+        [format %.1f [expr {[lindex $row 3] - $mean(clk)}]] [lindex $row 7] \
+        [expr {[lindex $row 8] eq "" ? "-" : [format %.1f [lindex $row 8]]}]] "\t"]
+    }
+    close $table
+  }
   puts "depth: most buffers and inverters from the gate to a register; insertion: mean register arrival less the\
     gate's own"
   if {$worst ne ""} {

@@ -590,6 +590,19 @@ def report(args):
     text = [f"power at the workload: {total * 1000:.3f} mW (sign-off: {figures['power_mw']:.3f} mW)\n"]
     text.append(table("By class", ["class", "mW", "share"],
                       [[kind, milliwatts(totals[kind]), f"{100 * totals[kind] / total:.1f}%"] for kind in CLASSES]))
+    # the clock network by kind of cell; switching power is that of the wires
+    # and pins that the cells drive, the register clock pins among them, while
+    # the registers' own clock pin power is in their internal power
+    network = defaultdict(lambda: [0, 0.0, 0.0])
+    for name in clock_cells:
+        cell, internal, switching, _ = rows[name]
+        kind = "clock gates" if structure.GATE.match(cell) else "buffers and inverters"
+        network[kind][0] += 1
+        network[kind][1] += internal
+        network[kind][2] += switching
+    text.append(table("Clock network by cell (dynamic)", ["cells", "count", "internal mW", "switching mW", "mW"],
+                      [[kind, str(count), milliwatts(internal), milliwatts(switching),
+                        milliwatts(internal + switching)] for kind, (count, internal, switching) in sorted(network.items())]))
     text.append(table("Classes against sign-off's groups, leakage included", ["class", "this report", "sign-off"],
                       [[kind, milliwatts(with_leakage[kind]), f"{figures[figure]:.3f}"] for kind, figure in pairs]))
     ordered = sorted(by_unit, key=lambda key: -sum(by_unit[key].values()))

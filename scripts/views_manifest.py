@@ -9,12 +9,13 @@ def source_commit():
     try:
         commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True,
                                 check=True).stdout.strip()
-        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".",
-                                  ":(exclude)runs/views.manifest"],
-                                 capture_output=True, text=True, check=True).stdout.strip()
+        changed = subprocess.run(["git", "diff", "HEAD", "--name-only", "--", ".", ":(exclude)runs/views.manifest"],
+                                 capture_output=True, text=True, check=True).stdout.split()
     except (OSError, subprocess.CalledProcessError):
         return "an unknown commit"
-    return commit + (" with uncommitted changes" if changed else "")
+    # a record run writes runs/signoff.csv before the views, so the files that
+    # differ from the commit are named rather than flagged
+    return commit + (f" with {', '.join(changed)} changed" if changed else "")
 
 
 def digest(path):
