@@ -85,6 +85,9 @@ export GATE_COPY_MIN ?= 100
 export GATE_COPY_SIZE ?= 120
 export GATE_COPY_SPAN ?= 60
 export GATE_COPY_GATES ?=
+export GATE_COPY_SMALL ?=
+export GATE_COPY_TILE ?=
+export GATE_COPY_TILE_MIN ?= 10
 # The capture-gate delay step of release 3.0 (flow/clock_skew.tcl) is off:
 # with delays in front of both gates of a path it added unshared delay to
 # both sides (r34). CLOCK_SKEW_GATES names gates to delay by one buffer at the

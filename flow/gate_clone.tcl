@@ -21,6 +21,43 @@ proc split_group {sinks size span} {
     [split_group [lrange $sorted $first end] $size $span]
 }
 
+# Groups a gate's registers by the tiles of a grid common to every gate, so
+# that the copies of neighbouring stages stand in the same regions, and joins
+# a tile of fewer than GATE_COPY_TILE_MIN registers to the nearest other tile
+# of that gate. A tile over the size limit is halved as above.
+proc tile_groups {sinks tile least size span} {
+  set tiles [dict create]
+  foreach sink $sinks {
+    dict lappend tiles [expr {[lindex $sink 1] / $tile}],[expr {[lindex $sink 2] / $tile}] $sink
+  }
+  set keys [lsort [dict keys $tiles]]
+  foreach key $keys {
+    set members [dict get $tiles $key]
+    if {[llength $members] >= $least || [dict size $tiles] == 1} {
+      continue
+    }
+    lassign [centre $members] x y
+    set nearest ""
+    foreach other [dict keys $tiles] {
+      if {$other eq $key} {
+        continue
+      }
+      lassign [centre [dict get $tiles $other]] ox oy
+      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+        set nearest [list $other $distance]
+      }
+    }
+    dict set tiles [lindex $nearest 0] [concat [dict get $tiles [lindex $nearest 0]] $members]
+    dict unset tiles $key
+  }
+  set groups {}
+  foreach key [lsort [dict keys $tiles]] {
+    lappend groups {*}[split_group [dict get $tiles $key] $size $span]
+  }
+  return $groups
+}
+
 proc centre {sinks} {
   set x 0
   set y 0
@@ -32,7 +69,11 @@ proc centre {sinks} {
 }
 
 # gates to copy: those that GATE_COPY_GATES names as patterns of instance
-# names, and every gate of at least GATE_COPY_MIN registers
+# names, and every gate of at least GATE_COPY_MIN registers. The gates that
+# GATE_COPY_SMALL names are copied into leaf gates, each of at most
+# GATE_CLUSTER_SIZE registers within GATE_CLUSTER_SPAN, which drive their
+# registers directly.
+set small [expr {[info exists ::env(GATE_COPY_SMALL)] ? $::env(GATE_COPY_SMALL) : {}}]
 set least [expr {[info exists ::env(GATE_COPY_MIN)] && $::env(GATE_COPY_MIN) ne "" ? $::env(GATE_COPY_MIN) : 0}]
 set gates {}
 foreach inst [$block getInsts] {
@@ -41,7 +82,7 @@ foreach inst [$block getInsts] {
   }
   set name [string map {\\ ""} [$inst getName]]
   set chosen 0
-  foreach pattern [expr {[info exists ::env(GATE_COPY_GATES)] ? $::env(GATE_COPY_GATES) : {}}] {
+  foreach pattern [concat [expr {[info exists ::env(GATE_COPY_GATES)] ? $::env(GATE_COPY_GATES) : {}}] $small] {
     if {[string match $pattern $name]} {
       set chosen 1
       break
@@ -81,7 +122,21 @@ foreach gate $gates {
   if {$other > 0} {
     continue
   }
-  set groups [split_group $sinks $cluster_size $cluster_span]
+  set leaf 0
+  foreach pattern $small {
+    if {[string match $pattern [string map {\\ ""} [$gate getName]]]} {
+      set leaf 1
+    }
+  }
+  if {$leaf} {
+    set groups [split_group $sinks $::env(GATE_CLUSTER_SIZE) \
+      [expr {round($::env(GATE_CLUSTER_SPAN) * [$block getDbUnitsPerMicron])}]]
+  } elseif {[info exists ::env(GATE_COPY_TILE)] && $::env(GATE_COPY_TILE) ne ""} {
+    set groups [tile_groups $sinks [expr {round($::env(GATE_COPY_TILE) * [$block getDbUnitsPerMicron])}] \
+      $::env(GATE_COPY_TILE_MIN) $cluster_size $cluster_span]
+  } else {
+    set groups [split_group $sinks $cluster_size $cluster_span]
+  }
   if {[llength $groups] == 1} {
     continue
   }

@@ -569,6 +569,28 @@ if {[info exists mean(clk)] && [llength $gates] > 0} {
     puts "min, max: the earliest and latest of the copies' mean register arrivals"
   }
 
+  # A gate on the port branch is fed from the branch's root buffer at the clk
+  # pin. A copy of a gate that clocks port registers alone is moved there whole
+  # and keeps its name.
+  proc on_port_branch {gate} {
+    set pin [get_pins $gate/CLK]
+    for {set level 0} {$level < 64} {incr level} {
+      set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+      if {$driver eq ""} {
+        return 0
+      }
+      set cell [$driver instance]
+      if {[regexp {^port_clk(buf|delay)} [get_full_name $cell]]} {
+        return 1
+      }
+      if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+        return 0
+      }
+      set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    return 0
+  }
+
   # branches of the clock plan: the port registers and their gates lead by
   # plan, the capture gates behind a skew buffer lag by plan, and the other
   # gated trees and the core's ungated registers are held to the mean of the
@@ -591,7 +613,7 @@ if {[info exists mean(clk)] && [llength $gates] > 0} {
         incr core_registers
       }
     }
-    if {[string match *_port $name] || $core_registers == 0} {
+    if {[string match *_port $name] || $core_registers == 0 || [on_port_branch $name]} {
       continue
     }
     set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/CLK]] -filter "direction == output"]
