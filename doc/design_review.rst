@@ -618,3 +618,89 @@ what covers it.
        commits.
      - ``make eco`` and the ECO's own sign-off on the next ECO; release 2.1
        is rebuilt from 8d7c8ff
+
+The clock tree of release 3.1
+-----------------------------
+
+Release 3.0 was rebuilt from a clean clone of its release table commit with
+the locked files of its time and read against its record, which gave the
+points V1 to V6. The plan of release 3.1 was read against the requirements,
+the specification and the limits before it was built, which gave T1 to T5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - Id
+     - Point
+     - Change
+     - Covered by
+   * - V1
+     - The worst setup path's lost skew grew from 12.1 ps (2.1) to 31.2 ps.
+     - The core tree of 879bc67: gates of 100 registers or more copied into
+       regions, and the tree builder's skew bounded to 10 ps, with the
+       capture-gate delay step off (specification, clock tree). The target
+       is still missed and stays in ``tb/pending``.
+     - the clock report's ten worst paths on the 3.1 layout (r39); the
+       trials of r36
+   * - V2
+     - The first routed repair round's -48.1 ps had no cause on record.
+     - The cause was the legalisation of widened cells among locked
+       neighbours, and 829f928 mends it. One round now closes.
+     - r37, and the stage's log of every 3.1 layout
+   * - V3
+     - ``clock_plan`` and ``grt_overflow`` had no attempt of their own in 3.0.
+     - The tree bound holds every gated tree within the plan. The overflow
+       was read from the congestion map, and the placement cap that follows
+       from it was tried and not kept.
+     - the clock report at FF (r39); r38
+   * - V4
+     - ``runs/signoff.csv`` kept the rows of ``garwolin_bmt-full``, release
+       2.1's ECO configuration.
+     - Removed in 2ac3f21; 2.1's commits keep them.
+     - the record check of r39 and r40
+   * - V5
+     - The specification said that clock tree buffers are LVT, while its
+       unit table gave the clock tree 5.9% SLVT.
+     - The specification names the SLVT clock cells: leaf buffers that the
+       tree builder picks from LVT and SLVT. Flip-flops and clock gates are
+       LVT.
+     - ``scripts/check_netlist.py`` on the 3.1 layout (r39)
+   * - V6
+     - ``runs/views.manifest`` said that it listed the views of 0c1da5a
+       "with uncommitted changes", although r33 ran in a clean clone.
+     - The manifest names the files that differ from its commit (2ac3f21),
+       which in a record run is ``runs/signoff.csv`` alone.
+     - ``runs/views.manifest`` of r39
+   * - T1
+     - The skew arithmetic was first given as 100 ps of unshared delay in
+       all; it is (L - C) + 0.05 (L + C), so matched gate and leaf cells
+       matter.
+     - The clock report gives L, C and the derate share of each of the ten
+       worst paths (113a88a), and the specification derives the structure
+       from it.
+     - the clock report's ten worst paths on the 3.1 layout (r39)
+   * - T2
+     - The power headroom under the new limits is about 0.85 mW, less than
+       copies of every gate cost.
+     - Copies only for gates of 100 registers or more, priced before the
+       choice from trial A (r36).
+     - the power report's clock network before (r35) and after (r39), and
+       sign-off's power
+   * - T3
+     - The power report read the SRAM powers as the 1.125 GHz plan's.
+     - 1fa3ed6: the 1.125 GHz figure scales them by 0.9, and the scaled line
+       and drop bound are gone.
+     - ``make power-report`` on the 3.1 layout (r39)
+   * - T4
+     - The capture-gate delay step leaves paths between delayed gates losing
+       28 to 32 ps, and the clock report judged path 1 alone.
+     - The step is off, and the clock report fails where any of the ten
+       worst paths loses more than 15 ps.
+     - the clock report's ten worst paths (r39)
+   * - T5
+     - A delayed gate matched by its exact name loses its delay on its
+       copies.
+     - No gate is delayed in 3.1. The clock report groups copies under
+       their gate with the spread of their arrivals.
+     - the clock report's per-tree arrivals (r39)

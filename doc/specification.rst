@@ -373,17 +373,13 @@ early and late arrival, at SS and FF with sign-off's parasitics.
      - Target at SS
      - Target at FF
    * - Core, gated trees
-     - registers behind the clock gates of the core
+     - registers behind the clock gates of the core and their copies
      - each tree's mean within 15 ps of the mean of all gated registers
      - within 10 ps
    * - Core, ungated registers
      - registers of the core tree without a gate
      - within 15 ps of the gated registers' mean
      - within 10 ps
-   * - Capture gates of the worst setup paths
-     - the trees of the gates that the skew step delays
-     - one delay buffer (about 12 ps) later than the gated mean, each
-     - about 7 ps later each
    * - SRAM branch
      - the clock pins of the five SRAMs, through their own gates
      - as given by FF
@@ -409,22 +405,46 @@ branch from the ``clk`` pin. The last bus stage, which drives ``dlbus_out``,
 is delayed at its leaves for hold at the outputs. Sign-off lists these
 registers as a timing offset.
 
-A register clock gate of at most 20 registers within 30 um drives its
-registers directly; a larger or wider one has a tree of its own below it,
-where the clock runs only while the gate is open. Gates are not copied,
-because the tree above copies runs in every cycle, while most gates are open
-in under 4% of the cycles. The tree builder balances the gated trees against
-each other and against the ungated registers, and the flow then delays the
-capture gate of the worst setup path at SS, one buffer at a time, while that
-path is launched later than it is captured and the paths from the gate's
-registers keep 15 ps more slack. The worst path of ``clk`` at SS may lose at
-most 10 ps to skew after common-path pessimism removal.
+Gated trees
+~~~~~~~~~~~
 
-The clock report (``make clock-report``) gives each tree's arrival at SS and
-FF, the spread of the gated trees, the SRAM leads and the skew that the ten
-worst setup paths lose, and fails where a branch of the plan misses its
-target. It takes the port registers by the names of sign-off's timing offset
-and the lagging capture gates by the delay buffer in front of each.
+A setup path between registers of two gated trees loses
+
+    (L - C) + 0.05 (L + C)
+
+to skew after CRPR, with L and C the nominal clock delays of its launch and
+capture side below their last common cell and 5% the OCV derate. A gate whose
+tree hangs at the top of the core tree with three buffer levels below it
+leaves 145 to 178 ps on each side (release 3.0, r35), so the derate alone
+costs 15 to 17 ps. A gate and one buffer level a side, about 55 ps each, cost
+5.5 ps and leave 4.5 ps of the 10 ps for the difference in arrival, which
+needs matched gate and leaf cells and loads on both sides.
+
+The structure follows from that and from the power that copies cost. Every
+register clock gate of 100 registers or more is copied after placement into
+regions of at most 120 registers within 60 um (``flow/gate_clone.tcl``,
+``GATE_COPY_MIN``, ``GATE_COPY_SIZE``, ``GATE_COPY_SPAN``). Each copy is an
+ICGx4 placed at the centre of its registers, with one or two buffer levels
+below it, and the copies of neighbouring stages in a region hang on the
+upper tree there. A gate of at most 20 registers within 30 um drives its
+registers directly, and the others keep a tree below the gate, where the
+clock runs only while the gate is open. The tree builder holds the skew of
+the whole tree to 10 ps (``CTS_ARGS``), which keeps the gated trees within
+7 ps of their mean at FF. No capture gate is delayed.
+
+Each copy's clock pin, and the tree above it, runs in every cycle, while most
+of these gates are open in under 4% of the cycles. A copy costs about 5 uW at
+the workload, and copies of every gate took the power from 22.1 to 24.2 mW
+at 1.125 GHz (release 1.1), so copies stand only where a gate is large and
+spread. The 17 gates of 100 registers or more give 80 copies, which cost
+0.42 mW at the workload (r36).
+
+The clock report (``make clock-report``) gives each tree's arrival, depth and
+insertion delay at SS and FF, the spread of the gated trees, the SRAM leads,
+and L, C and the lost skew of the ten worst setup paths. It fails where a
+branch of the plan misses its target, where the worst path of ``clk`` at SS
+loses more than 10 ps, or where any of the ten worst loses more than 15 ps.
+It takes the port registers by the names of sign-off's timing offset.
 
 Timing budget
 -------------
@@ -512,12 +532,16 @@ registers to 5% of the period, 40 ps.
 Threshold voltage
 -----------------
 
-The block is LVT by default, and flip-flops, clock gates and clock tree
-buffers are placed as LVT. Synthesis maps logic to LVT and SLVT cells of the
-slow corner and takes SLVT only where a path needs it. It keeps flip-flops
-LVT, because an SLVT clock to output takes from the hold margin at the SRAM
-inputs. Until the recovery below, ``DONT_USE_CELLS`` in ``flow/config.mk``
-keeps RVT out of every repair, so the repairs choose between LVT and SLVT.
+The block is LVT by default. Flip-flops and clock gates are placed as LVT,
+and the tree builder picks its buffers from the LVT and SLVT cells. Synthesis
+maps logic to LVT and SLVT cells of the slow corner and takes SLVT only where
+a path needs it. It keeps flip-flops LVT, because an SLVT clock to output
+takes from the hold margin at the SRAM inputs. Until the recovery below,
+``DONT_USE_CELLS`` in ``flow/config.mk`` keeps RVT out of every repair, so the
+repairs choose between LVT and SLVT, for flip-flops too. On the 3.1 layout
+(r39) 55 clock tree buffers are SLVT, 34 of them BUFx12f and BUFx16f leaf
+buffers of the core tree, and the setup repairs took 112 of the 11,104
+flip-flops to SLVT, none of the clock gates.
 
 RVT comes in only by the leakage recovery after routing
 (``flow/vt_recover.tcl``). It swaps cells for their RVT twins of the same

@@ -408,3 +408,58 @@ is the standard-cell area without macros. Each row names its record.
      - 0
      - 9,002
      - :doc:`r34_release`
+   * - r35 release 3.0's clock tree, baseline under the 1.25 GHz limits
+     - 113a88a
+     - routed (3.0's layout), sign-off's power, ir, slack and clocks
+     - 55,089
+     - +44.1
+     - 0
+     - +1.0
+     - 8 edges
+     - 0
+     - 9,002
+     - :doc:`r35_clock_baseline`
+   * - r36 trial layouts of the 3.1 clock structure (25)
+     - 1fa3ed6 to 45a6eec
+     - routed, flow's extraction; sign-off's power on six
+     - 54,400 to 55,200
+     - +33.4 to +39.5 (flow)
+     - 0
+     - +1.2 to +4.3 (flow)
+     - 3 to 7 edges
+     - 0
+     - -
+     - :doc:`r36_clock_plan`
+   * - r37 the routed repair's first round, on 3.0's layout
+     - 829f928
+     - routed repair
+     - 55,089
+     - -48.1 to +36.2 (flow)
+     - -
+     - -0.4 to +3.8 (flow)
+     - -
+     - 0
+     - -
+     - :doc:`r37_eco_repair`
+   * - r38 global route overflow, from the congestion map
+     - 879bc67
+     - global route
+     - -
+     - -
+     - -
+     - -
+     - 8, then 3 with the cap
+     - -
+     - -
+     - :doc:`r38_congestion`
+   * - r39 release 3.1, record run
+     - 2ac3f21
+     - routed, SIGNOFF PASS with ``--record``
+     - 54,431
+     - +41.4
+     - 0
+     - +3.7
+     - 7 edges
+     - 0
+     - 8,989
+     - :doc:`r39_record`
