@@ -422,8 +422,8 @@ is the standard-cell area without macros. Each row names its record.
    * - r36 trial layouts of the 3.1 clock structure (25)
      - 1fa3ed6 to 45a6eec
      - routed, flow's extraction; sign-off's power on six
-     - 54,400 to 55,200
-     - +33.4 to +39.5 (flow)
+     - -
+     - +31.9 to +39.5 (flow)
      - 0
      - +1.2 to +4.3 (flow)
      - 3 to 7 edges
