@@ -4,13 +4,14 @@ Integration notes
 garwolin_bmt is delivered as a hard macro for the radio-unit top, which places
 two identical instances, one per antenna panel. No strap or parameter tells
 the instances apart: the control ring addresses a node by its hop count, which
-each node decrements. Figures below are those of release 3.0, from its
-record run r33 and release run r34 (``runs/``), unless a row names another
-source. Release 3.0 is a new base of release 2.1's function, closed at 800 ps
-(:doc:`release`). Every layer and view of it is new, so the chip top takes
-every view again, and only the LEF is unchanged. Release 2.1's figures stand
-in runs r30 and r31, release 2.0's in r26 and r27, and those of earlier
-releases in their runs named in :doc:`release`.
+each node decrements. Figures below are those of release 3.1, from its
+record run r39 (``runs/``), unless a row names another source. Release 3.1 is
+a new base of release 3.0's function at 800 ps with a new core clock tree
+(:doc:`release`). Every layer of it is new, so the chip top takes every view
+again except the LEF. The LEF equals that of releases 3.0 and 2.1, and its
+pins equal those of release 1.0. Release 3.0's figures stand in runs r33 and
+r34, release 2.1's in r30 and r31, release 2.0's in r26 and r27, and those of
+earlier releases in their runs named in :doc:`release`.
 
 Views
 -----
@@ -75,8 +76,8 @@ functional mode times alike with both libraries.
 libraries, in one session, and the committed SDC in another. It fails where
 the two disagree at any endpoint, where any setup or hold slack is negative
 with either file, or where a port other than a clock or a constant starts or
-ends no timed path. On the views of release 3.0, with the flow's parasitics
-(r33):
+ends no timed path. On the views of release 3.1, with the flow's parasitics
+(r39):
 
 .. list-table::
    :header-rows: 1
@@ -86,21 +87,21 @@ ends no timed path. On the views of release 3.0, with the flow's parasitics
      - Worst hold slack
      - Endpoints
    * - func, SS
-     - +34.6 ps
-     - +14.6 ps
-     - 46,692
+     - +36.2 ps
+     - +15.5 ps
+     - 46,852
    * - func, FF
-     - +167.9 ps
-     - +2.0 ps
-     - 46,692
+     - +183.8 ps
+     - +3.2 ps
+     - 46,852
    * - shift, SS
-     - +63.0 ps
-     - +14.6 ps
-     - 46,692
+     - +62.5 ps
+     - +15.5 ps
+     - 46,852
    * - shift, FF
-     - +486.8 ps
-     - +2.0 ps
-     - 46,692
+     - +483.4 ps
+     - +3.2 ps
+     - 46,852
 
 The worst setup path in shift is the bounded crossing from the ring node's
 request fields into ``u_regs``. ``make views-readback`` reads the LEF, the
@@ -108,9 +109,10 @@ four models, the netlist and both parasitics files back with the kit's
 libraries, as the chip top does.
 
 Since release 1.1 the netlist holds the kit's RVT cells besides LVT and SLVT
-(43.5%, 51.0% and 5.5% of the cells of release 3.0, counted from its routed
-netlist), so a top that times the block flat, or reads its netlist, loads the
-RVT libraries of each corner too, as ``make views-readback`` does.
+(41.8%, 53.0% and 5.2% of the 54,431 cells of release 3.1, counted from the
+routed netlist of r39), so a top that times the block flat, or reads its
+netlist, loads the RVT libraries of each corner too, as
+``make views-readback`` does.
 
 The SS and FF parasitics are one extraction, because the kit has one set of RC
 rules. SRAM timing rests on the kit's typical-only SRAM views, so every figure
@@ -157,7 +159,7 @@ precoder's alignment depends on that count.
 The top balances its clock tree against the block's insertion delay from the
 clock port to the registers. The figures below are the mean register clock
 arrival and the spread from the earliest to the latest register, from the
-clock report of the record run r33 on sign-off's parasitics.
+clock report of the record run r39 on sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -168,35 +170,39 @@ clock report of the record run r33 on sign-off's parasitics.
      - Earliest to latest register
    * - ``clk``
      - SS
-     - 263.8 ps
-     - 130.4 to 317.5 ps
+     - 261.9 ps
+     - 161.4 to 298.3 ps
    * - ``clk``
      - FF
-     - 159.8 ps
-     - 84.7 to 190.0 ps
+     - 160.0 ps
+     - 102.2 to 184.0 ps
    * - ``ring_clk``
      - SS
-     - 112.9 ps
-     - 100.3 to 126.8 ps
+     - 137.3 ps
+     - 124.3 to 150.7 ps
    * - ``ring_clk``
      - FF
-     - 71.8 ps
-     - 64.0 to 80.5 ps
+     - 80.4 ps
+     - 72.8 to 88.1 ps
 
 The earliest registers are the port registers, whose branch leads by plan
-(the specification's clock section), and the latest are those of the
-capture gates that lag by plan. The core's gated trees stand within -10.0 and
-+9.9 ps of their mean at SS and within -10.2 and +5.7 ps at FF, and its
-ungated registers 5.9 ps ahead of it at SS and 2.2 ps ahead at FF. The tree
-of ``u_update.g_lane[1].u_lane.u_gate_2`` (43 registers) at -10.2 ps misses
-the plan's 10 ps at FF, a miss listed in ``tb/pending``.
+(:doc:`specification`, clock tree), and the latest is a bit of the
+covariance's S hold register (``u_cov.s_data``) at both corners. No capture
+gate is delayed. Every clock gate of 100 registers or more is copied into
+regions of at most 120 registers within 60 um, which gives 80 copies of 17
+gates, named ``<gate>.u_icg_N`` beside the original ``<gate>.u_icg``, and the
+tree builder holds the skew of the whole tree to 10 ps. The core's gated
+trees, copies included, stand within -10.9 and +8.0 ps of their mean at SS and
+within -5.5 and +7.5 ps at FF, and its 117 ungated registers 0.9 ps ahead of
+it at SS and level with it at FF. The clock plan's 15 ps at SS and 10 ps at FF
+is met at both corners, and release 3.0's miss at FF is gone.
 
-The SRAM clocks lead the earliest register that drives their inputs by 52.3
-to 56.7 ps at FF, against the plan's 45 ps, and the mean register by 56.7 to
-58.2 ps.
+The SRAM clocks lead the earliest register that drives their inputs by 52.9 to
+58.0 ps at FF (r39), against the plan's 45 ps, and the mean register by 56.4
+to 58.3 ps.
 
-Hold inside the block is met by 1.0 ps at FF, on the pass-through bus
-(``u_dlbus.stage2[150]`` to ``u_dlbus.stage3_n[150]``).
+Hold inside the block is met by 3.7 ps at FF in both modes (r39), on the scan
+input of ``u_update.u_tracker.error[1]`` from ``u_regs.gain_rate[11]``.
 
 Setup skew and gated trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -206,60 +212,70 @@ start at a register or an SRAM. For each path it gives the skew, which is the
 launch clock arrival less the capture clock arrival, the credit for the part
 of the two clock paths that they share (CRPR), and the lost skew, which is the
 skew less that credit. The slack already contains the credit, so the lost skew
-is what the path gives up to the clock tree. The report fails at SS when the
-worst path loses more than 10 ps (``SETUP_SKEW_MAX_SS``). At FF the figures
-are reported only.
+is what the path gives up to the clock tree. The report also gives L and C,
+the nominal clock delays of the launch and capture side below their last
+common cell (:doc:`specification`, gated trees). It fails at SS when the
+worst path loses more than 10 ps (``SETUP_SKEW_MAX_SS``) or any of the ten
+worst more than 15 ps (``SETUP_SKEW_MAX_TEN_SS``). At FF the figures are
+reported only.
 
-Every clock gate on ``clk`` heads a gated tree. The report gives the least,
-mean and greatest clock arrival at the registers of each tree, each taken
-midway between the register's early and late arrival, and sets each mean
-against that of the ungated registers and that of all registers. Gates whose
-clock pins are fed from the same parent clock are siblings, and their spread
-is the latest mean less the earliest. Every gate of this block hangs off
-``clk`` itself. The spread includes the copies of the gates on the port
-registers' branch, which lead the other trees by design. When
-``CLOCK_GATED_SPREAD_MAX`` is set, the report fails at either corner on a
-wider spread.
+Every clock gate on ``clk`` heads a gated tree, and so does every copy of a
+gate. The report gives the least, mean and greatest clock arrival at the
+registers of each tree, each taken midway between the register's early and
+late arrival, and sets each mean against that of the ungated registers and
+that of all registers. Gates whose clock pins are fed from the same parent
+clock are siblings, and their spread is the latest mean less the earliest.
+Every gate of this block hangs off ``clk`` itself. The spread includes the
+copies of the gates on the port registers' branch (``*_port``), which lead the
+other trees by design. When ``CLOCK_GATED_SPREAD_MAX`` is set, the report
+fails at either corner on a wider spread. The report also fails where a core
+gated tree or the core's ungated registers stand more than 15 ps from the
+gated mean at SS, or more than 10 ps at FF (``CLOCK_PLAN_TOLERANCE_SS``,
+``CLOCK_PLAN_TOLERANCE_FF``). On sign-off's parasitics of the record runs r33
+and r39 it gave these figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 2.0, SS
-     - 2.0, FF
      - 3.0, SS
      - 3.0, FF
+     - 3.1, SS
+     - 3.1, FF
    * - Skew of the worst setup path
-     - 36.4 ps
-     - -38.3 ps
      - 51.3 ps
      - -39.1 ps
+     - 43.0 ps
+     - -37.3 ps
    * - CRPR credit
-     - 24.3 ps
-     - 0.0 ps
      - 20.1 ps
      - 0.0 ps
+     - 22.8 ps
+     - 0.0 ps
    * - Lost skew
-     - 12.1 ps
-     - -38.3 ps
      - 31.2 ps
      - -39.1 ps
-   * - Spread of the 144 gated trees with registers
-     - 100.7 ps
-     - 49.4 ps
+     - 20.2 ps
+     - -37.3 ps
+   * - Spread of the gated trees with registers (144 in 3.0, 224 in 3.1)
      - 110.4 ps
      - 60.6 ps
+     - 74.0 ps
+     - 41.6 ps
 
-Release 2.1 keeps release 2.0's clock tree, and its worst path at SS loses
-the same 12.1 ps. In release 3.0 the worst path at SS runs from the tree of
-``u_update.u_pre.u_gate_1`` to that of ``u_update.u_pre.u_gate_2``, the two
-stage gates of the metric precompute, and loses 31.2 ps on sign-off's
-parasitics against the 10 ps target. The miss is listed in ``tb/pending``.
-The second stage's gate takes a delay buffer at the tree, which did not bring
-its tree level with the first's. The spread counts the port branch's gate
-copies, which lead by plan, and the lagging capture gates. At FF the worst
-such path is a read of ``u_ram_pwr``, whose clock leads the registers by
-plan, so it gains from skew.
+In release 3.1 (r39) the worst path at SS runs from the tree of
+``u_update.u_sched.u_r_wdata_gate`` to that of
+``u_update.u_pre.u_gate_1.u_icg_2``, a copy of the metric precompute's first
+stage gate, and loses 20.2 ps on sign-off's parasitics against the 10 ps
+target. Seven of the ten worst lose more than 15 ps (18.6 to 30.0 ps). The two
+sides of six of them part in the upper tree with 110 to 170 ps unshared on
+each side, and path 10, from a port branch copy of ``u_capture.u_frame_gate``,
+shares only the ``clk`` pin. The three paths whose sides share a leaf buffer
+of the copies' tree lose 11.6 to 14.4 ps. Both bounds stand as one miss in
+``tb/pending``. In release 3.0 the worst path ran between the precompute's two
+stage gates and lost 31.2 ps. The spread counts the port branch's gate copies,
+which lead by plan. At FF the worst such path is a read of ``u_ram_pwr``,
+whose clock leads the registers by plan, so it gains from skew.
 
 Hold cells by cause
 ~~~~~~~~~~~~~~~~~~~
@@ -286,32 +302,32 @@ parasitics it gave these counts.
    :header-rows: 1
 
    * - Class
-     - Release 2.0
-     - Release 3.0
+     - Release 3.0 (r33)
+     - Release 3.1 (r39)
    * - Bus stages
-     - 120
      - 417
+     - 93
    * - Scan
-     - 147
      - 139
+     - 98
    * - Port registers
-     - 255
      - 199
+     - 174
    * - Gated-tree skew
-     - 481
      - 401
+     - 76
    * - Other
-     - 0
      - 3
+     - 0
    * - Total
-     - 1,003
      - 1,159
+     - 441
 
-Release 2.1 has release 2.0's 1,003 hold cells. In release 3.0 the 3 other
-cells serve register inputs whose capture clock is at most 10 ps late, and
-12 cells serve endpoints of more than one class. The split between
-gated-tree skew and other depends on the bound, and no split with another
-bound was reported for release 3.0.
+In release 3.1 no cell counts as other, and 7 cells serve endpoints of more
+than one class. Two trial layouts with the 10 ps tree bound but without gate
+copies kept 1,067 to 1,203 hold cells (r36). The split between gated-tree skew
+and other depends on the bound, and no split with another bound was reported
+for release 3.1.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -321,7 +337,7 @@ that follow them through buffers and inverters alone, are clocked apart from the
 register, so that their hold from the ports, whose minimum input delay of
 0 ps counts from the mean register arrival, needs no hold cells. Sign-off
 lists them as a timing offset (``signoff/garwolin_bmt.common.toml``). At FF,
-on the global-route parasitics of the flow (r33):
+on the global-route parasitics of the flow's clock tree step (r39):
 
 .. list-table::
    :header-rows: 1
@@ -332,19 +348,20 @@ on the global-route parasitics of the flow (r33):
    * - Capture registers behind the SRS inputs, and the bus's first stage
        (``u_capture.in_*``, ``u_dlbus.stage1_n``) and other first stages
      - 558
-     - about 37 ps
+     - 29.5 ps
    * - The bus's middle stage (``u_dlbus.stage2``) and other middle stages
      - 271
-     - about 39 ps
+     - 32.7 ps
    * - The bus's last stage (``u_dlbus.stage3_n``), which drives ``dlbus_out``
      - 274
-     - about 12 ps
+     - 20.1 ps
 
 The port budgets themselves did not change, and the timing models carry the
 new clock-to-output and setup arcs. Sign-off's port skew check, which sets
 every register on a path from or to a port against the mean register, reads
-26.8 ps at SS against its bound of 40 ps (5% of the period), on registers of
-the metric precompute whose capture gate lags by plan.
+11.2 ps at SS (r39) against its bound of 40 ps (5% of the period), at
+``u_update.u_search.g_issue[0].g_own.grid_own[0]`` of the beam search, and
+none of its 479 registers is over.
 ``build/pnr/reports/.../port_registers.rpt`` lists every port register by
 kind.
 
@@ -397,25 +414,26 @@ crosses.
    * - Figure
      - Value
    * - Power at the workload, TT, spares included
-     - 23.195 mW at 1.25 GHz, 21.800 mW in the 1.125 GHz chip (22.158 mW in
-       release 2.1)
+     - 24.590 mW at 1.25 GHz, 22.205 mW in the 1.125 GHz chip (24.155 mW in
+       release 3.0 with the same SRAM allowance, r35)
    * - of it SRAMs, with the allowance below
-     - 9.986 mW
+     - 10.946 mW
    * - of it the clock network
-     - 2.923 mW
+     - 3.480 mW, 3.256 mW in 723 buffers and inverters and 0.224 mW in 233
+       clock gates
    * - of it leakage
-     - 0.727 mW, 0.645 mW of it in the SRAMs
-   * - SRAM allowance on top of their Liberty power
-     - 2.5 mW for each 64x256 and 0.5 mW for each 64x28, 8.5 mW in all
+     - 0.725 mW, 0.645 mW of it in the SRAMs
+   * - SRAM allowance on top of their Liberty power, at 1.25 GHz
+     - 2.78 mW for each 64x256 and 0.56 mW for each 64x28, 9.46 mW in all
    * - Static IR drop, VDD and VSS, against a limit of 2%
-     - 0.235% (1.65 mV) and 0.293% (2.05 mV)
-   * - Static IR drop with the SRAM power scaled to 1.25 GHz, at most
-     - 0.259% (1.81 mV) and 0.323% (2.26 mV)
+     - 0.267% (1.87 mV) and 0.315% (2.20 mV)
 
-Sign-off adds the allowance as planned for 1.125 GHz. Scaled with the clock
-to 1.25 GHz, no SRAM's power grows by more than 10.2%, and because the drop is
-linear in the currents it grows by no more, which gives the bound in the last
-row.
+Sign-off's power and static drop are those of the 1.25 GHz chip, with the
+allowance at 1.25 GHz (:doc:`specification`, power grid). The power report
+(``make power-report``) gives the 1.125 GHz chip's figure by scaling the
+dynamic power of ``clk``, the SRAMs' allowance included, by 0.9, while
+leakage and the ring domain's power are held. No drop was computed for the
+1.125 GHz chip.
 
 The block's static IR drop limit is 2% of each rail, counted from its M8 pins
 to its cells, and that is the block's share of the chip's drop budget. The
@@ -434,7 +452,7 @@ Scan
      - Ports
    * - 0 to 14
      - ``clk``
-     - 704 to 747 each
+     - 701 to 746 each
      - ``scan_in[0]`` to ``scan_in[14]``, ``scan_out[0]`` to ``scan_out[14]``
    * - 15
      - ``ring_clk``
@@ -486,3 +504,6 @@ metal-only revision reads a new value.
    * - 3.0
      - 0xB303
      - all, with the function of 2.1
+   * - 3.1
+     - 0xB303
+     - all, with the function of 3.0

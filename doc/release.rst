@@ -40,6 +40,10 @@ documents to it, so a checkout of either builds the same views.
      - 9ada806
      - 4955321
      - r34
+   * - 3.1
+     - see below
+     - cad5e89
+     - r40
 
 A release is rebuilt from a clean checkout of its build commit with
 ``make signoff SIGNOFF_FLAGS=--release``, and ``make views-manifest-check``
@@ -180,6 +184,100 @@ small ECO kept as a test of the machinery, which re-joins revision bit 0 to
 its tie-high cell, and it is run with ``ECO=revision
 ECO_DIR=tests/cases/eco_revision
 ECO_CONFIG=tests/cases/eco_revision/garwolin_bmt_revision.toml``.
+
+Release 3.1
+-----------
+
+Release 3.1 is a new all-layer base with release 3.0's function (``ID``
+0xB303), RTL, constraints, outline, pins and period, whose core clock tree
+is built from the data flow (:doc:`specification`, clock tree). Every clock
+gate of 100 registers or more is copied after placement into regions of at
+most 120 registers within 60 um, 80 copies of 17 gates placed at their
+registers, and the tree builder holds the tree's skew to 10 ps. The
+capture-gate delay step of 3.0 is off. The routed repair now closes in one
+round (829f928, r37). The limits state the block at 1.25 GHz, with the SRAM
+powers of 2.78 and 0.56 mW, so sign-off's power and static drop are the
+1.25 GHz chip's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 3.0 (r33; r35 under the new limits)
+     - Release 3.1 (r39)
+   * - Setup at SS, func and shift (at least +10 ps)
+     - +44.1 and +78.9 ps
+     - +41.4 and +77.5 ps
+   * - Hold at FF, both modes (at least 0)
+     - +1.0 ps
+     - +3.7 ps
+   * - Power at the workload, SRAMs at 1.25 GHz (at most 25.0 mW)
+     - 24.155 mW, 21.814 mW at 1.125 GHz
+     - 24.590 mW, 22.205 mW at 1.125 GHz
+   * - Clock network power
+     - 2.923 mW
+     - 3.480 mW
+   * - Static IR drop, worst rail (at most 2%)
+     - 0.315%
+     - 0.315%
+   * - SLVT share (at most 35%)
+     - 5.5%
+     - 5.2%
+   * - Placed cells without spares, hold cells
+     - 54,221, 1,159
+     - 53,563, 441
+   * - Port register skew at SS (at most 40 ps)
+     - 26.8 ps
+     - 11.2 ps
+   * - Gated trees against their mean at FF (within 10 ps)
+     - -10.2 to +5.7 ps, missed
+     - -5.5 to +7.5 ps
+   * - Skew lost by the worst setup path at SS (at most 10 ps)
+     - 31.2 ps, missed
+     - 20.2 ps, missed
+   * - Skew lost by each of the ten worst (at most 15 ps)
+     - up to 31.2 ps, two over
+     - up to 30.0 ps, seven over, missed
+   * - Global route overflow (none)
+     - 8 edges, missed
+     - 7 edges, missed
+   * - Mutants
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+
+The record run r39 (``make signoff SIGNOFF_FLAGS=--record``, clean checkout
+of 2ac3f21) gave SIGNOFF PASS. The build commit cad5e89 adds its records,
+the views' manifest and the DEF digest in ``runs/base_layout.md5``. The
+release run r40 is ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+checkout of cad5e89 beside the lock, and gave SIGNOFF PASS with ``lock`` and
+``record`` passing, the same DEF as r39 and the views of the committed
+manifest. The project's checks passed but the clock report, on the listed
+miss.
+
+The chip top takes every view again: GDS, netlist, both SPEFs, the four
+Liberty models and the hand-off SDCs are new. The LEF does not change: its
+digest equals release 3.0's in the views' manifest, and ``make
+lef-pin-check`` holds its pins to release 1.0's. The Liberty models keep
+their 802 pins. Their capacitance follows the new layout's port wiring: 722
+pins change, 64 by more than 0.5 fF and 27 by more than 1 fF, the most
+``ring_clk``, from 2.3 to 10.8 fF, where the ring tree's root buffer is now a
+BUFx8 in place of a BUFx12f (its wire not examined). The port
+arcs change with the new tree, whose port registers stand closer to the
+mean register (11.2 ps of port skew against 26.8 ps).
+
+Known limitations: the worst setup path at SS loses 20.2 ps to skew after
+CRPR and seven of the ten worst more than 15 ps, because the gates that
+stay uncopied or whose copies part in the upper tree leave 110 to 170 ps
+unshared a side (r36, r39); copies of every gate on such paths would take
+the power over 25.0 mW. Global route ends with 7 edges over; the placement
+cap that cleared the lanes' spot was not kept (r38). Both misses stand in
+``tb/pending``. The direct equivalence run of a routed netlist against the
+RTL ends undecided, on 3.0's netlist as on 3.1's trials, so the copies rest
+on sign-off's equivalence of the final netlist with the synthesized one. The
+routed repair sets no dont-use list of its own, so 24 of its hold cells on
+the 3.1 layout are HB1xp67_ASAP7_75t_R, a cell that ``DONT_USE_CELLS`` bars,
+ahead of the leakage recovery that brings RVT in by plan (r39). Hold and
+sign-off pass with them, and the flow is not changed in this release.
 
 Release 3.0
 -----------

@@ -342,8 +342,8 @@ because they idle for the life of the part and a metal-only change cannot
 change their flavour later. A spare that joins a critical path is therefore
 slower than its LVT twin.
 
-On the 800 ps layout (record run r33) the grid and its fill-in give 62
-groups, 868 cells, 1.6% of the 55,089 placed cells.
+On the 3.1 layout (record run r39) the grid and its fill-in give 62 groups,
+868 cells, 1.6% of the 54,431 placed cells.
 
 Power grid
 ----------
@@ -430,14 +430,22 @@ upper tree there. A gate of at most 20 registers within 30 um drives its
 registers directly, and the others keep a tree below the gate, where the
 clock runs only while the gate is open. The tree builder holds the skew of
 the whole tree to 10 ps (``CTS_ARGS``), which keeps the gated trees within
-7 ps of their mean at FF. No capture gate is delayed.
+7.5 ps of their mean at FF. No capture gate is delayed.
 
 Each copy's clock pin, and the tree above it, runs in every cycle, while most
-of these gates are open in under 4% of the cycles. A copy costs about 5 uW at
-the workload, and copies of every gate took the power from 22.1 to 24.2 mW
-at 1.125 GHz (release 1.1), so copies stand only where a gate is large and
-spread. The 17 gates of 100 registers or more give 80 copies, which cost
-0.42 mW at the workload (r36).
+of these gates are open in under 4% of the cycles. A copy cost 5 to 11 uW at
+the workload in the trials of r36, and copies of every gate took the power
+from 22.1 to 24.2 mW at 1.125 GHz (release 1.1), so copies stand only where a
+gate is large and spread. The 17 gates of 100 registers or more give 80
+copies, and with the skew bound the tree draws 0.42 mW more at the workload
+than the tree without either (r36).
+
+On the 3.1 layout (r39) a path whose two sides share a leaf buffer of the
+copies' tree has L and C of 79 to 86 ps and loses 11.6 to 14.4 ps. A path
+whose gates part higher, such as the search's issue gate and the lanes'
+first gates, which are not copied, keeps 110 to 170 ps a side, and one from
+a port branch copy shares only the ``clk`` pin. These lose 18.6 to 30.0 ps.
+The worst path loses 20.2 ps, which misses the 10 ps target.
 
 The clock report (``make clock-report``) gives each tree's arrival, depth and
 insertion delay at SS and FF, the spread of the gated trees, the SRAM leads,
@@ -468,7 +476,7 @@ uncertainty, must come within 5% of the period (40 ps) before routing starts.
      - Estimate at SS
      - Budget at 800 ps
    * - Accumulator loop (clock to Q, 32-bit prefix adder, select, setup)
-     - 724 ps (r33)
+     - 718 ps (r39)
      - 773 ps
    * - SRAM read to register (218 ps x 1.1, wire, setup)
      - about 300 ps
@@ -487,7 +495,7 @@ uncertainty, must come within 5% of the period (40 ps) before routing starts.
      - 293 ps
 
 The loop's figure is the period less uncertainty and its worst slack at SS on
-the 800 ps layout (800 - 27 - 49.1 ps, record run r33). The budget of an
+the 3.1 layout (800 - 27 - 55.3 ps, record run r39). The budget of an
 input port is the time left inside less the uncertainty.
 
 The port budgets are given in absolute time outside the block, as the chip
@@ -558,12 +566,12 @@ SLVT may be at most 35% of the cells. Synthesis fails above that share, and
 ``scripts/check_netlist.py`` checks it on the routed netlist and prints the
 share of each unit. The spare cells are RVT from placement on.
 
-On the 800 ps layout (record run r33) SLVT is 3,030 of 55,089 cells, 5.5%.
-The recovery swapped 22,201 cells to RVT and took the cells' leakage at SS
-from 0.794 to 0.603 mW on the flow's extraction. In sign-off's power at TT the
-leakage is 0.727 mW of 23.195 mW, 0.645 mW of it in the five SRAMs' views and
-0.082 mW in the cells. By unit, from ``scripts/check_netlist.py`` and the
-power report (``make power-report``):
+On the 3.1 layout (record run r39) SLVT is 2,827 of 54,431 cells, 5.2%.
+The recovery swapped 21,803 cells to RVT and took the cells' leakage at SS
+from 0.795 to 0.604 mW on the flow's extraction. In sign-off's power at TT and
+1.25 GHz the leakage is 0.725 mW of 24.590 mW, 0.645 mW of it in the five
+SRAMs' views and 0.080 mW in the cells. By unit, from
+``scripts/check_netlist.py`` and the power report (``make power-report``):
 
 .. list-table::
    :header-rows: 1
@@ -573,62 +581,66 @@ power report (``make power-report``):
      - SLVT
      - Cell leakage at TT
    * - covariance (``u_cov``)
-     - 10,848
-     - 2.6%
+     - 10,812
+     - 2.8%
      - 12 uW
    * - long-term update (``u_ltu``)
-     - 8,148
-     - 11.4%
-     - 15 uW
+     - 8,142
+     - 10.4%
+     - 14 uW
    * - metric precompute (``u_pre``)
-     - 8,111
-     - 5.6%
-     - 11 uW
+     - 7,771
+     - 6.3%
+     - 13 uW
    * - channel estimation (``u_chan_est``)
-     - 6,394
-     - 2.9%
+     - 6,364
+     - 2.4%
      - 6 uW
    * - scheduler (``u_sched``)
-     - 5,709
-     - 2.0%
+     - 5,702
+     - 1.6%
      - 8 uW
    * - metric lanes (``g_lane``, both)
-     - 3,045
-     - 14.1%
-     - 7 uW
+     - 3,038
+     - 8.1%
+     - 5 uW
    * - registers (``u_regs``)
-     - 2,979
-     - 1.3%
-     - 4 uW
+     - 2,989
+     - 2.4%
+     - 5 uW
    * - bus stages (``u_dlbus``)
-     - 1,842
-     - 1.4%
-     - 4 uW
+     - 1,443
+     - 0.9%
+     - 3 uW
    * - tracker (``u_tracker``)
-     - 1,427
-     - 15.8%
+     - 1,423
+     - 18.9%
      - 4 uW
    * - beam search (``u_search``)
-     - 1,307
-     - 12.1%
+     - 1,303
+     - 12.0%
      - 3 uW
    * - record queue (``u_record``)
-     - 1,300
-     - 5.2%
-     - 4 uW
+     - 1,302
+     - 4.3%
+     - 3 uW
    * - clock tree
-     - 1,030
-     - 5.9%
+     - 1,166
+     - 5.0%
      - under 1 uW
    * - stream capture (``u_capture``)
-     - 910
-     - 5.2%
-     - 3 uW
+     - 922
+     - 6.0%
+     - 4 uW
    * - spare cells
      - 868
      - 0%
      - 0.1 uW
 
 The tracker, the lanes, the search and the long-term update carry the paths
-that needed SLVT at 800 ps; the smaller units (ring node, SRAM wrappers,
-resets, ports) hold the other 1,171 cells, 17 of them SLVT.
+that needed SLVT at 800 ps. The smaller units (ring node and its
+synchronizers, SRAM wrappers, resets, ports and tie cells) hold the other
+1,186 cells, 14 of them SLVT. The power report gives the leakage of the SRAM
+wrappers' cells only together with their macros'. It also counts every clock
+gate, and every tree buffer that clocks one unit alone, with that unit, so
+the clock tree's leakage covers only the buffers shared by several units.

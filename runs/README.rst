@@ -463,3 +463,14 @@ is the standard-cell area without macros. Each row names its record.
      - 0
      - 8,989
      - :doc:`r39_record`
+   * - r40 release 3.1, release run
+     - cad5e89
+     - routed, SIGNOFF PASS with ``--release``
+     - 54,431
+     - +41.4
+     - 0
+     - +3.7
+     - 7 edges
+     - 0
+     - 8,989
+     - :doc:`r40_release`

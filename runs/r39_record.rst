@@ -105,3 +105,24 @@ tree bound together, which were not priced apart on this layout. The block as
 a whole draws 0.435 mW more than 3.0 under the same limits (24.155 mW, r35),
 so the other classes fell by 0.12 mW, with 718 fewer hold cells among the
 changes.
+
+The clock plan's miss of 3.0 is gone. That tree,
+``u_update.g_lane[1].u_lane.u_gate_2`` (43 registers, depth 2), had 40.0 ps
+of insertion below its gate at FF in 3.0, as on this layout (38.3 ps), so the
+tree itself did not change; its gate hung early in the core tree, which the
+tree builder balanced only to about 20 ps. Under the 10 ps bound the gate
+hangs later, and the tree stands 2.9 ps after the mean register at FF (3.0:
+9.2 ps before it), every core gated tree within -5.5 and +7.5 ps of the
+gated mean.
+
+Not checked or not met
+----------------------
+
+- The routed repair (``flow/eco.tcl``) loads the routed design without the
+  flow's dont-use list, so 24 of the hold cells that it adds are
+  HB1xp67_ASAP7_75t_R, which ``DONT_USE_CELLS`` bars (the repair stage's
+  database, ``5_4_eco.odb``). The 417 hold cells of the tree stage are LVT
+  until the leakage recovery. Hold and sign-off pass; the flow is not changed
+  in this release, because the change would move the layout.
+- The lost skew misses its targets (``tb/pending``, ``setup_skew``), and
+  global route ends with 7 edges over (``grt_overflow``).
