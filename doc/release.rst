@@ -41,7 +41,7 @@ documents to it, so a checkout of either builds the same views.
      - 4955321
      - r34
    * - 3.1
-     - see below
+     - 6cb0ed5
      - cad5e89
      - r40
 
