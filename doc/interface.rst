@@ -368,7 +368,7 @@ Tracker words
      - count
    * - ``trk1``
      - 27:24
-     - 0
+     - 0 after a job. A ring write stores what it is given.
 
 Beam record
 -----------
@@ -444,8 +444,8 @@ it until its reply returns. Words that arrive while the node sends a reply, and
 a request for the node while its own request is open, are discarded.
 
 The error bit is set for an address that is not in the register map, a write
-to a read-only register, and any request that meets a core reset as the reply
-timing below states.
+to ``ID``, and any request that meets a core reset as the reply timing below
+states.
 
 Reply timing
 ~~~~~~~~~~~~
@@ -462,8 +462,8 @@ core's answer at the end of cycle a, the third ``ring_clk`` edge after the
 core raises the acknowledge. It then waits three more edges and sends the
 reply's header in cycle a + 5. The core answers a register or ``USER_CFG``
 access, or an unmapped address, at once, so in functional mode a is 3 and the
-header is in cycle 8. A memory window access waits for an SRAM cycle, so a is
-later and varies.
+header is in cycle 8. A memory window access waits for an SRAM cycle, so a is 3
+to 5, and the header leaves by cycle 10.
 
 A core reset begins at the second ``clk`` edge after ``rst_n`` falls, and the
 node sees it at the end of the second ``ring_clk`` cycle after the one in which
@@ -608,10 +608,11 @@ Counting
 ~~~~~~~~
 
 A register write takes effect at the third ``clk`` edge after the end of
-``ring_clk`` cycle 0, with the synchronizers counted as in the reply timing.
-An event is counted, and sets its ``STATUS`` bit, at a fixed ``clk`` edge after
-the edge that samples the subcarrier behind it at the ports. A full queue has
-no counter and only sets ``FULL``:
+``ring_clk`` cycle 0, with the synchronizers counted as in the reply timing. A
+register read returns the value held after the second ``clk`` edge after the
+end of ``ring_clk`` cycle 0. An event is counted, and sets its ``STATUS`` bit,
+at a fixed ``clk`` edge after the edge that samples the subcarrier behind it at
+the ports. A full queue has no counter and only sets ``FULL``:
 
 .. list-table::
    :header-rows: 1
@@ -628,6 +629,9 @@ no counter and only sets ``FULL``:
    * - job
      - the run's last
      - 11
+   * - long-term update clamp (``RSAT``)
+     - the run's last
+     - 18
    * - queue full (revision 0x03)
      - the last of the run whose record is the eighth in the queue
      - 35
@@ -666,7 +670,9 @@ or entirely after the job's write. Which of the two is free.
 
 A ring write to ``USER_CFG`` takes effect at that user's next first
 subcarrier. Writes to ``CONTROL`` and the gains take effect at the next job
-that reads them.
+that reads them. A sweep takes ``SWEEP_PERIOD`` as it stands after the 9th
+``clk`` edge, and a job takes the gains as they stand after the 32nd, both
+counted from the edge that samples its run's last subcarrier.
 
 Resets
 ------
@@ -688,17 +694,19 @@ the registers, the per-user R bits, track bits, swept flags and countdowns,
 and the snapshot. ``beam_valid`` is low from the third ``clk`` edge after
 ``rst_n`` falls until the queue holds a record again. The stream is dropped
 until the first subcarrier with ``srs_first`` after the reset ends. The ring
-node answers every request that meets the reset with an error. SRAM contents
-are kept, but read as zero until written, because the valid bits are clear.
+node answers every request that meets the reset with an error. Such a request
+may have been performed before the reset began. SRAM contents are kept, but
+read as zero until written, because the valid bits are clear.
 
 A ring reset alone clears the ring node and abandons its open request with no
 reply. Tracking goes on. With cycles counted from the request's data word as
 in the reply timing, the core performs the request when ``ring_rst_n`` falls
 in cycle 0 or later, and a write then takes effect even when its reply is
-lost. When ``ring_rst_n`` falls in cycle -1 or earlier, the request is not
-performed. In cycle -1 the node still takes the data word at the edge at which
-the ring reset begins and raises its request, but the core sees the ring reset
-no later than the request and ignores it.
+lost. When ``ring_rst_n`` falls in cycle -2 or earlier, the request is not
+performed. When it falls in cycle -1, the node still takes the data word at the
+edge at which the ring reset begins and raises its request, and the request may
+or may not be performed, because the request and the ring reset reach the core
+through separate synchronizers.
 
 Scan
 ----
